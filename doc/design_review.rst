@@ -1,0 +1,156 @@
+Pune-HRE design review
+======================
+
+The plan was read against the requirements by reviewers who had no part in it, and each fault below was shown with a
+concrete case before the plan was changed. The first table holds the review of the architecture plan. The second holds
+a later review of the plan, whose cases led to the record and reset rules of the current specification. The last
+column names the test or run that covers each finding, and the run records say where it stands.
+
+Architecture plan
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - axi_clk was made inside from core_clk with a phase that followed the release of core_rst_n. An AXI input
+       launched on the other phase of the outside master arrived 0.4 ns late, while timing reported 12 ns of slack.
+     - high
+     - axi_clk is a port, divided outside with rising edges aligned, and a generated clock of core_clk in the SDC.
+       Both trees are built to one insertion delay.
+     - Sign-off timing in func with the AXI budgets; bench run ``axi`` with an access on the first axi_clk edge after
+       reset.
+   * - R2
+     - With a window of four, a read held back at the write pointer let a younger read go first, and the pair reached
+       the resampler seven and eight cycles after their grants.
+     - high
+     - Window of two, a skipped read claims port 1 of its bank in the next cycle, five-cycle in-order pipeline,
+       resampler input register that always accepts.
+     - RTL assertion on grant to input register within six cycles; pipeline model checks the lag bound.
+   * - R3
+     - The grant was registered in the scheduler and again at the bank, which made the pipeline seven cycles.
+     - medium
+     - The request registers at each bank are the grant registers. Cycle 0 carries arbitration and the wire.
+     - Placed timing at ss on scheduler to request register paths, in the first placement's run record.
+   * - R4
+     - Capture and port-1 request registers in the spine put 29 of 32 dout bits over their 27.6 fF limit, and the
+       port-1 side pins faced a 17 um margin.
+     - high
+     - Capture registers in the channel beside each dout row, channels of at least 70 um, outer margins of at least
+       30 um.
+     - Sign-off electrical (macro output capacitance) on the routed design; placement picture.
+   * - R5
+     - The north band was too short for the index macro with a channel on both edges, and its cells reached 68%
+       density while the die read 45%.
+     - high
+     - Index macro uses port 0 only, against the north edge. North band of at least 490 um, scheduler and replay
+       logic in the spine's north half, no region planned above 60%.
+     - Region densities and global-route overflow of the first placement, in its run record.
+   * - R6
+     - One column a cycle at the raster port capped two streams at step 1 to 1.0 word a cycle.
+     - medium
+     - The 1.6 words a cycle are measured with both streams decimating at steps of 2 or more and ras_ready high at
+       least 80% of the time.
+     - Bench run ``workload``: FIGURE replay_rate, FIGURE acq_drops, FIFO peak, raster backpressure.
+   * - R7
+     - Zoom-in started with the previous window's samples in the delay line, so the first columns at step 1/16 were
+       wrong, and the last columns lacked their later samples.
+     - medium
+     - A zoom-in window reads TAPS/2 - 1 words before its first position and TAPS/2 after its last.
+     - Directed case ``zoom_in`` at steps down to 1/16, first and last columns checked against the model.
+   * - R8
+     - With the FIFO head writing A, one stream reading A and the other stream on A's bank, the write was parked and
+       the read returned the word from one lap earlier.
+     - medium
+     - A read is never granted on a word that the writer has claimed (see the record rules below, which replace the
+       first fix, a committed write pointer).
+     - Message model (data rule); bench run ``overwrite`` with streams on the writer's record under bank conflicts.
+   * - R9
+     - acq_rst_n cleared the core side FIFO pointer asynchronously, which could advance the ring without a write or
+       load a stale entry.
+     - medium
+     - Only core_rst_n clears the FIFO pointers, through a synchroniser on each side. acq_rst_n stops pushes and the
+       FIFO drains.
+     - Bench run ``resets``: acq_rst_n alone mid-traffic at each core-cycle offset, no word lost twice or corrupted.
+   * - R10
+     - An asynchronous clear close to the macro clock edge could latch a write with a partly cleared address and
+       overwrite another segment's word or index entry.
+     - medium
+     - Request registers have no reset, chip selects are cleared synchronously.
+     - Bench run ``resets``: core_rst_n alone during writes, no word outside the open segment and no closed entry
+       changes.
+   * - R11
+     - The park buffer could never hold more than one write, so three of its four entries were unreachable.
+     - medium
+     - One entry, taken from the pipeline model's bound, asserted in the RTL.
+     - Pipeline model's park bound; RTL assertion on park occupancy.
+   * - R12
+     - A one-cycle core event could fall between two axi_clk edges and never reach the status register.
+     - medium
+     - Events are held in the core domain until the register file has taken them.
+     - Bench run ``axi``: each event raised on both core phases and read back.
+
+Later review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - One segment, acquisition running, a main window of 4,000 words starting 96 words ahead of the writer. The writer
+       overtakes the stream after 480 words, and under the committed write pointer rule the rest of the window comes
+       from the new lap, with no flag.
+     - high
+     - The claimed count and the lost rule. A read of a record that the writer has reopened is lost once its word is
+       claimed. Lost reads return zeros, the window completes, and the LOST event is set. A read never returns a word
+       of a newer lap.
+     - Bench run ``overwrite``; message model (data rule).
+   * - R14
+     - Four segments of 1,024 words, the next trigger 10,000 words after segment 0 closed. A packer running round the
+       whole ring overwrites segment 0, and a replay reading sequentially from a trigger at 1124 fetches address 924 of
+       segment 0 for offset -200.
+     - high
+     - The packer circles inside the open segment until it closes, and replay addresses wrap inside the segment.
+       Segment lengths are powers of two from 32 to 4,096, so always multiples of eight.
+     - Directed case ``segments`` (a segment with no trigger for several laps, records wrapping inside their segment).
+   * - R15
+     - TAPS 8, acquisition stopped after the last word of the newest segment. The last zoom column needs four words
+       after the record and waits at the write pointer for ever, or in an older segment filters samples of the next
+       segment.
+     - high
+     - Reads are clamped to the record's captured range, and the edge sample is repeated, so every window completes.
+     - Directed cases ``segments`` and ``zoom_in`` (windows past both ends of records).
+   * - R16
+     - acq_rst_n falls just before an acq_clk edge during a push. The asynchronous clear drops the push enable inside
+       the setup window of the write pointer, which can load partly and shift every later ring address.
+     - medium
+     - The assertion of acq_rst_n is synchronised too, and it acts on the input register and the push as a
+       synchronous reset.
+     - Bench run ``resets`` (acq_rst_n in each cycle phase mid-traffic).
+   * - R17
+     - core_rst_n falls just before a core edge during a bank write. The address register has no reset and samples
+       changing inputs while the chip select still samples active, so the macro writes another row.
+     - medium
+     - core_rst_n is synchronised on both edges. Its second stage blocks new bank and index requests, and the third
+       clears the core one cycle later, so the macro sees an inactive chip select first. The minimum reset length
+       includes this stage.
+     - Bench run ``resets`` (core_rst_n during writes, history and index compared).
+   * - R18
+     - Both windows end in one bank with a write parked on it. Zoom's second word is granted ahead of its first, and
+       counted by the plan it reaches the resampler seven cycles after its grant.
+     - medium
+     - A word that arrives in order bypasses the reorder buffer and loads the resampler's input register at edge 4,
+       so a delayed older word arrives at edge 5 and the younger one at edge 6.
+     - RTL assertion on grant to input register within six cycles; pipeline model; bench runs with bank conflicts.

@@ -1,0 +1,369 @@
+Pune-HRE interface
+==================
+
+This is what the block shows at its ports and registers. Behaviour behind them is specified in the design plan.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - core_clk
+     - in
+     - 1
+     -
+     - Core clock, 80 MHz
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - acq_clk
+     - in
+     - 1
+     -
+     - Acquisition clock, 76.8 MHz, asynchronous to core_clk
+   * - acq_rst_n
+     - in
+     - 1
+     - async
+     - Acquisition reset, active low
+   * - acq_valid
+     - in
+     - 1
+     - acq_clk
+     - acq_data and acq_trig hold a word
+   * - acq_data
+     - in
+     - 32
+     - acq_clk
+     - Four signed 8-bit samples, channel c in bits 8c+7:8c
+   * - acq_trig
+     - in
+     - 1
+     - acq_clk
+     - Trigger strobe of the word
+   * - ras_valid
+     - out
+     - 1
+     - core_clk
+     - A column is offered
+   * - ras_ready
+     - in
+     - 1
+     - core_clk
+     - The display takes the column
+   * - ras_data
+     - out
+     - 64
+     - core_clk
+     - Column: channel c minimum in bits 16c+7:16c, maximum in bits 16c+15:16c+8, signed
+   * - ras_window
+     - out
+     - 1
+     - core_clk
+     - 0 for the main window, 1 for zoom
+   * - ras_first
+     - out
+     - 1
+     - core_clk
+     - First column of a window
+   * - ras_last
+     - out
+     - 1
+     - core_clk
+     - Last column of a window
+   * - axi_clk
+     - in
+     - 1
+     -
+     - AXI clock, core_clk divided by 2, rising edges aligned with core_clk
+   * - axi_awaddr, axi_awvalid, axi_awready
+     - in, in, out
+     - 12, 1, 1
+     - axi_clk
+     - Write address channel
+   * - axi_wdata, axi_wstrb, axi_wvalid, axi_wready
+     - in, in, in, out
+     - 32, 4, 1, 1
+     - axi_clk
+     - Write data channel
+   * - axi_bresp, axi_bvalid, axi_bready
+     - out, out, in
+     - 2, 1, 1
+     - axi_clk
+     - Write response channel
+   * - axi_araddr, axi_arvalid, axi_arready
+     - in, in, out
+     - 12, 1, 1
+     - axi_clk
+     - Read address channel
+   * - axi_rdata, axi_rresp, axi_rvalid, axi_rready
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - axi_clk
+     - Read data channel
+   * - irq
+     - out
+     - 1
+     - axi_clk
+     - Interrupt, high while an enabled event is set
+   * - scan_en
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in functional mode
+   * - test_mode
+     - in
+     - 1
+     -
+     - Test mode, 0 in functional mode
+   * - scan_in
+     - in
+     - 8
+     -
+     - Scan chain inputs
+   * - scan_out
+     - out
+     - 8
+     -
+     - Scan chain outputs
+
+Acquisition port
+----------------
+
+A word is taken at each acq_clk edge with acq_valid high, while acq_rst_n is high and the block is out of core reset.
+acq_trig counts only with acq_valid. There is no ready signal. Words that find the FIFO full are dropped and counted in
+DROPS. The FIFO drains one word per core cycle, so at the rated clocks no word is dropped.
+
+Raster port
+-----------
+
+A column is transferred on a core_clk edge with ras_valid and ras_ready both high. ras_valid, ras_data, ras_window,
+ras_first and ras_last hold while ras_valid is high and ras_ready is low. ras_valid is low while core_rst_n is active
+and during the first cycles after it.
+
+.. list-table:: ras_data
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - channel 0 minimum
+   * - 15:8
+     - channel 0 maximum
+   * - 23:16
+     - channel 1 minimum
+   * - 31:24
+     - channel 1 maximum
+   * - 39:32
+     - channel 2 minimum
+   * - 47:40
+     - channel 2 maximum
+   * - 55:48
+     - channel 3 minimum
+   * - 63:56
+     - channel 3 maximum
+
+Columns of one window leave in ascending order. Columns of the two windows interleave, and when both streams have a
+column ready the formatter alternates, main first after reset. A window always sends exactly its column count, even when
+its record is lost.
+
+AXI4-Lite port
+--------------
+
+The slave has one write and one read in progress at most. A write is accepted when AWVALID and WVALID are both high:
+AWREADY and WREADY rise together for one cycle, and BVALID follows one cycle later. A read is accepted with ARREADY for
+one cycle. RVALID follows one cycle later for a register, and after the index port has answered for the index window
+(at most eight cycles later). All ready signals are low while the register file is in reset.
+
+Addresses are byte addresses, and the two low bits are ignored. WSTRB selects the bytes that a write changes. The
+response is OKAY, or SLVERR for a write to a read-only or unmapped address and for a read of an unmapped address
+(which returns 0). A write with SLVERR changes nothing.
+
+A read and a write of one register accepted in the same cycle are ordered write first only where the table says so;
+otherwise the read returns the value before the write.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4852_00xx
+     - 7:0 TAPS, 31:16 0x4852
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - 0 RUN, 1 SINGLE
+   * - 0x008
+     - START
+     - WO
+     - 0
+     - 0 start main, 1 start zoom (write 1, reads as 0)
+   * - 0x00C
+     - STATUS
+     - RO
+     - 0
+     - 0 RECORDING, 1 CLEARING, 2 MAIN_BUSY, 3 ZOOM_BUSY, 14:8 open segment, 31:16 segments closed since the start
+   * - 0x010
+     - EVENTS
+     - RW1C
+     - 0
+     - 0 SEG_CLOSED, 1 SEQ_DONE, 2 MAIN_DONE, 3 ZOOM_DONE, 4 MAIN_LOST, 5 ZOOM_LOST, 6 ACQ_DROP
+   * - 0x014
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - same bits as EVENTS
+   * - 0x018
+     - SEG_CONFIG
+     - RW
+     - 0
+     - 2:0 SEG_LOG2, 27:16 POST
+   * - 0x020
+     - MAIN_SEGMENT
+     - RW
+     - 0
+     - 6:0 segment
+   * - 0x024
+     - MAIN_OFFSET
+     - RW
+     - 0
+     - 15:0 signed offset from the trigger, in words
+   * - 0x028
+     - MAIN_COLUMNS
+     - RW
+     - 0
+     - 11:0 column count
+   * - 0x02C
+     - MAIN_STEP
+     - RW
+     - 0
+     - 11:0 step, 8.4 unsigned fixed point
+   * - 0x030 to 0x03C
+     - ZOOM_SEGMENT, ZOOM_OFFSET, ZOOM_COLUMNS, ZOOM_STEP
+     - RW
+     - 0
+     - as for main
+   * - 0x040
+     - FIFO_PEAK
+     - RO, write clears
+     - 0
+     - 4:0 peak FIFO occupancy since the last clear
+   * - 0x044
+     - DROPS
+     - RO
+     - 0
+     - 7:0 words dropped at a full FIFO, saturating at 255
+   * - 0x048
+     - RAS_STALLS
+     - RO, write clears
+     - 0
+     - 31:0 core cycles with ras_valid high and ras_ready low, saturating
+   * - 0x04C
+     - WORD_COUNT
+     - RO
+     - 0
+     - 31:0 words recorded since the start (the next time stamp)
+   * - 0x800 to 0xBFC
+     - INDEX
+     - RO
+     - kept
+     - index word (offset - 0x800) / 4
+
+Unused bits read as 0. A write to a "write clears" register clears it, whatever the data. Writes to ID, STATUS,
+DROPS, WORD_COUNT, INDEX and unmapped offsets answer SLVERR. DROPS is cleared only by core_rst_n.
+
+Events and interrupt
+~~~~~~~~~~~~~~~~~~~~
+
+An event bit is set by its event and cleared by writing 1 to it. When an event arrives in the cycle in which software
+clears its bit, the bit stays set. irq is high while any bit of EVENTS AND IRQ_ENABLE is set, and is driven from an
+axi_clk register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Set when
+   * - SEG_CLOSED
+     - a segment's index entry has been written
+   * - SEQ_DONE
+     - recording stopped after the last segment in single mode
+   * - MAIN_DONE, ZOOM_DONE
+     - the stream's last column has left the raster port
+   * - MAIN_LOST, ZOOM_LOST
+     - a read of the stream's window was lost (record overwritten or entry not valid)
+   * - ACQ_DROP
+     - the drop count has increased
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A stream read and the writer on one address
+     - Never granted together. A read of a word that the writer has claimed is lost and returns zero, and every later
+       read of the window too (see Records being overwritten in the design plan). A read never returns a word of a
+       newer lap.
+   * - Reads and writes on one bank
+     - Decided by the scheduler's fixed order. Order changes only timing, never data.
+   * - Index port 0
+     - One access a cycle, in this order: packer writes (closing and clearing), main look-up, zoom look-up, AXI read.
+       A look-up or AXI read returns the entry as left by every write granted before it.
+   * - Start of a replay while the index entry is being written
+     - The look-up is served after the packer's writes, so it sees the new entry when word 0 has been written.
+   * - AXI read and write of one register in the same cycle
+     - The read returns the value before the write.
+   * - Event and software clear of its bit in one cycle
+     - The bit stays set.
+   * - Stream configuration written during a replay
+     - Takes effect at the stream's next start. A start while the stream is busy is ignored.
+   * - SEG_CONFIG written while recording
+     - Takes effect at the next start (RUN from 0 to 1). Replay uses the active configuration.
+   * - RUN written 0 while recording
+     - Recording stops at once, the open segment is abandoned without an index write.
+   * - RUN written 1 while recording
+     - No effect.
+   * - Both windows with a column ready
+     - The formatter alternates, main first after reset.
+
+Reset behaviour
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Ports while active
+     - Kept
+     - Lost
+   * - core_rst_n
+     - AXI ready signals, ras_valid and irq low; acquisition words ignored
+     - SRAM contents, written index entries
+     - configuration, events, counters, open segment, parked write, replays, FIFO contents
+   * - acq_rst_n
+     - acquisition words ignored
+     - everything else
+     - the words presented during the reset
+
+Minimum lengths and release timing are given in the design plan, section Resets.

@@ -1,0 +1,433 @@
+Pune-HRE design plan
+====================
+
+Pune-HRE keeps the acquisition history of a four-channel oscilloscope and replays it to the display. The front end
+delivers one 32-bit word per acquisition clock cycle, four signed 8-bit samples with a trigger strobe beside them. We
+write every word into a ring of 4,096 words that is interleaved across eight 512x32 SRAM banks and cut into 1 to 128
+segments. Two replay streams (main window and zoom) read a closed segment at any offset from its trigger, and a
+resampler for each channel turns the samples into display columns. A column carries the minimum and the maximum of each
+of the four channels and leaves on a 64-bit valid/ready port. An AXI4-Lite slave holds the configuration and status.
+
+The block is one flat level, ``pune_hre``, in sky130 on the approved subset of sky130_fd_sc_hd, with nine SRAM macros
+from sky130_sram_macros. Ports and registers are specified in the Pune-HRE interface description, and this plan specifies everything
+behind them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Job
+   * - Acquisition input
+     - ``hre_acq_input``
+     - acq_clk
+     - Input register for the word and the trigger, push into the FIFO
+   * - Crossing FIFO
+     - ``hre_cdc_fifo``
+     - acq_clk, core_clk
+     - 16 entries of 33 bits, Gray pointers synchronised in two stages, drop counter
+   * - Write packer
+     - ``hre_write_packer``
+     - core_clk
+     - Pops the FIFO, assigns ring addresses, runs the segment sequence, writes and clears the index
+   * - Index port
+     - ``hre_index_port``
+     - core_clk
+     - Shares port 0 of the index macro between the packer, both replay look-ups and the AXI window
+   * - Bank scheduler
+     - ``hre_scheduler``
+     - core_clk
+     - Grants the parked write, the new write and both streams' reads to bank ports, parks a displaced write
+   * - Bank slice (eight)
+     - ``hre_bank_ram``
+     - core_clk
+     - Request registers, the macro and the capture registers of one bank
+   * - Read return path
+     - ``hre_return_path``
+     - core_clk
+     - AND-OR gather of the sixteen bank ports into two streams, reorder buffer per stream
+   * - Replay controller (two)
+     - ``hre_replay``
+     - core_clk
+     - Index look-up, read addresses with edge clamping and the lost-word rule, credits
+   * - Resampler control
+     - ``hre_resample_control``
+     - core_clk
+     - Column positions, phases and min/max boundaries for both streams, shared by the four channels
+   * - Resampler (four)
+     - ``hre_resampler``
+     - core_clk
+     - One channel: elastic buffers, delay lines, min/max registers, one FIR shared by both streams
+   * - Coefficient table
+     - ``hre_coef_rom``
+     - core_clk
+     - 16 phases by TAPS coefficients, generated with the reference model
+   * - Raster formatter
+     - ``hre_raster``
+     - core_clk
+     - Column buffers, window interleave, skid buffer on the output port
+   * - Register file
+     - ``hre_regfile``
+     - axi_clk
+     - AXI4-Lite slave, configuration, status, events and interrupt, index window
+
+Wrappers stand around every macro and special cell: ``hre_bank_ram`` and ``hre_index_ram`` around the SRAMs,
+``hre_clock_gate`` around sky130_fd_sc_hd__sdlclkp, ``hre_sync`` for data synchronisers, and ``hre_reset_sync`` for
+reset synchronisers.
+
+TAPS is the one sizing parameter. It is even, from 6 to 10, and is chosen after the first synthesis to bring the
+block nearest 38,000 cells.
+
+Data flow
+---------
+
+A word enters the acquisition input register on acq_clk, goes through the crossing FIFO, and leaves it on core_clk
+into the write packer. The packer gives it the next ring address of the open segment and offers it to the bank
+scheduler as the new write. The scheduler writes it through port 0 of its bank, or parks it for one cycle.
+
+A replay starts when software writes the stream's start bit. The replay controller reads the segment's index entry,
+then issues one read a cycle in position order, as far as its credits allow. The scheduler grants reads to free bank
+ports, the bank slices return the words, and the return path puts each stream's words back in order. The resampler
+control turns the words into columns, the four resamplers compute them, and the raster formatter sends them.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Port 0
+     - Port 1
+   * - u_bank0 to u_bank7
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - writes, and reads when both streams want the bank
+     - reads
+   * - u_index
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - packer writes, replay look-ups, AXI reads
+     - tied inactive
+
+Ring address bits 2:0 select the bank and bits 11:3 the row, so consecutive words lie in different banks. The index
+holds two words per segment, at addresses 2k and 2k+1 for segment k.
+
+Every macro input is driven by a request register without reset. Chip selects are cleared synchronously. Read data
+changes after the falling edge of the macro clock and is captured by a register beside the dout pins at the next rising
+edge. A read and a write to one bank address are never granted in the same cycle (see the lost-word rule). The index
+port performs one access a cycle, so accesses to it never collide.
+
+Ring and segments
+-----------------
+
+The segment count is 2 to the power SEG_LOG2 (1 to 128), and each segment holds 4096 >> SEG_LOG2 words (4,096 down to
+32, always a multiple of eight). Segment k occupies ring addresses k x length to (k + 1) x length - 1. The
+configuration in SEG_CONFIG is copied at each start and stays in force until the next start. This copy is the active
+configuration, which replay uses as well.
+
+Recording starts when RUN is written from 0 to 1. The packer first clears word 0 of all 128 index entries, one a
+cycle, and discards the words that it pops meanwhile. It then opens segment 0. Words popped while RUN is 0 are
+discarded too.
+
+An open segment is written from its offset 0 upwards. The write offset wraps inside the segment, so the packer circles
+within it until the segment closes and every earlier segment survives. The first word whose trigger bit is set, once
+the segment is open, is the trigger word. Triggers on later words of the segment are ignored. After the trigger word
+the packer writes POST more words, and the segment closes with the last of them (at once if POST is 0). POST values of
+the segment length or more act as the length minus one.
+
+On closing, the packer writes the two words of the segment's index entry, word 0 first. The full bit is set when the
+segment has taken at least its length in words since it opened, including a segment that closes on its last offset
+after exactly one lap. It then opens the next segment
+(k + 1, modulo the count). In single mode (CTRL.SINGLE, copied at the start like SEG_CONFIG) recording stops after the last segment of the
+count has closed. Otherwise it continues, and a reopened segment is overwritten from its offset 0.
+
+When RUN is written 0 while recording, the open segment is abandoned. If that segment had been reopened over an older
+record, the packer clears word 0 of its entry, since part of the record is already overwritten. Word 1 of an entry is
+never cleared.
+
+.. list-table:: Index entry
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 11:0
+     - Ring address of the trigger word
+   * - 0
+     - 23:12
+     - Ring address of the last word
+   * - 0
+     - 24
+     - Full: the segment was filled at least once before closing
+   * - 0
+     - 31
+     - Valid
+   * - 1
+     - 31:0
+     - Time stamp: the number of words recorded since the start, before the trigger word
+
+A record spans positions relative to its trigger word (position 0). The last word is position
+hi = (last - trigger) mod length. The first is lo = hi - length + 1 for a full segment and lo = -(trigger offset) for
+one that was not full, because that segment was written from its offset 0. A position p lies at ring address
+base + ((trigger offset + p) mod length).
+
+Every word recorded advances the time stamp counter, which is cleared at each start. Words discarded while the index
+is cleared or while RUN is 0 are not counted.
+
+Replay
+------
+
+Each stream is configured with a segment, a signed offset S from the trigger, a column count N and a step in samples
+per column with four fraction bits (1/16 to 255 15/16). The registers are copied when the stream starts, so writes
+during a replay take effect at the next start. A start while the stream is busy is ignored. A segment number beyond
+the active count is taken modulo the count. A column count of 0 acts as 1, and a step of 0 acts as one sample per column (0x010).
+
+At the start the controller reads word 0 of the segment's index entry through the index port. It then computes the
+read positions of the window in order, clamps each to the record's range [lo, hi], and reads the clamped position's
+ring address. Clamping repeats the edge sample, so a window that reaches past either end of the record completes.
+
+With a step of 1 or more (decimation), column c covers positions S + floor(c x step) to S + floor((c + 1) x step) - 1,
+and the window reads positions S to S + floor(N x step) - 1 once each. The column is the minimum and the maximum of
+each channel over its samples.
+
+With a step below 1 (interpolation), column c lies at position S + c x step. Its integer part i and its phase
+(the four fraction bits) select TAPS samples, at positions i - (TAPS/2 - 1) to i + TAPS/2, and one row of the
+coefficient table. The window reads positions S - (TAPS/2 - 1) to S + floor((N - 1) x step) + TAPS/2 once each, so
+that the first and last columns have their whole filter history. Minimum and maximum of the column are both the filter
+output.
+
+Records being overwritten
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In continuous mode the packer may reopen the segment that a stream replays. The write packer keeps a claimed count,
+the number of words given an address since the open segment was opened (a word is counted when it leaves the FIFO,
+before it is written or parked). The claimed count saturates at the segment length.
+
+A stream's record is being overwritten when its segment was open at the look-up or has been opened since. A read of
+such a record is lost when the segment has closed again since, when recording has stopped since, when the claimed
+count has reached the segment length,
+or when the word's segment offset is below the claimed count plus two. The check is made one cycle before the grant,
+and the margin of two covers the words that can leave the FIFO in that time. Once a read of a window is lost, every
+later read of that window is lost too.
+
+A lost read uses no bank port and returns a zero word through the same pipeline. The window therefore completes with
+all its columns, those from the first lost word on are computed from zeros, and the stream's LOST event is set. A read
+is never answered with a word of a newer lap.
+
+A stream also sees a lost record when the segment's entry is not valid (never closed since the start). Every read of
+such a window is lost.
+
+Bank scheduling and the read pipeline
+-------------------------------------
+
+Each cycle the scheduler sees the parked write, the new write at the packer's output, and the window of each stream:
+its two oldest reads that are not yet granted. Each stream gets at most one grant a cycle. Port 1 of a bank serves reads
+only, port 0 serves both.
+
+The grants of a cycle are decided in this order:
+
+1. The parked write takes port 0 of its bank.
+2. A stream whose oldest read was skipped in the previous cycle takes port 1 of that read's bank.
+3. The oldest read of each other stream, main before zoom, takes port 1 of its bank if free, else port 0 if free.
+4. A stream whose oldest read found both ports taken may have its second read granted, port 1 first, then port 0.
+   The oldest read is then marked skipped.
+5. The new write takes port 0 of its bank if free. Otherwise it is parked.
+
+A lost read is granted at once, when it is the oldest, and uses no port. A second read is never granted before a lost
+oldest read.
+
+Rule 2 always finds port 1 free, since two skipped reads can never wait on one bank: a read is skipped only when the
+other stream holds port 1 of that bank. A skipped read is therefore granted in the next cycle, and no read lags a
+younger one of its stream by more than one cycle. The parked write always drains in the cycle after it was parked, so
+the park buffer holds one write and the packer pops a word every cycle in which the FIFO has one. Both bounds are
+checked by the pipeline model and asserted in the RTL.
+
+The read pipeline is counted from the grant in cycle 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 1
+     - Request registers at the bank (address, chip select, stream and order tag)
+   * - 2
+     - The macro samples the request, read data appears after the falling edge
+   * - 3
+     - Capture register beside the dout row
+   * - 4
+     - Resampler input register through the gather, when the word is in order; otherwise the reorder buffer
+   * - 5
+     - Resampler input register from the reorder buffer
+
+A word arrives in order when every older read of its stream has already reached the input register, or arrives in the
+same cycle through the bypass. Only a word granted ahead of an older one waits in the reorder buffer, for one cycle at
+most, and reaches the input register at edge 6. Every read therefore reaches the resampler's input register within six
+cycles of its grant. The reorder buffer holds one word per stream.
+
+Cycle 0 holds the arbitration and the wires from the scheduler in the spine to the farthest bank's request registers.
+Cycle 3 holds the gather from the capture registers up the spine to the resampler input registers in the north band.
+
+Credits
+~~~~~~~
+
+Behind each stream's input register stands an elastic buffer of eight words. A stream issues a read only when the
+words in flight from grant to input register, the word in the input register and those in the elastic buffer number
+fewer than eight. Raster backpressure therefore stops reads and never writes.
+
+Resampler
+---------
+
+Each of the four resamplers handles one channel (acquisition word bits 8c+7:8c for channel c) of both streams. It holds
+for each stream the input register, the elastic buffer, a delay line of TAPS samples and the minimum and maximum
+registers. One FIR datapath is shared by both streams, because both streams use one phase for all four channels of a
+column and the resampler control decides which stream evaluates in a cycle.
+
+The coefficient table holds 16 phases of TAPS signed 10-bit coefficients, scaled so that each phase sums to 256. Phase 0
+is 256 on tap TAPS/2 - 1 and 0 elsewhere, so interpolation at whole positions returns the sample. The other phases are a
+windowed-sinc design computed by the reference model's generator, which also writes ``rtl/hre_coef_rom.v``.
+
+The filter output is y = saturate((sum of coefficient x sample + 128) >> 8), with an arithmetic shift and saturation to
+-128 and 127. The datapath is pipelined so that no stage holds more than about six adder levels.
+
+In decimation a word updates the stream's minimum and maximum registers and leaves the elastic buffer in the same
+cycle, up to one word a cycle for each stream. The column is complete with its last word.
+
+In interpolation a word is shifted into the delay line when no column still needs the line as it is. After the shift
+the control evaluates every column whose window ends on that word, one a cycle. The two streams take turns on the FIR
+when both have a column to evaluate.
+
+A column is started only when the raster formatter's column buffer for its stream has room, counting the columns in the
+FIR pipeline.
+
+Raster formatter
+----------------
+
+Each stream has a column buffer of four columns. The formatter sends at most one column a cycle through a two-entry
+skid buffer, so ras_valid and ras_data come straight from registers and ras_ready is registered once.
+
+Within a window the columns leave in ascending order, the first with ras_first and the last with ras_last. Main and zoom
+columns interleave. When both buffers hold a column, the formatter alternates, and main goes first after reset. The bit
+order of ras_data is given in the interface description.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Reaches
+   * - core_clk
+     - 12.5 ns
+     - port
+     - all core logic and every SRAM clock pin
+   * - axi_clk
+     - 25 ns
+     - port, core_clk divided by 2 outside the block, rising edges aligned
+     - the register file
+   * - acq_clk
+     - 13.0208 ns
+     - port, asynchronous
+     - the acquisition input register and the FIFO's write side
+
+axi_clk is defined as a generated clock of core_clk on its own port. Paths between the register file and the core are
+timed as synchronous, and the two trees are built to the same insertion delay.
+
+acq_clk is asynchronous to the others. The crossings are the FIFO's Gray pointers and its drop count (each a
+two-stage synchroniser), the FIFO's storage (read under the synchronised write pointer) and the reset synchronisers.
+Each crossing is bounded by a maximum delay of one core period with the hold check removed.
+
+Events from the core domain are held until the register file has taken them, so a one-cycle event can never fall
+between two axi_clk edges. Commands from the register file to the core are toggles, which the core compares with its
+own copy.
+
+Resets
+------
+
+Both reset ports are active low. Their assertion and their release are both synchronised, so that no register and no
+macro pin changes close to a clock edge because of a reset.
+
+core_rst_n passes a three-stage synchroniser in each domain. In the core domain the second stage blocks new bank and
+index requests, so that every chip select is inactive at the next edge, and the third stage clears the core registers.
+The FIFO's core side stops popping before its write side is cleared. In the acquisition domain the same reset clears
+the FIFO's write pointer and drop count, and in the AXI domain the register file. The SRAM contents are kept, and so
+are the index entries that have been written. The open segment, a parked write, replays in progress, the FIFO's
+contents and all configuration are lost.
+
+acq_rst_n passes a two-stage synchroniser in the acquisition domain. While it is active the input register is cleared
+and nothing is pushed. Words already in the FIFO drain, and the core carries on, so no segment advances for lack of
+words. Only the words presented during the reset, and up to two edges before it took effect, are lost.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Reason
+   * - core_rst_n
+     - 8 core_clk cycles (4 axi_clk cycles)
+     - three stages in the core and acquisition domains and in the register file's, with one cycle of margin
+   * - acq_rst_n
+     - 4 acq_clk cycles
+     - two synchroniser stages, the input register, and one cycle of margin
+
+After core_rst_n rises, the register file accepts its first AXI transfer at the third axi_clk edge, and acquisition
+words are accepted at the fourth acq_clk edge. Recording still needs RUN to be written.
+
+Modes and test
+--------------
+
+The modes are ``func`` and ``shift``. In shift, scan_en and test_mode are 1 and all three clocks run at 20 MHz. Every
+clock gate passes the clock through its test enable, test_mode bypasses the reset synchronisers, and test_mode holds
+every SRAM chip select inactive.
+
+Every flip-flop becomes a scan flop after synthesis, and eight chains are stitched by location: chain 0 for the
+acquisition domain, chain 1 for the register file and chains 2 to 7 for the core domain. No chain ends on a
+synchroniser's first stage. The scan ports stand in the RTL with their outputs tied low until stitching.
+
+Registers that load under an enable are clock gated in every unit, through ``hre_clock_gate``.
+
+Floorplan
+---------
+
+The outline is a portrait rectangle of about 1.5:1. The macros alone take 2.47 mm2. Its area is set so that standard
+cells fill 45% of the core left after the macros, their halos and the keep-out.
+
+.. list-table:: Regions, south to north
+   :header-rows: 1
+
+   * - Region
+     - Height
+     - Holds
+   * - South strip
+     - at least 70 um
+     - the bottom row's port-0 registers, AXI and scan pin access
+   * - Four bank rows and three channels
+     - 4 x 416.54 um plus channels of at least 70 um
+     - request and capture registers beside each pin edge
+   * - North band
+     - at least 490 um
+     - index macro, write packer, resamplers, raster formatter
+
+- The banks form two columns of four, with margins of at least 30 um to the west and east core edges. The west column
+  is mirrored, so that both columns' port-0 sides face a central spine of about 180 um.
+- The spine holds the gather and the clock trunks. Its north half holds the scheduler, the reorder buffers and the
+  replay controllers, its south end the register file beside the AXI pins.
+- The index macro stands against the north edge at the west, port-0 edge facing south. The write packer and FIFO sit by
+  the acquisition pins on the west edge, the resamplers across the middle of the band, and the raster formatter at the
+  east under the keep-out, by the raster pins.
+- The 300 um square at the north-east corner is a placement and routing blockage on every layer, and the grid stops
+  at its edge.
+- No region is planned above 60% cell density.
+- Signals route on met1 to met4. The grid is met1 rails with met4 and met5 straps, and met5 straps cross the macros.
+
+The first estimate, with about 0.47 mm2 of cells after scan, tree and repair, is near 1,600 um by 2,450 um. The outline
+is recomputed from the placed cell area and fixed at RTL freeze.
