@@ -178,10 +178,11 @@ its record is lost.
 AXI4-Lite port
 --------------
 
-The slave has one write and one read in progress at most. A write is accepted when AWVALID and WVALID are both high:
-AWREADY and WREADY rise together for one cycle, and BVALID follows one cycle later. A read is accepted with ARREADY for
-one cycle. RVALID follows one cycle later for a register, and after the index port has answered for the index window
-(at most eight cycles later). All ready signals are low while the register file is in reset.
+The slave has one write and one read in progress at most. A write is accepted when AWVALID and WVALID are both high.
+AWREADY and WREADY rise together for one cycle in the cycle after both are seen, and BVALID follows one cycle later. A read is accepted with ARREADY for
+one cycle. RVALID follows one cycle later for a register, and for the index window once the index port has answered. That takes
+about four cycles when the port is free, and longer while the packer clears or closes segments or a replay looks up
+its entry. All ready signals are low while the register file is in reset.
 
 Addresses are byte addresses, and the two low bits are ignored. WSTRB selects the bytes that a write changes. The
 response is OKAY, or SLVERR for a write to a read-only or unmapped address and for a read of an unmapped address

@@ -136,18 +136,19 @@ discarded too.
 An open segment is written from its offset 0 upwards. The write offset wraps inside the segment, so the packer circles
 within it until the segment closes and every earlier segment survives. The first word whose trigger bit is set, once
 the segment is open, is the trigger word. Triggers on later words of the segment are ignored. After the trigger word
-the packer writes POST more words, and the segment closes with the last of them (at once if POST is 0). POST values of
+the packer writes POST more words, and the segment closes with the last of them (at once if POST is 0). With POST 0 a
+trigger on the first word of a segment is followed by one more word, so that closes, each with two index writes, are
+at least two cycles apart. POST values of
 the segment length or more act as the length minus one.
 
 On closing, the packer writes the two words of the segment's index entry, word 0 first. The full bit is set when the
 segment has taken at least its length in words since it opened, including a segment that closes on its last offset
 after exactly one lap. It then opens the next segment
-(k + 1, modulo the count). In single mode (CTRL.SINGLE, copied at the start like SEG_CONFIG) recording stops after the last segment of the
-count has closed. Otherwise it continues, and a reopened segment is overwritten from its offset 0.
+(k + 1, modulo the count). In single mode (CTRL.SINGLE, read when the last segment of the count closes) recording stops after that segment has
+closed. Otherwise it continues, and a reopened segment is overwritten from its offset 0.
 
-When RUN is written 0 while recording, the open segment is abandoned. If that segment had been reopened over an older
-record, the packer clears word 0 of its entry, since part of the record is already overwritten. Word 1 of an entry is
-never cleared.
+When RUN is written 0 while recording, the open segment is abandoned. If it has taken any word, the packer clears word
+0 of its entry, since part of an older record there may already be overwritten. Word 1 of an entry is never cleared.
 
 .. list-table:: Index entry
    :header-rows: 1
@@ -212,8 +213,10 @@ A stream's record is being overwritten when its segment was open at the look-up 
 such a record is lost when the segment has closed again since, when recording has stopped since, when the claimed
 count has reached the segment length,
 or when the word's segment offset is below the claimed count plus two. The check is made one cycle before the grant,
-and the margin of two covers the words that can leave the FIFO in that time. Once a read of a window is lost, every
-later read of that window is lost too.
+and the margin of two covers the words that can leave the FIFO in that time. A segment that reopens in the grant cycle
+itself is caught by taking reads at offsets 0 and 1 as lost in that cycle. A read that a younger one has passed keeps
+its verdict until its own grant in the next cycle. A change of the segment size by a new start during a window makes
+every later read lost. Once a read of a window is lost, every later read of that window is lost too.
 
 A lost read uses no bank port and returns a zero word through the same pipeline. The window therefore completes with
 all its columns, those from the first lost word on are computed from zeros, and the stream's LOST event is set. A read
@@ -234,8 +237,8 @@ The grants of a cycle are decided in this order:
 1. The parked write takes port 0 of its bank.
 2. A stream whose oldest read was skipped in the previous cycle takes port 1 of that read's bank.
 3. The oldest read of each other stream, main before zoom, takes port 1 of its bank if free, else port 0 if free.
-4. A stream whose oldest read found both ports taken may have its second read granted, port 1 first, then port 0.
-   The oldest read is then marked skipped.
+4. A stream whose oldest read found both ports taken may have its second read granted, port 1 first, then port 0,
+   main before zoom. The oldest read is then marked skipped.
 5. The new write takes port 0 of its bank if free. Otherwise it is parked.
 
 A lost read is granted at once, when it is the oldest, and uses no port. A second read is never granted before a lost
@@ -268,7 +271,8 @@ The read pipeline is counted from the grant in cycle 0:
 A word arrives in order when every older read of its stream has already reached the input register, or arrives in the
 same cycle through the bypass. Only a word granted ahead of an older one waits in the reorder buffer, for one cycle at
 most, and reaches the input register at edge 6. Every read therefore reaches the resampler's input register within six
-cycles of its grant. The reorder buffer holds one word per stream.
+cycles of its grant. The reorder buffer holds one word per stream. After an out-of-order pair the words that follow keep passing through
+the buffer, one edge later, until the stream has a cycle without an arrival, and they stay within the same bound.
 
 Cycle 0 holds the arbitration and the wires from the scheduler in the spine to the farthest bank's request registers.
 Cycle 3 holds the gather from the capture registers up the spine to the resampler input registers in the north band.
@@ -276,9 +280,9 @@ Cycle 3 holds the gather from the capture registers up the spine to the resample
 Credits
 ~~~~~~~
 
-Behind each stream's input register stands an elastic buffer of eight words. A stream issues a read only when the
-words in flight from grant to input register, the word in the input register and those in the elastic buffer number
-fewer than eight. Raster backpressure therefore stops reads and never writes.
+Behind each stream's input register stands an elastic buffer of eight words. A stream offers its oldest read only when the
+words granted and not yet popped from the elastic buffer number fewer than eight, and its second read only when they
+number fewer than seven, so that a skipped read always has its credit in the next cycle. Raster backpressure therefore stops reads and never writes.
 
 Resampler
 ---------
@@ -379,8 +383,8 @@ words. Only the words presented during the reset, and up to two edges before it 
      - 4 acq_clk cycles
      - two synchroniser stages, the input register, and one cycle of margin
 
-After core_rst_n rises, the register file accepts its first AXI transfer at the third axi_clk edge, and acquisition
-words are accepted at the fourth acq_clk edge. Recording still needs RUN to be written.
+After core_rst_n rises, the register file leaves reset at the third axi_clk edge and its ready signals can first rise
+two edges later, since they are registered. Acquisition words are accepted from the fourth acq_clk edge. Recording still needs RUN to be written.
 
 Modes and test
 --------------

@@ -83,7 +83,6 @@ class Packer:
         self.word_count = 0
         self.closed_count = 0
         self.open_segment = 0
-        self.abandoned = set()
         self._reset_segment()
 
     def _reset_segment(self):
@@ -102,12 +101,13 @@ class Packer:
         self.word_count = 0
         self.closed_count = 0
         self.open_segment = 0
-        self.abandoned = set()
         self._reset_segment()
 
     def stop(self):
-        if self.recording and self.entry_valid(self.open_segment):
-            self.abandoned.add(self.open_segment)
+        # An abandoned segment that took words may have overwritten part of an
+        # older record, so its word 0 is cleared.
+        if self.recording and self.claimed > 0:
+            self.index[2 * self.open_segment] = 0
         self.recording = False
 
     # Recording
@@ -123,6 +123,10 @@ class Packer:
             self.trigger_address = address
             self.trigger_stamp = self.word_count
             self.post_left = self.config.post_words
+            # With POST 0 a trigger on a segment's first word is followed by
+            # one more word, so that closes stay two cycles apart.
+            if self.post_left == 0 and self.claimed == 0:
+                self.post_left = 1
             closing = self.post_left == 0
         elif self.trigger_address is not None:
             self.post_left -= 1
@@ -144,7 +148,6 @@ class Packer:
         word0 = (1 << VALID_BIT) | (int(full) << FULL_BIT) | (last_address << 12) | self.trigger_address
         self.index[2 * self.open_segment] = word0
         self.index[2 * self.open_segment + 1] = self.trigger_stamp
-        self.abandoned.discard(self.open_segment)
         self.closed_count += 1
 
         last_of_count = self.open_segment == self.config.count - 1
@@ -292,10 +295,6 @@ def replay(packer, window, taps, live=False):
     either the one predicted from the record or computed with zeros from
     some read on. The case generator replays such records only with the
     acquisition stopped, and expects every column exactly.
-
-    A record whose open segment was abandoned by RUN written 0, after an
-    earlier lap had closed it, is flagged too, because its entry is still
-    valid while its words belong partly to the newer lap.
     """
     result = Replay(window=window)
     config = packer.config
@@ -306,10 +305,6 @@ def replay(packer, window, taps, live=False):
     # Index look-up
     open_now = packer.recording and packer.open_segment == segment
     may_open = packer.recording and (not config.single or segment >= packer.open_segment)
-    if segment in packer.abandoned:
-        result.flagged = True
-        result.reason = "open segment abandoned with an older valid entry"
-        return result
     if live and may_open:
         result.flagged = True
         result.reason = "record may be overwritten during the replay"

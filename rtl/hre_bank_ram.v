@@ -1,0 +1,122 @@
+// One history bank with its request registers, capture registers and read tag pipeline.
+module hre_bank_ram (
+    input          clk,
+    input          test_mode,
+    input          block_n,
+
+    // GRANTS FROM THE SCHEDULER
+    input  [5:0]   p0_select,
+    input  [3:0]   p1_select,
+    input  [35:0]  read_rows,
+    input  [7:0]   read_seqs,
+    input  [8:0]   park_row,
+    input  [31:0]  park_data,
+    input  [8:0]   new_row,
+    input  [31:0]  new_data,
+
+    // RETURNED READS
+    output         p0_ret_valid,
+    output [2:0]   p0_ret_tag,
+    output [31:0]  p0_ret_data,
+    output         p1_ret_valid,
+    output [2:0]   p1_ret_tag,
+    output [31:0]  p1_ret_data
+);
+
+    // REQUEST SELECTION
+    wire [8:0] main0_row = read_rows[8:0];
+    wire [8:0] main1_row = read_rows[17:9];
+    wire [8:0] zoom0_row = read_rows[26:18];
+    wire [8:0] zoom1_row = read_rows[35:27];
+
+    wire       p0_any = |p0_select;
+    wire       p0_write = p0_select[4] | p0_select[5];
+    wire [8:0] p0_row = ({9{p0_select[0]}} & main0_row) | ({9{p0_select[1]}} & main1_row) | ({9{p0_select[2]}} & zoom0_row) | ({9{p0_select[3]}} & zoom1_row) | ({9{p0_select[4]}} & park_row) | ({9{p0_select[5]}} & new_row);
+    wire [31:0] p0_data = ({32{p0_select[4]}} & park_data) | ({32{p0_select[5]}} & new_data);
+    wire       p0_stream = p0_select[2] | p0_select[3];
+    wire [1:0] p0_seq = ({2{p0_select[0]}} & read_seqs[1:0]) | ({2{p0_select[1]}} & read_seqs[3:2]) | ({2{p0_select[2]}} & read_seqs[5:4]) | ({2{p0_select[3]}} & read_seqs[7:6]);
+
+    wire       p1_any = |p1_select;
+    wire [8:0] p1_row = ({9{p1_select[0]}} & main0_row) | ({9{p1_select[1]}} & main1_row) | ({9{p1_select[2]}} & zoom0_row) | ({9{p1_select[3]}} & zoom1_row);
+    wire       p1_stream = p1_select[2] | p1_select[3];
+    wire [1:0] p1_seq = ({2{p1_select[0]}} & read_seqs[1:0]) | ({2{p1_select[1]}} & read_seqs[3:2]) | ({2{p1_select[2]}} & read_seqs[5:4]) | ({2{p1_select[3]}} & read_seqs[7:6]);
+
+    // REQUEST REGISTERS
+    // Address, data and write enable have no reset, so a reset can never reach a macro pin near its clock edge.
+    reg        p0_enable;
+    reg        p0_we;
+    reg [8:0]  p0_addr;
+    reg [31:0] p0_wdata;
+    reg [2:0]  p0_tag;
+    reg        p1_enable;
+    reg [8:0]  p1_addr;
+    reg [2:0]  p1_tag;
+
+    always @(posedge clk) begin
+        p0_enable <= block_n & p0_any;
+        p0_we <= p0_write;
+        p0_addr <= p0_row;
+        p0_wdata <= p0_data;
+        p0_tag <= {p0_stream, p0_seq};
+        p1_enable <= block_n & p1_any;
+        p1_addr <= p1_row;
+        p1_tag <= {p1_stream, p1_seq};
+    end
+
+    // MACRO
+    wire [31:0] dout0;
+    wire [31:0] dout1;
+
+    sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+        .clk0   (clk),
+        .csb0   (~p0_enable | test_mode),
+        .web0   (~p0_we),
+        .wmask0 (4'hF),
+        .addr0  (p0_addr),
+        .din0   (p0_wdata),
+        .dout0  (dout0),
+        .clk1   (clk),
+        .csb1   (~p1_enable | test_mode),
+        .addr1  (p1_addr),
+        .dout1  (dout1)
+    );
+
+    // TAG PIPELINE
+    reg        p0_read_macro;
+    reg [2:0]  p0_tag_macro;
+    reg        p1_read_macro;
+    reg [2:0]  p1_tag_macro;
+    reg        p0_read_capture;
+    reg [2:0]  p0_tag_capture;
+    reg        p1_read_capture;
+    reg [2:0]  p1_tag_capture;
+
+    always @(posedge clk) begin
+        p0_read_macro <= block_n & p0_enable & ~p0_we;
+        p0_tag_macro <= p0_tag;
+        p1_read_macro <= block_n & p1_enable;
+        p1_tag_macro <= p1_tag;
+        p0_read_capture <= block_n & p0_read_macro;
+        p0_tag_capture <= p0_tag_macro;
+        p1_read_capture <= block_n & p1_read_macro;
+        p1_tag_capture <= p1_tag_macro;
+    end
+
+    // CAPTURE REGISTERS
+    // Read data changes after the falling edge, so these load every cycle beside the dout pins and the valid bit qualifies them.
+    reg [31:0] p0_capture;
+    reg [31:0] p1_capture;
+
+    always @(posedge clk) begin
+        p0_capture <= dout0;
+        p1_capture <= dout1;
+    end
+
+    assign p0_ret_valid = p0_read_capture;
+    assign p0_ret_tag = p0_tag_capture;
+    assign p0_ret_data = p0_capture;
+    assign p1_ret_valid = p1_read_capture;
+    assign p1_ret_tag = p1_tag_capture;
+    assign p1_ret_data = p1_capture;
+
+endmodule

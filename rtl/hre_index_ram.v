@@ -1,0 +1,53 @@
+// Segment index macro with its request and capture registers, used on port 0 only.
+module hre_index_ram (
+    input          clk,
+    input          test_mode,
+    input          block_n,
+    input          req,
+    input          we,
+    input  [7:0]   addr,
+    input  [31:0]  wdata,
+    output [31:0]  rdata
+);
+
+    // REQUEST REGISTERS
+    // Address, data and write enable have no reset, so a reset can never reach a macro pin near its clock edge.
+    reg        request_enable;
+    reg        request_we;
+    reg [7:0]  request_addr;
+    reg [31:0] request_wdata;
+
+    always @(posedge clk) begin
+        request_enable <= block_n & req;
+        request_we <= we;
+        request_addr <= addr;
+        request_wdata <= wdata;
+    end
+
+    // MACRO
+    wire [31:0] dout0;
+
+    sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+        .clk0   (clk),
+        .csb0   (~request_enable | test_mode),
+        .web0   (~request_we),
+        .wmask0 (4'hF),
+        .addr0  (request_addr),
+        .din0   (request_wdata),
+        .dout0  (dout0),
+        .clk1   (clk),
+        .csb1   (1'b1),
+        .addr1  (8'd0),
+        .dout1  ()
+    );
+
+    // CAPTURE REGISTER
+    reg [31:0] capture;
+
+    always @(posedge clk) begin
+        capture <= dout0;
+    end
+
+    assign rdata = capture;
+
+endmodule

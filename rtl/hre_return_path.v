@@ -1,0 +1,193 @@
+// Read return path that gathers the bank ports into two streams and restores the read order of each.
+module hre_return_path (
+    input           clk,
+    input           reset_n,
+    input           test_enable,
+
+    // BANK PORTS
+    input  [15:0]   port_valid,
+    input  [47:0]   port_tag,
+    input  [511:0]  port_data,
+
+    // LOST READS AT GRANT
+    input  [1:0]    lost_grant,
+    input  [3:0]    lost_seqs,
+
+    // STREAMS TO THE RESAMPLERS
+    output          main_valid,
+    output [31:0]   main_data,
+    output          zoom_valid,
+    output [31:0]   zoom_data
+);
+
+    // LOST READ DELAY LINE
+    // A lost read takes no bank port, so it is delayed here to arrive as a zero word with the bank reads of its grant cycle.
+    reg [1:0] lost_valid_request;
+    reg [1:0] lost_valid_macro;
+    reg [1:0] lost_valid_capture;
+    reg [3:0] lost_seq_request;
+    reg [3:0] lost_seq_macro;
+    reg [3:0] lost_seq_capture;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            lost_valid_request <= 2'b00;
+            lost_valid_macro <= 2'b00;
+            lost_valid_capture <= 2'b00;
+        end else begin
+            lost_valid_request <= lost_grant;
+            lost_valid_macro <= lost_valid_request;
+            lost_valid_capture <= lost_valid_macro;
+        end
+    end
+
+    always @(posedge clk) begin
+        lost_seq_request <= lost_seqs;
+        lost_seq_macro <= lost_seq_request;
+        lost_seq_capture <= lost_seq_macro;
+    end
+
+    // GATHER
+    // At most one port carries a given stream's word in a cycle, so the gather is an AND-OR chain along the spine.
+    wire [16:0]  main_valid_chain;
+    wire [33:0]  main_seq_chain;
+    wire [543:0] main_data_chain;
+    wire [16:0]  zoom_valid_chain;
+    wire [33:0]  zoom_seq_chain;
+    wire [543:0] zoom_data_chain;
+
+    assign main_valid_chain[0] = lost_valid_capture[0];
+    assign main_seq_chain[1:0] = {2{lost_valid_capture[0]}} & lost_seq_capture[1:0];
+    assign main_data_chain[31:0] = 32'd0;
+    assign zoom_valid_chain[0] = lost_valid_capture[1];
+    assign zoom_seq_chain[1:0] = {2{lost_valid_capture[1]}} & lost_seq_capture[3:2];
+    assign zoom_data_chain[31:0] = 32'd0;
+
+    genvar port;
+    generate
+        for (port = 0; port < 16; port = port + 1) begin : g_port
+            wire main_hit = port_valid[port] & ~port_tag[3*port+2];
+            wire zoom_hit = port_valid[port] & port_tag[3*port+2];
+
+            assign main_valid_chain[port+1] = main_valid_chain[port] | main_hit;
+            assign main_seq_chain[2*port+2 +: 2] = main_seq_chain[2*port +: 2] | ({2{main_hit}} & port_tag[3*port +: 2]);
+            assign main_data_chain[32*port+32 +: 32] = main_data_chain[32*port +: 32] | ({32{main_hit}} & port_data[32*port +: 32]);
+            assign zoom_valid_chain[port+1] = zoom_valid_chain[port] | zoom_hit;
+            assign zoom_seq_chain[2*port+2 +: 2] = zoom_seq_chain[2*port +: 2] | ({2{zoom_hit}} & port_tag[3*port +: 2]);
+            assign zoom_data_chain[32*port+32 +: 32] = zoom_data_chain[32*port +: 32] | ({32{zoom_hit}} & port_data[32*port +: 32]);
+        end
+    endgenerate
+
+    wire [1:0]  arrival_valid = {zoom_valid_chain[16], main_valid_chain[16]};
+    wire [3:0]  arrival_seq = {zoom_seq_chain[33:32], main_seq_chain[33:32]};
+    wire [63:0] arrival_data = {zoom_data_chain[543:512], main_data_chain[543:512]};
+
+    // REORDER BUFFER PER STREAM
+    wire [1:0]  out_valid;
+    wire [63:0] out_data;
+
+    genvar stream;
+    generate
+        for (stream = 0; stream < 2; stream = stream + 1) begin : g_stream
+            reg  [1:0]  expected;
+            reg         held_valid;
+            reg  [1:0]  held_seq;
+            reg  [31:0] held_data;
+
+            wire        arrival = arrival_valid[stream];
+            wire [1:0]  seq = arrival_seq[2*stream +: 2];
+            wire [31:0] data = arrival_data[32*stream +: 32];
+            wire        held_next = held_valid & (held_seq == expected);
+            wire        held_waiting = held_valid & ~held_next;
+            wire        arrival_next = arrival & (seq == expected);
+            wire        held_load = arrival & ~held_waiting;
+
+            assign out_valid[stream] = held_next | arrival_next;
+            assign out_data[32*stream +: 32] = held_next ? held_data : data;
+
+            // Order state
+            always @(posedge clk or negedge reset_n) begin
+                if (!reset_n) begin
+                    expected <= 2'd0;
+                    held_valid <= 1'b0;
+                end else begin
+                    expected <= expected + {1'b0, out_valid[stream]};
+                    held_valid <= held_waiting | (arrival & (held_next | ~arrival_next));
+                end
+            end
+
+            // Buffered word
+            wire held_clk;
+
+            hre_clock_gate u_held_gate (
+                .clk         (clk),
+                .enable      (held_load),
+                .test_enable (test_enable),
+                .gated_clk   (held_clk)
+            );
+
+            always @(posedge held_clk) begin
+                held_seq <= seq;
+                held_data <= data;
+            end
+
+`ifndef SYNTHESIS
+            // Assertions
+            // A word's grant cycle is its arrival cycle minus the three cycles of the bank pipeline.
+            reg [3:0]  pending;
+            reg [31:0] cycle;
+            reg [31:0] grant_cycle [0:3];
+            integer    entry;
+
+            always @(posedge clk or negedge reset_n) begin
+                if (!reset_n) begin
+                    pending <= 4'd0;
+                    cycle <= 32'd0;
+                end else begin
+                    assert (!(held_waiting && arrival && !arrival_next)) else $error("stream %0d reorder buffer overflow", stream);
+                    assert (!(held_waiting && held_seq != expected + 2'd1)) else $error("stream %0d buffered word more than one ahead", stream);
+                    assert (!(arrival && pending[seq])) else $error("stream %0d sequence %0d reused before delivery", stream, seq);
+                    for (entry = 0; entry < 4; entry = entry + 1) begin
+                        if (pending[entry] && !(out_valid[stream] && expected == entry[1:0])) begin
+                            assert (cycle - grant_cycle[entry] < 32'd5) else $error("stream %0d sequence %0d not delivered within six cycles of its grant", stream, entry);
+                        end
+                    end
+                    if (arrival) begin
+                        grant_cycle[seq] <= cycle - 32'd3;
+                    end
+                    pending <= (pending | ({3'd0, arrival} << seq)) & ~({3'd0, out_valid[stream]} << expected);
+                    cycle <= cycle + 32'd1;
+                end
+            end
+`endif
+        end
+    endgenerate
+
+`ifndef SYNTHESIS
+    // ONE WORD PER STREAM AND CYCLE
+    function [4:0] stream_words;
+        input zoom;
+        integer count_port;
+        begin
+            stream_words = {4'd0, lost_valid_capture[zoom]};
+            for (count_port = 0; count_port < 16; count_port = count_port + 1) begin
+                stream_words = stream_words + {4'd0, port_valid[count_port] & (port_tag[3*count_port+2] == zoom)};
+            end
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert (stream_words(1'b0) <= 5'd1) else $error("two main words in one cycle");
+            assert (stream_words(1'b1) <= 5'd1) else $error("two zoom words in one cycle");
+        end
+    end
+`endif
+
+    // OUTPUTS
+    assign main_valid = out_valid[0];
+    assign main_data = out_data[31:0];
+    assign zoom_valid = out_valid[1];
+    assign zoom_data = out_data[63:32];
+
+endmodule

@@ -1,0 +1,686 @@
+// History and zoom replay engine, top level.
+module pune_hre #(
+    parameter TAPS = 8
+) (
+    input          core_clk,
+    input          core_rst_n,
+    input          acq_clk,
+    input          acq_rst_n,
+    input          axi_clk,
+
+    // ACQUISITION
+    input          acq_valid,
+    input  [31:0]  acq_data,
+    input          acq_trig,
+
+    // RASTER
+    output         ras_valid,
+    input          ras_ready,
+    output [63:0]  ras_data,
+    output         ras_window,
+    output         ras_first,
+    output         ras_last,
+
+    // AXI4-LITE
+    input  [11:0]  axi_awaddr,
+    input          axi_awvalid,
+    output         axi_awready,
+    input  [31:0]  axi_wdata,
+    input  [3:0]   axi_wstrb,
+    input          axi_wvalid,
+    output         axi_wready,
+    output [1:0]   axi_bresp,
+    output         axi_bvalid,
+    input          axi_bready,
+    input  [11:0]  axi_araddr,
+    input          axi_arvalid,
+    output         axi_arready,
+    output [31:0]  axi_rdata,
+    output [1:0]   axi_rresp,
+    output         axi_rvalid,
+    input          axi_rready,
+    output         irq,
+
+    // SCAN
+    input          scan_en,
+    input          test_mode,
+    input  [7:0]   scan_in,
+    output [7:0]   scan_out
+);
+
+    // Chains are stitched after placement.
+    assign scan_out = 8'b0;
+
+    // RESETS
+    wire core_block_n;
+    wire core_reset_n;
+    wire axi_reset_n;
+    wire acq_ptr_reset_n;
+    wire acq_in_reset_n;
+
+    hre_reset_sync #(.STAGES(3)) u_core_reset (
+        .clk        (core_clk),
+        .test_mode  (test_mode),
+        .reset_n_in (core_rst_n),
+        .early_n    (core_block_n),
+        .reset_n    (core_reset_n)
+    );
+
+    hre_reset_sync #(.STAGES(3)) u_axi_reset (
+        .clk        (axi_clk),
+        .test_mode  (test_mode),
+        .reset_n_in (core_rst_n),
+        .early_n    (),
+        .reset_n    (axi_reset_n)
+    );
+
+    hre_reset_sync #(.STAGES(3)) u_acq_ptr_reset (
+        .clk        (acq_clk),
+        .test_mode  (test_mode),
+        .reset_n_in (core_rst_n),
+        .early_n    (),
+        .reset_n    (acq_ptr_reset_n)
+    );
+
+    hre_reset_sync #(.STAGES(2)) u_acq_reset (
+        .clk        (acq_clk),
+        .test_mode  (test_mode),
+        .reset_n_in (acq_rst_n),
+        .early_n    (),
+        .reset_n    (acq_in_reset_n)
+    );
+
+    // ACQUISITION SIDE
+    wire        push;
+    wire [32:0] push_data;
+
+    hre_acq_input u_acq_input (
+        .clk       (acq_clk),
+        .reset_n   (acq_in_reset_n),
+        .acq_valid (acq_valid),
+        .acq_data  (acq_data),
+        .acq_trig  (acq_trig),
+        .push      (push),
+        .push_data (push_data)
+    );
+
+    wire        pop;
+    wire        head_valid;
+    wire [32:0] head_data;
+    wire [4:0]  fifo_level;
+    wire [7:0]  drop_count;
+
+    hre_cdc_fifo u_fifo (
+        .wr_clk      (acq_clk),
+        .wr_reset_n  (acq_ptr_reset_n),
+        .test_enable (scan_en),
+        .push        (push),
+        .push_data   (push_data),
+        .rd_clk      (core_clk),
+        .rd_reset_n  (core_reset_n),
+        .pop         (pop),
+        .head_valid  (head_valid),
+        .head_data   (head_data),
+        .level       (fifo_level),
+        .drop_count  (drop_count)
+    );
+
+    // CONFIGURATION FROM THE REGISTER FILE
+    wire        cfg_run;
+    wire        cfg_single;
+    wire [2:0]  cfg_seg_log2;
+    wire [11:0] cfg_post;
+    wire [6:0]  main_segment;
+    wire [15:0] main_offset;
+    wire [11:0] main_columns;
+    wire [11:0] main_step;
+    wire [6:0]  zoom_segment;
+    wire [15:0] zoom_offset;
+    wire [11:0] zoom_columns;
+    wire [11:0] zoom_step;
+    wire        start_main;
+    wire        start_zoom;
+
+    // WRITE PACKER
+    wire        wr_valid;
+    wire [11:0] wr_addr;
+    wire [31:0] wr_data;
+    wire        pack_idx_req;
+    wire [7:0]  pack_idx_addr;
+    wire [31:0] pack_idx_wdata;
+    wire        recording;
+    wire        clearing;
+    wire [2:0]  act_seg_log2;
+    wire [6:0]  open_seg;
+    wire        open_pulse;
+    wire        close_pulse;
+    wire [12:0] claimed;
+    wire [15:0] closed_count;
+    wire [31:0] word_count;
+    wire        ev_seg_closed;
+    wire        ev_seq_done;
+
+    hre_write_packer u_packer (
+        .clk           (core_clk),
+        .reset_n       (core_reset_n),
+        .block_n       (core_block_n),
+        .test_enable   (scan_en),
+        .head_valid    (head_valid),
+        .head_data     (head_data),
+        .pop           (pop),
+        .cfg_run       (cfg_run),
+        .cfg_single    (cfg_single),
+        .cfg_seg_log2  (cfg_seg_log2),
+        .cfg_post      (cfg_post),
+        .wr_valid      (wr_valid),
+        .wr_addr       (wr_addr),
+        .wr_data       (wr_data),
+        .idx_req       (pack_idx_req),
+        .idx_addr      (pack_idx_addr),
+        .idx_wdata     (pack_idx_wdata),
+        .recording     (recording),
+        .clearing      (clearing),
+        .act_seg_log2  (act_seg_log2),
+        .open_seg      (open_seg),
+        .open_pulse    (open_pulse),
+        .close_pulse   (close_pulse),
+        .claimed       (claimed),
+        .closed_count  (closed_count),
+        .word_count    (word_count),
+        .ev_seg_closed (ev_seg_closed),
+        .ev_seq_done   (ev_seq_done)
+    );
+
+    // INDEX PORT AND MACRO
+    wire        main_lookup_req;
+    wire [7:0]  main_lookup_addr;
+    wire        main_lookup_gnt;
+    wire        zoom_lookup_req;
+    wire [7:0]  zoom_lookup_addr;
+    wire        zoom_lookup_gnt;
+    wire        axi_idx_req;
+    wire [7:0]  axi_idx_addr;
+    wire        axi_idx_gnt;
+    wire        idx_valid_main;
+    wire        idx_valid_zoom;
+    wire        idx_valid_axi;
+    wire [31:0] idx_rdata;
+    wire        ram_req;
+    wire        ram_we;
+    wire [7:0]  ram_addr;
+    wire [31:0] ram_wdata;
+    wire [31:0] ram_rdata;
+
+    hre_index_port u_index_port (
+        .clk        (core_clk),
+        .reset_n    (core_reset_n),
+        .pk_req     (pack_idx_req),
+        .pk_addr    (pack_idx_addr),
+        .pk_wdata   (pack_idx_wdata),
+        .main_req   (main_lookup_req),
+        .main_addr  (main_lookup_addr),
+        .main_gnt   (main_lookup_gnt),
+        .zoom_req   (zoom_lookup_req),
+        .zoom_addr  (zoom_lookup_addr),
+        .zoom_gnt   (zoom_lookup_gnt),
+        .axi_req    (axi_idx_req),
+        .axi_addr   (axi_idx_addr),
+        .axi_gnt    (axi_idx_gnt),
+        .ram_req    (ram_req),
+        .ram_we     (ram_we),
+        .ram_addr   (ram_addr),
+        .ram_wdata  (ram_wdata),
+        .ram_rdata  (ram_rdata),
+        .valid_main (idx_valid_main),
+        .valid_zoom (idx_valid_zoom),
+        .valid_axi  (idx_valid_axi),
+        .rdata      (idx_rdata)
+    );
+
+    hre_index_ram u_index (
+        .clk       (core_clk),
+        .test_mode (test_mode),
+        .block_n   (core_block_n),
+        .req       (ram_req),
+        .we        (ram_we),
+        .addr      (ram_addr),
+        .wdata     (ram_wdata),
+        .rdata     (ram_rdata)
+    );
+
+    // REPLAY CONTROLLERS
+    wire        main_rd0_valid;
+    wire [11:0] main_rd0_addr;
+    wire [1:0]  main_rd0_seq;
+    wire        main_rd0_lost;
+    wire        main_rd1_valid;
+    wire [11:0] main_rd1_addr;
+    wire [1:0]  main_rd1_seq;
+    wire        main_rd1_lost;
+    wire        main_gnt0;
+    wire        main_gnt1;
+    wire        zoom_rd0_valid;
+    wire [11:0] zoom_rd0_addr;
+    wire [1:0]  zoom_rd0_seq;
+    wire        zoom_rd0_lost;
+    wire        zoom_rd1_valid;
+    wire [11:0] zoom_rd1_addr;
+    wire [1:0]  zoom_rd1_seq;
+    wire        zoom_rd1_lost;
+    wire        zoom_gnt0;
+    wire        zoom_gnt1;
+    wire        pop_main;
+    wire        pop_zoom;
+    wire        done_main;
+    wire        done_zoom;
+    wire        started_main;
+    wire        started_zoom;
+    wire        main_busy;
+    wire        zoom_busy;
+    wire        ev_main_lost;
+    wire        ev_zoom_lost;
+
+    hre_replay #(.TAPS(TAPS)) u_replay_main (
+        .clk           (core_clk),
+        .reset_n       (core_reset_n),
+        .test_enable   (scan_en),
+        .start         (start_main),
+        .cfg_segment   (main_segment),
+        .cfg_offset    (main_offset),
+        .cfg_columns   (main_columns),
+        .cfg_step      (main_step),
+        .act_seg_log2  (act_seg_log2),
+        .recording     (recording),
+        .open_seg      (open_seg),
+        .open_pulse    (open_pulse),
+        .close_pulse   (close_pulse),
+        .claimed       (claimed),
+        .lookup_req    (main_lookup_req),
+        .lookup_addr   (main_lookup_addr),
+        .lookup_gnt    (main_lookup_gnt),
+        .lookup_valid  (idx_valid_main),
+        .lookup_data   (idx_rdata),
+        .rd0_valid     (main_rd0_valid),
+        .rd0_addr      (main_rd0_addr),
+        .rd0_seq       (main_rd0_seq),
+        .rd0_lost      (main_rd0_lost),
+        .rd1_valid     (main_rd1_valid),
+        .rd1_addr      (main_rd1_addr),
+        .rd1_seq       (main_rd1_seq),
+        .rd1_lost      (main_rd1_lost),
+        .gnt0          (main_gnt0),
+        .gnt1          (main_gnt1),
+        .word_pop      (pop_main),
+        .window_done   (done_main),
+        .started       (started_main),
+        .busy          (main_busy),
+        .lost_pulse    (ev_main_lost)
+    );
+
+    hre_replay #(.TAPS(TAPS)) u_replay_zoom (
+        .clk           (core_clk),
+        .reset_n       (core_reset_n),
+        .test_enable   (scan_en),
+        .start         (start_zoom),
+        .cfg_segment   (zoom_segment),
+        .cfg_offset    (zoom_offset),
+        .cfg_columns   (zoom_columns),
+        .cfg_step      (zoom_step),
+        .act_seg_log2  (act_seg_log2),
+        .recording     (recording),
+        .open_seg      (open_seg),
+        .open_pulse    (open_pulse),
+        .close_pulse   (close_pulse),
+        .claimed       (claimed),
+        .lookup_req    (zoom_lookup_req),
+        .lookup_addr   (zoom_lookup_addr),
+        .lookup_gnt    (zoom_lookup_gnt),
+        .lookup_valid  (idx_valid_zoom),
+        .lookup_data   (idx_rdata),
+        .rd0_valid     (zoom_rd0_valid),
+        .rd0_addr      (zoom_rd0_addr),
+        .rd0_seq       (zoom_rd0_seq),
+        .rd0_lost      (zoom_rd0_lost),
+        .rd1_valid     (zoom_rd1_valid),
+        .rd1_addr      (zoom_rd1_addr),
+        .rd1_seq       (zoom_rd1_seq),
+        .rd1_lost      (zoom_rd1_lost),
+        .gnt0          (zoom_gnt0),
+        .gnt1          (zoom_gnt1),
+        .word_pop      (pop_zoom),
+        .window_done   (done_zoom),
+        .started       (started_zoom),
+        .busy          (zoom_busy),
+        .lost_pulse    (ev_zoom_lost)
+    );
+
+    // BANK SCHEDULER
+    wire [47:0]  bank_p0_select;
+    wire [31:0]  bank_p1_select;
+    wire [35:0]  read_rows;
+    wire [7:0]   read_seqs;
+    wire [8:0]   park_row;
+    wire [31:0]  park_data;
+    wire [8:0]   new_row;
+    wire [31:0]  new_data;
+    wire [1:0]   lost_grant;
+    wire [3:0]   lost_seqs;
+
+    hre_scheduler u_scheduler (
+        .clk            (core_clk),
+        .reset_n        (core_reset_n),
+        .block_n        (core_block_n),
+        .wr_valid       (wr_valid),
+        .wr_addr        (wr_addr),
+        .wr_data        (wr_data),
+        .main_rd0_valid (main_rd0_valid),
+        .main_rd0_addr  (main_rd0_addr),
+        .main_rd0_seq   (main_rd0_seq),
+        .main_rd0_lost  (main_rd0_lost),
+        .main_rd1_valid (main_rd1_valid),
+        .main_rd1_addr  (main_rd1_addr),
+        .main_rd1_seq   (main_rd1_seq),
+        .main_rd1_lost  (main_rd1_lost),
+        .main_gnt0      (main_gnt0),
+        .main_gnt1      (main_gnt1),
+        .zoom_rd0_valid (zoom_rd0_valid),
+        .zoom_rd0_addr  (zoom_rd0_addr),
+        .zoom_rd0_seq   (zoom_rd0_seq),
+        .zoom_rd0_lost  (zoom_rd0_lost),
+        .zoom_rd1_valid (zoom_rd1_valid),
+        .zoom_rd1_addr  (zoom_rd1_addr),
+        .zoom_rd1_seq   (zoom_rd1_seq),
+        .zoom_rd1_lost  (zoom_rd1_lost),
+        .zoom_gnt0      (zoom_gnt0),
+        .zoom_gnt1      (zoom_gnt1),
+        .p0_select      (bank_p0_select),
+        .p1_select      (bank_p1_select),
+        .read_rows      (read_rows),
+        .read_seqs      (read_seqs),
+        .park_row       (park_row),
+        .park_data      (park_data),
+        .new_row        (new_row),
+        .new_data       (new_data),
+        .lost_grant     (lost_grant),
+        .lost_seqs      (lost_seqs)
+    );
+
+    // BANKS
+    wire [15:0]  ret_valid;
+    wire [47:0]  ret_tag;
+    wire [511:0] ret_data;
+
+    hre_bank_ram u_bank0 (
+        .clk          (core_clk),
+        .test_mode    (test_mode),
+        .block_n      (core_block_n),
+        .p0_select    (bank_p0_select[5:0]),
+        .p1_select    (bank_p1_select[3:0]),
+        .read_rows    (read_rows),
+        .read_seqs    (read_seqs),
+        .park_row     (park_row),
+        .park_data    (park_data),
+        .new_row      (new_row),
+        .new_data     (new_data),
+        .p0_ret_valid (ret_valid[0]),
+        .p0_ret_tag   (ret_tag[2:0]),
+        .p0_ret_data  (ret_data[31:0]),
+        .p1_ret_valid (ret_valid[1]),
+        .p1_ret_tag   (ret_tag[5:3]),
+        .p1_ret_data  (ret_data[63:32])
+    );
+
+    hre_bank_ram u_bank1 (
+        .clk          (core_clk),
+        .test_mode    (test_mode),
+        .block_n      (core_block_n),
+        .p0_select    (bank_p0_select[11:6]),
+        .p1_select    (bank_p1_select[7:4]),
+        .read_rows    (read_rows),
+        .read_seqs    (read_seqs),
+        .park_row     (park_row),
+        .park_data    (park_data),
+        .new_row      (new_row),
+        .new_data     (new_data),
+        .p0_ret_valid (ret_valid[2]),
+        .p0_ret_tag   (ret_tag[8:6]),
+        .p0_ret_data  (ret_data[95:64]),
+        .p1_ret_valid (ret_valid[3]),
+        .p1_ret_tag   (ret_tag[11:9]),
+        .p1_ret_data  (ret_data[127:96])
+    );
+
+    hre_bank_ram u_bank2 (
+        .clk          (core_clk),
+        .test_mode    (test_mode),
+        .block_n      (core_block_n),
+        .p0_select    (bank_p0_select[17:12]),
+        .p1_select    (bank_p1_select[11:8]),
+        .read_rows    (read_rows),
+        .read_seqs    (read_seqs),
+        .park_row     (park_row),
+        .park_data    (park_data),
+        .new_row      (new_row),
+        .new_data     (new_data),
+        .p0_ret_valid (ret_valid[4]),
+        .p0_ret_tag   (ret_tag[14:12]),
+        .p0_ret_data  (ret_data[159:128]),
+        .p1_ret_valid (ret_valid[5]),
+        .p1_ret_tag   (ret_tag[17:15]),
+        .p1_ret_data  (ret_data[191:160])
+    );
+
+    hre_bank_ram u_bank3 (
+        .clk          (core_clk),
+        .test_mode    (test_mode),
+        .block_n      (core_block_n),
+        .p0_select    (bank_p0_select[23:18]),
+        .p1_select    (bank_p1_select[15:12]),
+        .read_rows    (read_rows),
+        .read_seqs    (read_seqs),
+        .park_row     (park_row),
+        .park_data    (park_data),
+        .new_row      (new_row),
+        .new_data     (new_data),
+        .p0_ret_valid (ret_valid[6]),
+        .p0_ret_tag   (ret_tag[20:18]),
+        .p0_ret_data  (ret_data[223:192]),
+        .p1_ret_valid (ret_valid[7]),
+        .p1_ret_tag   (ret_tag[23:21]),
+        .p1_ret_data  (ret_data[255:224])
+    );
+
+    hre_bank_ram u_bank4 (
+        .clk          (core_clk),
+        .test_mode    (test_mode),
+        .block_n      (core_block_n),
+        .p0_select    (bank_p0_select[29:24]),
+        .p1_select    (bank_p1_select[19:16]),
+        .read_rows    (read_rows),
+        .read_seqs    (read_seqs),
+        .park_row     (park_row),
+        .park_data    (park_data),
+        .new_row      (new_row),
+        .new_data     (new_data),
+        .p0_ret_valid (ret_valid[8]),
+        .p0_ret_tag   (ret_tag[26:24]),
+        .p0_ret_data  (ret_data[287:256]),
+        .p1_ret_valid (ret_valid[9]),
+        .p1_ret_tag   (ret_tag[29:27]),
+        .p1_ret_data  (ret_data[319:288])
+    );
+
+    hre_bank_ram u_bank5 (
+        .clk          (core_clk),
+        .test_mode    (test_mode),
+        .block_n      (core_block_n),
+        .p0_select    (bank_p0_select[35:30]),
+        .p1_select    (bank_p1_select[23:20]),
+        .read_rows    (read_rows),
+        .read_seqs    (read_seqs),
+        .park_row     (park_row),
+        .park_data    (park_data),
+        .new_row      (new_row),
+        .new_data     (new_data),
+        .p0_ret_valid (ret_valid[10]),
+        .p0_ret_tag   (ret_tag[32:30]),
+        .p0_ret_data  (ret_data[351:320]),
+        .p1_ret_valid (ret_valid[11]),
+        .p1_ret_tag   (ret_tag[35:33]),
+        .p1_ret_data  (ret_data[383:352])
+    );
+
+    hre_bank_ram u_bank6 (
+        .clk          (core_clk),
+        .test_mode    (test_mode),
+        .block_n      (core_block_n),
+        .p0_select    (bank_p0_select[41:36]),
+        .p1_select    (bank_p1_select[27:24]),
+        .read_rows    (read_rows),
+        .read_seqs    (read_seqs),
+        .park_row     (park_row),
+        .park_data    (park_data),
+        .new_row      (new_row),
+        .new_data     (new_data),
+        .p0_ret_valid (ret_valid[12]),
+        .p0_ret_tag   (ret_tag[38:36]),
+        .p0_ret_data  (ret_data[415:384]),
+        .p1_ret_valid (ret_valid[13]),
+        .p1_ret_tag   (ret_tag[41:39]),
+        .p1_ret_data  (ret_data[447:416])
+    );
+
+    hre_bank_ram u_bank7 (
+        .clk          (core_clk),
+        .test_mode    (test_mode),
+        .block_n      (core_block_n),
+        .p0_select    (bank_p0_select[47:42]),
+        .p1_select    (bank_p1_select[31:28]),
+        .read_rows    (read_rows),
+        .read_seqs    (read_seqs),
+        .park_row     (park_row),
+        .park_data    (park_data),
+        .new_row      (new_row),
+        .new_data     (new_data),
+        .p0_ret_valid (ret_valid[14]),
+        .p0_ret_tag   (ret_tag[44:42]),
+        .p0_ret_data  (ret_data[479:448]),
+        .p1_ret_valid (ret_valid[15]),
+        .p1_ret_tag   (ret_tag[47:45]),
+        .p1_ret_data  (ret_data[511:480])
+    );
+
+    // READ RETURN PATH
+    wire        ret_valid_main;
+    wire [31:0] ret_data_main;
+    wire        ret_valid_zoom;
+    wire [31:0] ret_data_zoom;
+
+    hre_return_path u_return (
+        .clk            (core_clk),
+        .reset_n        (core_reset_n),
+        .test_enable    (scan_en),
+        .port_valid     (ret_valid),
+        .port_tag       (ret_tag),
+        .port_data      (ret_data),
+        .lost_grant     (lost_grant),
+        .lost_seqs      (lost_seqs),
+        .main_valid     (ret_valid_main),
+        .main_data      (ret_data_main),
+        .zoom_valid     (ret_valid_zoom),
+        .zoom_data      (ret_data_zoom)
+    );
+
+    // RESAMPLERS AND RASTER FORMATTER
+    wire ras_stall;
+
+    hre_column_path #(.TAPS(TAPS)) u_columns (
+        .clk          (core_clk),
+        .reset_n      (core_reset_n),
+        .test_enable  (scan_en),
+        .start_main   (started_main),
+        .main_columns (main_columns),
+        .main_step    (main_step),
+        .start_zoom   (started_zoom),
+        .zoom_columns (zoom_columns),
+        .zoom_step    (zoom_step),
+        .in_valid_main(ret_valid_main),
+        .in_data_main (ret_data_main),
+        .in_valid_zoom(ret_valid_zoom),
+        .in_data_zoom (ret_data_zoom),
+        .pop_main     (pop_main),
+        .pop_zoom     (pop_zoom),
+        .done_main    (done_main),
+        .done_zoom    (done_zoom),
+        .ras_valid    (ras_valid),
+        .ras_ready    (ras_ready),
+        .ras_data     (ras_data),
+        .ras_window   (ras_window),
+        .ras_first    (ras_first),
+        .ras_last     (ras_last),
+        .ras_stall    (ras_stall)
+    );
+
+    // REGISTER FILE
+    hre_regfile #(.TAPS(TAPS)) u_regfile (
+        .axi_clk       (axi_clk),
+        .axi_reset_n   (axi_reset_n),
+        .core_clk      (core_clk),
+        .core_reset_n  (core_reset_n),
+        .test_enable   (scan_en),
+        .axi_awaddr    (axi_awaddr),
+        .axi_awvalid   (axi_awvalid),
+        .axi_awready   (axi_awready),
+        .axi_wdata     (axi_wdata),
+        .axi_wstrb     (axi_wstrb),
+        .axi_wvalid    (axi_wvalid),
+        .axi_wready    (axi_wready),
+        .axi_bresp     (axi_bresp),
+        .axi_bvalid    (axi_bvalid),
+        .axi_bready    (axi_bready),
+        .axi_araddr    (axi_araddr),
+        .axi_arvalid   (axi_arvalid),
+        .axi_arready   (axi_arready),
+        .axi_rdata     (axi_rdata),
+        .axi_rresp     (axi_rresp),
+        .axi_rvalid    (axi_rvalid),
+        .axi_rready    (axi_rready),
+        .irq           (irq),
+        .cfg_run       (cfg_run),
+        .cfg_single    (cfg_single),
+        .cfg_seg_log2  (cfg_seg_log2),
+        .cfg_post      (cfg_post),
+        .main_segment  (main_segment),
+        .main_offset   (main_offset),
+        .main_columns  (main_columns),
+        .main_step     (main_step),
+        .zoom_segment  (zoom_segment),
+        .zoom_offset   (zoom_offset),
+        .zoom_columns  (zoom_columns),
+        .zoom_step     (zoom_step),
+        .start_main    (start_main),
+        .start_zoom    (start_zoom),
+        .recording     (recording),
+        .clearing      (clearing),
+        .main_busy     (main_busy),
+        .zoom_busy     (zoom_busy),
+        .open_seg      (open_seg),
+        .closed_count  (closed_count),
+        .fifo_level    (fifo_level),
+        .drop_count    (drop_count),
+        .word_count    (word_count),
+        .ras_stall     (ras_stall),
+        .ev_seg_closed (ev_seg_closed),
+        .ev_seq_done   (ev_seq_done),
+        .ev_main_done  (done_main),
+        .ev_zoom_done  (done_zoom),
+        .ev_main_lost  (ev_main_lost),
+        .ev_zoom_lost  (ev_zoom_lost),
+        .idx_req       (axi_idx_req),
+        .idx_addr      (axi_idx_addr),
+        .idx_gnt       (axi_idx_gnt),
+        .idx_valid     (idx_valid_axi),
+        .idx_data      (idx_rdata)
+    );
+
+endmodule
