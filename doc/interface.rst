@@ -138,7 +138,8 @@ Ports
 Acquisition port
 ----------------
 
-A word is taken at each acq_clk edge with acq_valid high, while acq_rst_n is high and the block is out of core reset.
+A word is taken at each acq_clk edge with acq_valid high, while the synchronised acq_rst_n and core_rst_n are both
+inactive.
 acq_trig counts only with acq_valid. There is no ready signal. Words that find the FIFO full are dropped and counted in
 DROPS. The FIFO drains one word per core cycle, so at the rated clocks no word is dropped.
 
@@ -146,8 +147,8 @@ Raster port
 -----------
 
 A column is transferred on a core_clk edge with ras_valid and ras_ready both high. ras_valid, ras_data, ras_window,
-ras_first and ras_last hold while ras_valid is high and ras_ready is low. ras_valid is low while core_rst_n is active
-and during the first cycles after it.
+ras_first and ras_last hold while ras_valid is high and ras_ready is low. ras_valid is low from the third core_clk edge
+after core_rst_n falls until the first column after the reset, because the assertion of the reset is synchronised.
 
 .. list-table:: ras_data
    :header-rows: 1
@@ -359,7 +360,8 @@ Reset behaviour
      - Kept
      - Lost
    * - core_rst_n
-     - AXI ready signals, ras_valid and irq low; acquisition words ignored
+     - from the third edge of each clock after the fall, AXI ready signals, ras_valid and irq low and acquisition words
+       ignored
      - SRAM contents, written index entries
      - configuration, events, counters, open segment, parked write, replays, FIFO contents
    * - acq_rst_n

@@ -120,9 +120,7 @@ module hre_column_path #(
             hre_resampler #(.TAPS(TAPS)) u_resampler (
                 .clk               (clk),
                 .test_enable       (test_enable),
-                .in_valid_main     (in_valid_main),
                 .in_data_main      (in_data_main[8*c+7:8*c]),
-                .in_valid_zoom     (in_valid_zoom),
                 .in_data_zoom      (in_data_zoom[8*c+7:8*c]),
                 .buffer_write_main (buffer_write_main),
                 .buffer_write_zoom (buffer_write_zoom),

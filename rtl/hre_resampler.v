@@ -6,9 +6,7 @@ module hre_resampler #(
     input                 test_enable,
 
     // WORDS
-    input                 in_valid_main,
     input  [7:0]          in_data_main,
-    input                 in_valid_zoom,
     input  [7:0]          in_data_zoom,
 
     // CONTROLS
@@ -39,7 +37,6 @@ module hre_resampler #(
     genvar e;
     genvar t;
 
-    wire [1:0]        in_valid;
     wire [15:0]       in_data;
     wire [15:0]       buffer_write;
     wire [5:0]        buffer_read;
@@ -52,7 +49,6 @@ module hre_resampler #(
 
     reg  [7:0]        fir_out;
 
-    assign in_valid = {in_valid_zoom, in_valid_main};
     assign in_data = {in_data_zoom, in_data_main};
     assign buffer_write = {buffer_write_zoom, buffer_write_main};
     assign buffer_read = {buffer_read_zoom, buffer_read_main};
@@ -65,17 +61,10 @@ module hre_resampler #(
         for (s = 0; s < 2; s = s + 1) begin : stream
 
             // INPUT REGISTER
-            wire       input_clk;
+            // It loads in every cycle, since the valid bit arrives late from the gather. The control knows which loads are words.
             reg  [7:0] input_word;
 
-            hre_clock_gate u_input_gate (
-                .clk         (clk),
-                .enable      (in_valid[s]),
-                .test_enable (test_enable),
-                .gated_clk   (input_clk)
-            );
-
-            always @(posedge input_clk) begin
+            always @(posedge clk) begin
                 input_word <= in_data[8*s+7:8*s];
             end
 

@@ -12,6 +12,8 @@ module hre_return_path (
     // LOST READS AT GRANT
     input  [1:0]    lost_grant,
     input  [3:0]    lost_seqs,
+    input  [1:0]    grant_valid,
+    input  [3:0]    grant_seqs,
 
     // STREAMS TO THE RESAMPLERS
     output          main_valid,
@@ -100,7 +102,8 @@ module hre_return_path (
             wire        held_next = held_valid & (held_seq == expected);
             wire        held_waiting = held_valid & ~held_next;
             wire        arrival_next = arrival & (seq == expected);
-            wire        held_load = arrival & ~held_waiting;
+            // The buffer reloads whenever it holds nothing that waits, so its clock gate sees no late arrival signal.
+            wire        held_load = ~held_waiting;
 
             assign out_valid[stream] = held_next | arrival_next;
             assign out_data[32*stream +: 32] = held_next ? held_data : data;
@@ -133,7 +136,7 @@ module hre_return_path (
 
 `ifndef SYNTHESIS
             // Assertions
-            // A word's grant cycle is its arrival cycle minus the three cycles of the bank pipeline.
+            // The grant cycle of each sequence number is taken from the scheduler, so a wrong pipeline depth shows too.
             reg [3:0]  pending;
             reg [31:0] cycle;
             reg [31:0] grant_cycle [0:3];
@@ -146,16 +149,18 @@ module hre_return_path (
                 end else begin
                     assert (!(held_waiting && arrival && !arrival_next)) else $error("stream %0d reorder buffer overflow", stream);
                     assert (!(held_waiting && held_seq != expected + 2'd1)) else $error("stream %0d buffered word more than one ahead", stream);
-                    assert (!(arrival && pending[seq])) else $error("stream %0d sequence %0d reused before delivery", stream, seq);
+                    assert (!(grant_valid[stream] && pending[grant_seqs[2*stream +: 2]])) else $error("stream %0d sequence %0d granted again before delivery", stream, grant_seqs[2*stream +: 2]);
                     for (entry = 0; entry < 4; entry = entry + 1) begin
                         if (pending[entry] && !(out_valid[stream] && expected == entry[1:0])) begin
                             assert (cycle - grant_cycle[entry] < 32'd5) else $error("stream %0d sequence %0d not delivered within six cycles of its grant", stream, entry);
                         end
                     end
-                    if (arrival) begin
-                        grant_cycle[seq] <= cycle - 32'd3;
+                    assert (!(arrival && !pending[seq])) else $error("stream %0d sequence %0d arrived without a grant", stream, seq);
+                    assert (!(arrival && pending[seq] && cycle - grant_cycle[seq] != 32'd3)) else $error("stream %0d sequence %0d arrived off the bank pipeline's three cycles", stream, seq);
+                    if (grant_valid[stream]) begin
+                        grant_cycle[grant_seqs[2*stream +: 2]] <= cycle;
                     end
-                    pending <= (pending | ({3'd0, arrival} << seq)) & ~({3'd0, out_valid[stream]} << expected);
+                    pending <= (pending | ({3'd0, grant_valid[stream]} << grant_seqs[2*stream +: 2])) & ~({3'd0, out_valid[stream]} << expected);
                     cycle <= cycle + 32'd1;
                 end
             end

@@ -45,7 +45,11 @@ module hre_scheduler (
 
     // LOST READS
     output [1:0]   lost_grant,
-    output [3:0]   lost_seqs
+    output [3:0]   lost_seqs,
+
+    // GRANTS, READ ONLY BY THE RETURN PATH'S ASSERTIONS
+    output [1:0]   grant_valid,
+    output [3:0]   grant_seqs
 );
 
     // STATE
@@ -131,6 +135,8 @@ module hre_scheduler (
     assign main_gnt1 = main1_port1 | main1_port0;
     assign zoom_gnt0 = zoom0_port1 | zoom0_port0 | lost_grant[1];
     assign zoom_gnt1 = zoom1_port1 | zoom1_port0;
+    assign grant_valid = {zoom_gnt0 | zoom_gnt1, main_gnt0 | main_gnt1};
+    assign grant_seqs = {zoom_gnt1 ? zoom_rd1_seq : zoom_rd0_seq, main_gnt1 ? main_rd1_seq : main_rd0_seq};
 
     // BANK SELECTS
     genvar bank;

@@ -365,6 +365,8 @@ module pune_hre #(
     wire [31:0]  new_data;
     wire [1:0]   lost_grant;
     wire [3:0]   lost_seqs;
+    wire [1:0]   grant_valid;
+    wire [3:0]   grant_seqs;
 
     hre_scheduler u_scheduler (
         .clk            (core_clk),
@@ -402,7 +404,9 @@ module pune_hre #(
         .new_row        (new_row),
         .new_data       (new_data),
         .lost_grant     (lost_grant),
-        .lost_seqs      (lost_seqs)
+        .lost_seqs      (lost_seqs),
+        .grant_valid    (grant_valid),
+        .grant_seqs     (grant_seqs)
     );
 
     // BANKS
@@ -585,6 +589,8 @@ module pune_hre #(
         .port_data      (ret_data),
         .lost_grant     (lost_grant),
         .lost_seqs      (lost_seqs),
+        .grant_valid    (grant_valid),
+        .grant_seqs     (grant_seqs),
         .main_valid     (ret_valid_main),
         .main_data      (ret_data_main),
         .zoom_valid     (ret_valid_zoom),
