@@ -250,6 +250,30 @@ younger one of its stream by more than one cycle. The parked write always drains
 the park buffer holds one write and the packer pops a word every cycle in which the FIFO has one. Both bounds are
 checked by the pipeline model and asserted in the RTL.
 
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check these rules before and beside the RTL (``make model``, outside CI). The message model steps
+the packer, the index port, the scheduler, the banks with a lap number for each word, both replay controllers and the
+resampler input once a cycle, on two banks and a ring of two segments of two words (and of one segment of four).
+A message that a unit does not expect is an error. It checks that a read and a write of one address are never granted
+together, that a read that is not lost returns the word of its own lap, and that every window completes. The pipeline
+model holds the window tables, skip flags, park buffer, request, macro and capture stages, gather, reorder buffer and
+input register of two banks, and checks port ownership, order, the lag bound, the six-cycle bound, the park depth and
+deadlock.
+
+Both found a fault in the first form of these rules, and the rules above include the fixes:
+
+- A segment that reopens in the cycle of a read's grant was not yet seen by the registered lost check, so the read of
+  offset 0 and the reopened segment's first write were granted together. Reads at offsets 0 and 1 are therefore lost
+  at once in that cycle.
+- A skipped read that turned lost on its second check returned a zero while its younger read, already granted,
+  returned a real word behind it. A skipped read therefore keeps the verdict of its first offer.
+
+The message model leaves out backpressure, rule 4 (which it does not reach at its size), single mode, look-ups from
+the AXI side and resets. The pipeline model carries no addresses or data and issues reads freely in any cycle, which
+covers every credit stall.
+
 The read pipeline is counted from the grant in cycle 0:
 
 .. list-table::
@@ -269,8 +293,8 @@ The read pipeline is counted from the grant in cycle 0:
      - Resampler input register from the reorder buffer
 
 A word arrives in order when every older read of its stream has already reached the input register, or arrives in the
-same cycle through the bypass. Only a word granted ahead of an older one waits in the reorder buffer, for one cycle at
-most, and reaches the input register at edge 6. Every read therefore reaches the resampler's input register within six
+same cycle through the bypass. Only a word granted ahead of an older one waits in the reorder buffer, from edge 4 to
+edge 6, when it reaches the input register. Every read therefore reaches the resampler's input register within six
 cycles of its grant. The reorder buffer holds one word per stream. After an out-of-order pair the words that follow keep passing through
 the buffer, one edge later, until the stream has a cycle without an arrival, and they stay within the same bound.
 

@@ -1,0 +1,36 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SIGNOFF_CONFIG = signoff/pune_hre.toml
+
+include $(PROJECT_DIR)/flow/flow.mk
+
+.PHONY: all ci cases model-test model function bench signoff-early clean
+
+all: ci
+
+# REFERENCE MODEL
+cases:
+	cd model && python3 gen_cases.py
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+# Protocol models, run outside CI
+model:
+	sh model/murphi/run.sh
+
+# FUNCTION
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# CONTINUOUS INTEGRATION
+# The flow runs through global placement, then the placed design is checked and proved equal to the RTL
+ci: model-test function place layout-check equivalence signoff-early
+
+signoff-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
+
+clean:
+	rm -rf build/*

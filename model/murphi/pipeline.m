@@ -1,0 +1,505 @@
+-- SIZES
+const
+  BANKS: 2;
+  STREAMS: 2;
+  TAGS: 12;
+  STALL_LIMIT: 3;
+  ROB_LIMIT: 1;
+  SKIPPED_KEEPS_VERDICT: true;
+  MAIN: 0;
+  ZOOM: 1;
+
+type
+  bank_t: 0..BANKS-1;
+  port_t: 0..1;
+  stream_t: 0..STREAMS-1;
+  slot_t: 0..1;
+  fill_t: 0..2;
+  tag_t: 0..TAGS-1;
+  stall_t: 0..STALL_LIMIT;
+  rob_age_t: 0..ROB_LIMIT;
+  choice_t: 0..BANKS;
+
+  read_t: record
+    bank: bank_t;
+    tag: tag_t;
+    lost: boolean;
+    skipped: boolean;
+  end;
+
+  -- request register, macro output and capture register of one port
+  stage_t: record
+    valid: boolean;
+    write: boolean;
+    stream: stream_t;
+    tag: tag_t;
+  end;
+
+  zero_stage_t: record
+    valid: boolean;
+    tag: tag_t;
+  end;
+
+  word_t: record
+    valid: boolean;
+    tag: tag_t;
+    zero: boolean;
+    age: rob_age_t;
+  end;
+
+  stream_state_t: record
+    window: array [slot_t] of read_t;
+    fill: fill_t;
+    next_tag: tag_t;
+    losing: boolean;
+    zero_seen: boolean;
+    stalled: stall_t;
+    reorder: word_t;
+    zero_request: zero_stage_t;
+    zero_macro: zero_stage_t;
+    zero_capture: zero_stage_t;
+  end;
+
+var
+  write_bank: bank_t;
+  segment_start: boolean;
+  park_valid: boolean;
+  park_bank: bank_t;
+  request: array [bank_t] of array [port_t] of stage_t;
+  macro: array [bank_t] of array [port_t] of stage_t;
+  capture: array [bank_t] of array [port_t] of stage_t;
+  stream: array [stream_t] of stream_state_t;
+
+-- HELPERS
+procedure clear_stage(var stage: stage_t);
+begin
+  undefine stage;
+  stage.valid := false;
+end;
+
+procedure clear_zero_stage(var stage: zero_stage_t);
+begin
+  undefine stage;
+  stage.valid := false;
+end;
+
+procedure clear_word(var word: word_t);
+begin
+  undefine word;
+  word.valid := false;
+end;
+
+-- Tags count from the next word the input register expects, so every tag of a
+-- stream moves down by one when that word arrives.
+procedure advance_tags(s: stream_t);
+begin
+  for slot: slot_t do
+    if slot < stream[s].fill then
+      stream[s].window[slot].tag := stream[s].window[slot].tag - 1;
+    end;
+  end;
+  for b: bank_t do
+    for p: port_t do
+      if request[b][p].valid & !request[b][p].write then
+        if request[b][p].stream = s then
+          request[b][p].tag := request[b][p].tag - 1;
+        end;
+      end;
+      if macro[b][p].valid then
+        if macro[b][p].stream = s then
+          macro[b][p].tag := macro[b][p].tag - 1;
+        end;
+      end;
+      if capture[b][p].valid then
+        if capture[b][p].stream = s then
+          capture[b][p].tag := capture[b][p].tag - 1;
+        end;
+      end;
+    end;
+  end;
+  if stream[s].zero_request.valid then
+    stream[s].zero_request.tag := stream[s].zero_request.tag - 1;
+  end;
+  if stream[s].zero_macro.valid then
+    stream[s].zero_macro.tag := stream[s].zero_macro.tag - 1;
+  end;
+  if stream[s].zero_capture.valid then
+    stream[s].zero_capture.tag := stream[s].zero_capture.tag - 1;
+  end;
+  if stream[s].reorder.valid then
+    stream[s].reorder.tag := stream[s].reorder.tag - 1;
+  end;
+  stream[s].next_tag := stream[s].next_tag - 1;
+end;
+
+function stream_empty(s: stream_t): boolean;
+begin
+  if stream[s].fill > 0 | stream[s].next_tag > 0 then
+    return false;
+  end;
+  return true;
+end;
+
+-- INPUT REGISTER
+procedure input_register(s: stream_t; word: word_t);
+begin
+  if word.zero then
+    stream[s].zero_seen := true;
+  elsif stream[s].zero_seen then
+    error "a word follows a lost word of its window";
+  end;
+  advance_tags(s);
+end;
+
+-- GATHER AND REORDER BUFFER
+-- A word in order goes from the capture register to the input register at
+-- edge 4. Any other word waits in the reorder buffer and must leave it by
+-- edge 6.
+procedure gather(s: stream_t);
+var
+  word: word_t;
+  held: word_t;
+  count: 0..2 * BANKS + 1;
+  leaving: boolean;
+begin
+  clear_word(word);
+  count := 0;
+  for b: bank_t do
+    for p: port_t do
+      if capture[b][p].valid then
+        if capture[b][p].stream = s then
+          count := count + 1;
+          word.valid := true;
+          word.tag := capture[b][p].tag;
+          word.zero := false;
+          word.age := 0;
+          clear_stage(capture[b][p]);
+        end;
+      end;
+    end;
+  end;
+  if stream[s].zero_capture.valid then
+    count := count + 1;
+    word.valid := true;
+    word.tag := stream[s].zero_capture.tag;
+    word.zero := true;
+    word.age := 0;
+    clear_zero_stage(stream[s].zero_capture);
+  end;
+  if count > 1 then
+    error "two bank ports carry one stream's data in one cycle";
+  end;
+
+  leaving := false;
+  if stream[s].reorder.valid then
+    if stream[s].reorder.tag = 0 then
+      if word.valid & word.tag = 0 then
+        error "two words with one tag";
+      end;
+      held := stream[s].reorder;
+      clear_word(stream[s].reorder);
+      input_register(s, held);
+      leaving := true;
+      if word.valid then
+        word.tag := word.tag - 1;
+      end;
+    elsif stream[s].reorder.age = ROB_LIMIT then
+      error "word reaches the input register later than six cycles after its grant";
+    else
+      stream[s].reorder.age := stream[s].reorder.age + 1;
+    end;
+  end;
+
+  if word.valid then
+    if word.tag = 0 & !leaving then
+      input_register(s, word);
+    else
+      if stream[s].reorder.valid then
+        error "reorder buffer overflows";
+      end;
+      stream[s].reorder := word;
+    end;
+  end;
+end;
+
+-- GRANT ORDER
+procedure grant_read(s: stream_t; slot: slot_t; p: port_t; var taken: array [bank_t] of array [port_t] of boolean);
+var
+  r: read_t;
+begin
+  r := stream[s].window[slot];
+  if r.lost then
+    stream[s].zero_request.valid := true;
+    stream[s].zero_request.tag := r.tag;
+  else
+    if taken[r.bank][p] then
+      error "two grants on one bank port";
+    end;
+    taken[r.bank][p] := true;
+    request[r.bank][p].valid := true;
+    request[r.bank][p].write := false;
+    request[r.bank][p].stream := s;
+    request[r.bank][p].tag := r.tag;
+  end;
+  if slot = 0 then
+    stream[s].window[0] := stream[s].window[1];
+  end;
+  undefine stream[s].window[1];
+  stream[s].fill := stream[s].fill - 1;
+end;
+
+procedure grant_write(b: bank_t; var taken: array [bank_t] of array [port_t] of boolean);
+begin
+  if taken[b][0] then
+    error "two grants on one bank port";
+  end;
+  taken[b][0] := true;
+  request[b][0].valid := true;
+  request[b][0].write := true;
+end;
+
+procedure arbitrate(write: 0..2; var granted: array [stream_t] of boolean);
+var
+  taken: array [bank_t] of array [port_t] of boolean;
+  blocked: array [stream_t] of boolean;
+  b: bank_t;
+  was_skipped: array [stream_t] of boolean;
+begin
+  for x: bank_t do
+    for p: port_t do
+      taken[x][p] := false;
+    end;
+  end;
+  for s: stream_t do
+    granted[s] := false;
+    blocked[s] := false;
+    was_skipped[s] := stream[s].fill > 0 & stream[s].window[0].skipped;
+  end;
+
+  -- 1 parked write
+  if park_valid then
+    grant_write(park_bank, taken);
+    park_valid := false;
+    undefine park_bank;
+  end;
+
+  -- 2 skipped reads
+  for s: stream_t do
+    if was_skipped[s] then
+      b := stream[s].window[0].bank;
+      if !stream[s].window[0].lost & taken[b][1] then
+        error "skipped read finds port 1 taken";
+      end;
+      grant_read(s, 0, 1, taken);
+      granted[s] := true;
+    end;
+  end;
+
+  -- 3 oldest reads, main before zoom
+  for s: stream_t do
+    if stream[s].fill > 0 & !granted[s] then
+      b := stream[s].window[0].bank;
+      if stream[s].window[0].lost then
+        grant_read(s, 0, 1, taken);
+        granted[s] := true;
+      elsif !taken[b][1] then
+        grant_read(s, 0, 1, taken);
+        granted[s] := true;
+      elsif !taken[b][0] then
+        grant_read(s, 0, 0, taken);
+        granted[s] := true;
+      else
+        blocked[s] := true;
+      end;
+    end;
+  end;
+
+  -- 4 second reads past a blocked oldest read
+  for s: stream_t do
+    if blocked[s] & stream[s].fill = 2 then
+      if !stream[s].window[1].lost then
+        b := stream[s].window[1].bank;
+        if !taken[b][1] then
+          grant_read(s, 1, 1, taken);
+          granted[s] := true;
+        elsif !taken[b][0] then
+          grant_read(s, 1, 0, taken);
+          granted[s] := true;
+        end;
+        if granted[s] then
+          stream[s].window[0].skipped := true;
+        end;
+      end;
+    end;
+  end;
+
+  -- 5 new write
+  if write > 0 then
+    if write = 2 then
+      write_bank := 0;
+    end;
+    b := write_bank;
+    write_bank := (write_bank + 1) % BANKS;
+    segment_start := write = 2;
+    if !taken[b][0] then
+      grant_write(b, taken);
+    else
+      if park_valid then
+        error "park buffer holds two writes";
+      end;
+      park_valid := true;
+      park_bank := b;
+    end;
+  end;
+
+  -- lag bound
+  for s: stream_t do
+    if was_skipped[s] & !granted[s] then
+      error "skipped read not granted in the next cycle";
+    end;
+  end;
+end;
+
+-- START STATE
+startstate "reset"
+  write_bank := 0;
+  segment_start := false;
+  park_valid := false;
+  undefine park_bank;
+  for b: bank_t do
+    for p: port_t do
+      clear_stage(request[b][p]);
+      clear_stage(macro[b][p]);
+      clear_stage(capture[b][p]);
+    end;
+  end;
+  for s: stream_t do
+    undefine stream[s];
+    stream[s].fill := 0;
+    stream[s].next_tag := 0;
+    stream[s].losing := false;
+    stream[s].zero_seen := false;
+    stream[s].stalled := 0;
+    clear_word(stream[s].reorder);
+    clear_zero_stage(stream[s].zero_request);
+    clear_zero_stage(stream[s].zero_macro);
+    clear_zero_stage(stream[s].zero_capture);
+  end;
+end;
+
+-- ONE CORE CYCLE
+-- write chooses no word (0), the next ring address (1) or the first word of a
+-- new segment (2), which lies in bank 0. issue chooses no read (0) or a read
+-- of bank issue - 1. A stream that issues when a credit allows may issue in
+-- any cycle, so issue is free here. lose starts a run of lost reads, or ends
+-- it once the stream is empty.
+ruleset write: 0..2; issue_main: choice_t; issue_zoom: choice_t;
+        lose_main: boolean; lose_zoom: boolean do
+rule "cycle"
+  (write = 2 -> !segment_start) &
+  (lose_main -> (!stream[MAIN].losing | stream_empty(MAIN))) &
+  (lose_zoom -> (!stream[ZOOM].losing | stream_empty(ZOOM))) &
+  (issue_main > 0 -> stream[MAIN].fill < 2 & stream[MAIN].next_tag < TAGS - 1) &
+  (issue_zoom > 0 -> stream[ZOOM].fill < 2 & stream[ZOOM].next_tag < TAGS - 1)
+==>
+var
+  granted: array [stream_t] of boolean;
+  issue: choice_t;
+  lose: boolean;
+begin
+  -- edge 4 to 6, gather into the input registers
+  for s: stream_t do
+    gather(s);
+  end;
+
+  -- edge 3, capture registers
+  for b: bank_t do
+    for p: port_t do
+      capture[b][p] := macro[b][p];
+      clear_stage(macro[b][p]);
+    end;
+  end;
+  for s: stream_t do
+    stream[s].zero_capture := stream[s].zero_macro;
+    clear_zero_stage(stream[s].zero_macro);
+  end;
+
+  -- edge 2, macros
+  for b: bank_t do
+    if request[b][1].valid & request[b][1].write then
+      error "write on port 1";
+    end;
+    for p: port_t do
+      if request[b][p].valid & !request[b][p].write then
+        macro[b][p] := request[b][p];
+      end;
+      clear_stage(request[b][p]);
+    end;
+  end;
+  for s: stream_t do
+    stream[s].zero_macro := stream[s].zero_request;
+    clear_zero_stage(stream[s].zero_request);
+  end;
+
+  -- edge 1, grants into the request registers
+  arbitrate(write, granted);
+
+  -- grant wait bound
+  for s: stream_t do
+    if stream[s].fill > 0 & !granted[s] then
+      if stream[s].stalled = STALL_LIMIT - 1 then
+        error "stream waits too long for a grant";
+      end;
+      stream[s].stalled := stream[s].stalled + 1;
+    else
+      stream[s].stalled := 0;
+    end;
+  end;
+
+  -- lost verdicts for the next cycle
+  for s: stream_t do
+    if s = MAIN then
+      lose := lose_main;
+    else
+      lose := lose_zoom;
+    end;
+    if lose then
+      stream[s].losing := !stream[s].losing;
+      stream[s].zero_seen := false;
+    end;
+    for slot: slot_t do
+      if slot < stream[s].fill then
+        if !(SKIPPED_KEEPS_VERDICT & stream[s].window[slot].skipped) then
+          stream[s].window[slot].lost := stream[s].losing;
+        end;
+      end;
+    end;
+  end;
+
+  -- issue
+  for s: stream_t do
+    if s = MAIN then
+      issue := issue_main;
+    else
+      issue := issue_zoom;
+    end;
+    if issue > 0 then
+      stream[s].window[stream[s].fill].bank := issue - 1;
+      stream[s].window[stream[s].fill].tag := stream[s].next_tag;
+      stream[s].window[stream[s].fill].lost := stream[s].losing;
+      stream[s].window[stream[s].fill].skipped := false;
+      stream[s].fill := stream[s].fill + 1;
+      stream[s].next_tag := stream[s].next_tag + 1;
+    end;
+  end;
+end;
+end;
+
+-- INVARIANTS
+invariant "skipped read is the oldest"
+  forall s: stream_t do
+    stream[s].fill = 2 -> !stream[s].window[1].skipped
+  end;
+
+invariant "at most one write parked"
+  park_valid -> !isundefined(park_bank);
