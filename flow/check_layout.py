@@ -1,0 +1,454 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import re
+import sys
+
+BANK = "sky130_sram_2kbyte_1rw1r_32x512_8"
+INDEX = "sky130_sram_1kbyte_1rw1r_32x256_8"
+UTILIZATION = 0.45
+REGION_DENSITY = 0.60
+KEEPOUT = 300.0
+SIDE_MARGIN = 30.0
+CHANNEL = 70.0
+SOUTH_STRIP = 70.0
+NORTH_BAND = 490.0
+SPINE = (170.0, 200.0)
+ROUTING_LAYERS = ("met1", "met4")
+CHAINS = 8
+SYNCHRONISER = re.compile(r"(\.stage1\\?\[|\.stage2\\?\[|_reset\.stage\\?\[)")
+NOT_CELLS = re.compile(r"__(tapvpwrvgnd|fill|decap)")
+
+
+class Report:
+    def __init__(self):
+        self.misses = 0
+
+    def check(self, name, passed, figure):
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {figure}")
+        if not passed:
+            self.misses += 1
+
+
+def fail(message):
+    print(f"FAIL check_layout: {message}")
+    sys.exit(1)
+
+
+# READERS
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        if not os.path.isfile(path):
+            fail(f"no LEF {path}")
+        name = None
+        pin = None
+        for line in open(path, encoding="utf-8", errors="replace"):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"size": None, "pins": {}, "class": None}
+            elif name and words[0] == "CLASS" and masters[name]["class"] is None and pin is None:
+                masters[name]["class"] = words[1]
+            elif name and words[0] == "SIZE":
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "PIN":
+                pin = words[1]
+                masters[name]["pins"][pin] = "INPUT"
+            elif name and pin and words[0] == "DIRECTION":
+                masters[name]["pins"][pin] = words[1]
+            elif name and pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    if not masters:
+        fail("the LEF files hold no macro")
+    return masters
+
+
+def read_def(path):
+    if not os.path.isfile(path):
+        fail(f"no DEF {path}")
+    text = open(path, encoding="utf-8", errors="replace").read()
+    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "rows": [], "special": []}
+    match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not match:
+        fail(f"{path} has no UNITS")
+    unit = float(match.group(1))
+    match = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not match:
+        fail(f"{path} has no DIEAREA")
+    design["die"] = tuple(int(value) / unit for value in match.groups())
+
+    for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, columns, rows, step_x, step_y = (int(value) for value in match.groups())
+        design["rows"].append((x / unit, y / unit, (x + columns * step_x) / unit, y / unit))
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        fail(f"{path} has no COMPONENTS")
+    for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section.group(1), re.M | re.S):
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        design["components"][name] = {
+            "master": master,
+            "placed": place is not None,
+            "x": int(place.group(2)) / unit if place else None,
+            "y": int(place.group(3)) / unit if place else None,
+            "orient": place.group(4) if place else None,
+        }
+
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    if not section:
+        fail(f"{path} has no PINS")
+    for match in re.finditer(r"^\s*- (\S+) \+ NET (\S+)(.*?);\s*$", section.group(1), re.M | re.S):
+        name, net, rest = match.groups()
+        if "+ SPECIAL" in rest:
+            continue
+        layer = re.search(r"\+ LAYER (\S+)", rest)
+        place = re.search(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", rest)
+        design["pins"][name.replace("\\", "")] = {
+            "net": net,
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(2)) / unit if place else None,
+            "y": int(place.group(3)) / unit if place else None,
+        }
+
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        fail(f"{path} has no NETS")
+    for match in re.finditer(r"^\s*- (\S+)(.*?);\s*$", section.group(1), re.M | re.S):
+        name, rest = match.groups()
+        body = rest.split("+ ROUTED")[0].split("+ USE")[0]
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)
+        layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", rest))
+        design["nets"][name] = {"connections": connections, "layers": layers}
+
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if section:
+        for match in re.finditer(r"(?:ROUTED|NEW) (\S+) (\d+) \+ SHAPE \S+ \( (-?\d+) (-?\d+)(?: \S+)? \) \( (\S+) (\S+)(?: \S+)? \)",
+                                 section.group(1)):
+            layer, width, x1, y1, x2, y2 = match.groups()
+            # Special wires end flush with their points, so they widen only across their direction
+            width = int(width) / unit / 2
+            x1, y1 = int(x1) / unit, int(y1) / unit
+            x2 = x1 if x2 == "*" else int(x2) / unit
+            y2 = y1 if y2 == "*" else int(y2) / unit
+            across_x = width if x1 == x2 else 0.0
+            across_y = width if y1 == y2 else 0.0
+            design["special"].append((layer, min(x1, x2) - across_x, min(y1, y2) - across_y,
+                                      max(x1, x2) + across_x, max(y1, y2) + across_y))
+
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    if section:
+        for match in re.finditer(r"^\s*- (LAYER (\S+)|PLACEMENT)([^;]*?)RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                                 section.group(1), re.M):
+            kind = match.group(2) if match.group(2) else ("soft" if "SOFT" in match.group(3) else "placement")
+            box = tuple(int(value) / unit for value in match.groups()[3:])
+            design["blockages"].append((kind, box))
+    return design
+
+
+def read_config(path):
+    if not os.path.isfile(path):
+        fail(f"no flow configuration {path}")
+    settings = {}
+    for line in open(path, encoding="utf-8"):
+        match = re.match(r"^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+# GEOMETRY
+def overlap(a, b):
+    return min(a[2], b[2]) > max(a[0], b[0]) + 1e-6 and min(a[3], b[3]) > max(a[1], b[1]) + 1e-6
+
+
+def area_inside(box, region):
+    width = min(box[2], region[2]) - max(box[0], region[0])
+    height = min(box[3], region[3]) - max(box[1], region[1])
+    return max(width, 0.0) * max(height, 0.0)
+
+
+def component_box(component, masters):
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+# CHECKS
+def check_floorplan(design, masters, settings, report):
+    die = design["die"]
+    if not design["rows"]:
+        fail("the DEF has no rows")
+    core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
+            max(r[2] for r in design["rows"]), max(r[3] for r in design["rows"]) + 2.72)
+
+    unplaced = [name for name, component in design["components"].items() if not component["placed"]]
+    report.check("placed", not unplaced, f"{len(unplaced)} unplaced instances {unplaced[:3]}")
+
+    macros = {}
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if master is None:
+            fail(f"no LEF for {component['master']} of {name}")
+        if component["master"] in (BANK, INDEX) and component["placed"]:
+            macros[name] = component_box(component, masters) + (component["orient"],)
+
+    # Macros
+    banks = {}
+    for name, box in macros.items():
+        match = re.match(r"u_bank(\d)\.", name)
+        if match:
+            banks[int(match.group(1))] = box
+    index = [box for name, box in macros.items() if name.startswith("u_index.")]
+    report.check("macros", len(banks) == 8 and len(index) == 1, f"{len(banks)} banks and {len(index)} index macros placed")
+    if len(banks) != 8 or len(index) != 1:
+        return core, None
+    index = index[0]
+
+    wrong = [f"u_bank{k}:{box[4]}" for k, box in banks.items() if box[4] != ("FN" if k % 2 == 0 else "N")]
+    report.check("bank orientation", not wrong, "west column mirrored (FN), east column N" + (f"; wrong {wrong}" if wrong else ""))
+    west_edges = {round(banks[k][2], 2) for k in banks if k % 2 == 0}
+    east_edges = {round(banks[k][0], 2) for k in banks if k % 2 == 1}
+    columns = len(west_edges) == 1 and len(east_edges) == 1
+    spine = min(east_edges) - max(west_edges)
+    report.check("bank columns", columns and SPINE[0] <= spine <= SPINE[1], f"two aligned columns, spine {spine:.2f} um")
+    margin_west = min(banks[k][0] for k in banks) - core[0]
+    margin_east = core[2] - max(banks[k][2] for k in banks)
+    report.check("side margins", min(margin_west, margin_east) >= SIDE_MARGIN - 0.01,
+                 f"west {margin_west:.2f} um, east {margin_east:.2f} um")
+    rows = sorted({round(box[1], 2) for box in banks.values()})
+    tops = sorted({round(box[3], 2) for box in banks.values()})
+    channels = [rows[i + 1] - tops[i] for i in range(len(rows) - 1)]
+    report.check("bank rows", len(rows) == 4 and min(channels) >= CHANNEL - 0.01,
+                 f"{len(rows)} rows, channels {', '.join(f'{c:.2f}' for c in channels)} um")
+    south = rows[0] - core[1]
+    north = core[3] - tops[-1]
+    report.check("south strip", south >= SOUTH_STRIP - 0.01, f"{south:.2f} um")
+    report.check("north band", north >= NORTH_BAND - 0.01, f"{north:.2f} um")
+    report.check("index macro", index[4] in ("N", "FN") and abs(index[3] - core[3]) < 0.01 and index[0] - core[0] < 0.5 * (core[2] - core[0]),
+                 f"{index[4]} at {index[0]:.2f} {index[1]:.2f}, top edge {'on' if abs(index[3] - core[3]) < 0.01 else 'off'} the core's north edge, port-0 edge south")
+
+    # Keep-out
+    keepout = (die[2] - KEEPOUT, die[3] - KEEPOUT, die[2], die[3])
+    layers = {kind for kind, box in design["blockages"] if all(abs(a - b) < 0.01 for a, b in zip(box, keepout))}
+    needed = {"li1", "met1", "met2", "met3", "met4", "met5", "placement"}
+    report.check("keep-out blockages", needed <= layers, f"{sorted(layers & needed)} of {sorted(needed)}")
+    inside = [name for name, component in design["components"].items()
+              if component["placed"] and overlap(component_box(component, masters), keepout)]
+    report.check("keep-out cells", not inside, f"{len(inside)} instances inside {inside[:3]}")
+    wires = [shape for shape in design["special"] if overlap(shape[1:], keepout)]
+    report.check("keep-out grid", not wires, f"{len(wires)} supply shapes inside")
+    routed = [name for name, net in design["nets"].items() if net["layers"]]
+    pins_inside = [name for name, pin in design["pins"].items() if pin["x"] is not None
+                   and keepout[0] <= pin["x"] <= keepout[2] and keepout[1] <= pin["y"] <= keepout[3]]
+    report.check("keep-out pins", not pins_inside, f"{len(pins_inside)} ports inside")
+
+    # Utilization: cells over the core less macros with their halos and the keep-out
+    halo = 5.0
+    cell_area = 0.0
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if component["master"] in (BANK, INDEX) or NOT_CELLS.search(component["master"]):
+            continue
+        cell_area += master["size"][0] * master["size"][1]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    blocked = sum((box[2] - box[0] + 2 * halo) * (box[3] - box[1] + 2 * halo) for box in macros.values())
+    blocked += area_inside(keepout, core)
+    utilization = cell_area / (core_area - blocked)
+    least_width = 2 * (banks[0][2] - banks[0][0]) + SPINE[0] + 2 * SIDE_MARGIN
+    least_height = SOUTH_STRIP + 4 * (banks[0][3] - banks[0][1]) + 3 * CHANNEL + NORTH_BAND
+    at_least = (core[2] - core[0]) - least_width < 12.0 and (core[3] - core[1]) - least_height < 12.0
+    passed = utilization <= UTILIZATION + 0.03 and (utilization >= UTILIZATION - 0.03 or at_least)
+    report.check("utilization", passed,
+                 f"{100 * utilization:.1f}% of {(core_area - blocked) / 1e6:.3f} mm2 free, cells {cell_area / 1e6:.3f} mm2, "
+                 f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um" +
+                 (" (the least core of the macro plan)" if at_least else ""))
+    aspect = (core[3] - core[1]) / (core[2] - core[0])
+    report.check("aspect", 1.4 <= aspect <= 1.6, f"{aspect:.3f}")
+
+    # Region densities
+    regions = {"south strip": (core[0], core[1], core[2], rows[0])}
+    for i in range(3):
+        regions[f"channel {i + 1}"] = (core[0], tops[i], core[2], rows[i + 1])
+    regions["spine"] = (max(west_edges), rows[0], min(east_edges), tops[-1])
+    regions["north band"] = (core[0], tops[-1], core[2], core[3])
+    for region, box in regions.items():
+        area = 0.0
+        for name, component in design["components"].items():
+            if component["master"] in (BANK, INDEX) or NOT_CELLS.search(component["master"]) or not component["placed"]:
+                continue
+            area += area_inside(component_box(component, masters), box)
+        free = (box[2] - box[0]) * (box[3] - box[1])
+        free -= sum(area_inside((m[0] - halo, m[1] - halo, m[2] + halo, m[3] + halo), box) for m in macros.values())
+        free -= area_inside(keepout, box)
+        density = area / free if free > 0 else 0.0
+        report.check(f"density {region}", density <= REGION_DENSITY, f"{100 * density:.1f}% of {free / 1e6:.3f} mm2")
+    return core, {"banks": banks, "index": index, "keepout": keepout, "tops": tops, "spine": (max(west_edges), min(east_edges))}
+
+
+def check_pins(design, core, plan, report):
+    die = design["die"]
+    if plan is None:
+        report.check("pins", False, "no macro plan to hold the pins to")
+        return
+    band = plan["tops"][-1]
+
+    def edge(pin):
+        if pin["x"] is None:
+            return "none"
+        distances = {"west": pin["x"] - die[0], "east": die[2] - pin["x"], "south": pin["y"] - die[1], "north": die[3] - pin["y"]}
+        return min(distances, key=distances.get)
+
+    groups = {
+        "acquisition": (r"^acq_", "west", lambda p: band <= p["y"] <= plan["index"][1]),
+        "raster": (r"^ras_", "east", lambda p: band <= p["y"] <= plan["keepout"][1]),
+        "axi": (r"^(axi_(?!clk)|irq$)", "south", lambda p: plan["spine"][0] <= p["x"] <= plan["spine"][1]),
+        "scan": (r"^(scan_|test_mode$)", "south", lambda p: plan["spine"][0] <= p["x"] <= plan["spine"][1]),
+        "clocks and core reset": (r"^(core_clk|axi_clk|core_rst_n)$", "south",
+                                  lambda p: abs(p["x"] - sum(plan["spine"]) / 2) <= 20.0),
+    }
+    seen = set()
+    for group, (pattern, side, where) in groups.items():
+        names = [name for name in design["pins"] if re.match(pattern, name)]
+        wrong = [name for name in names if edge(design["pins"][name]) != side or not where(design["pins"][name])]
+        report.check(f"pins {group}", names and not wrong, f"{len(names)} on the {side} edge" + (f"; misplaced {wrong[:4]}" if wrong else ""))
+        seen.update(names)
+    others = sorted(set(design["pins"]) - seen)
+    report.check("pins all grouped", not others, f"{len(others)} ports outside the groups {others[:4]}")
+
+
+def check_layers(design, settings, report):
+    low = settings.get("MIN_ROUTING_LAYER")
+    high = settings.get("MAX_ROUTING_LAYER")
+    report.check("routing layers", (low, high) == ROUTING_LAYERS, f"flow routes signals on {low} to {high}")
+    above = sorted({layer for net in design["nets"].values() for layer in net["layers"] if layer == "met5"})
+    pins_above = [name for name, pin in design["pins"].items() if pin["layer"] == "met5"]
+    report.check("signal wires", not above and not pins_above, f"{len(pins_above)} signal ports and {len(above)} wiring layers above met4")
+
+
+def check_scan(design, masters, report):
+    components = design["components"]
+    flops = {name for name, c in components.items() if re.match(r"sky130_fd_sc_hd__s(e)?df", c["master"])}
+    plain = [name for name, c in components.items() if re.match(r"sky130_fd_sc_hd__(e)?df", c["master"])]
+    report.check("scan flops", flops and not plain, f"{len(flops)} scan flops, {len(plain)} flops without scan")
+
+    # Connectivity: the driver and the readers of each net
+    driver = {}
+    readers = {}
+    pin_of_net = {}
+    for net, body in design["nets"].items():
+        for instance, pin in body["connections"]:
+            if instance == "PIN":
+                pin_of_net.setdefault(net, []).append(pin.replace("\\", ""))
+                continue
+            component = components.get(instance)
+            if component is None:
+                continue
+            direction = masters[component["master"]]["pins"].get(pin, "INPUT")
+            if direction == "OUTPUT":
+                driver[net] = (instance, pin)
+            else:
+                readers.setdefault(net, []).append((instance, pin))
+    net_of = {}
+    for net, body in design["nets"].items():
+        for instance, pin in body["connections"]:
+            net_of[(instance, pin)] = net
+
+    def through_buffers(net, depth=0):
+        # The source of a net behind buffers and inverters: a port name or (instance, pin)
+        while depth < 400:
+            if net in pin_of_net and net not in driver:
+                return ("PORT", pin_of_net[net][0])
+            if net not in driver:
+                return None
+            instance, pin = driver[net]
+            master = components[instance]["master"]
+            if re.search(r"__(clk)?(buf|inv|bufinv|bufbuf)_", master):
+                net = net_of.get((instance, "A"))
+            elif re.search(r"__s?dlclkp_", master) and pin == "GCLK":
+                net = net_of.get((instance, "CLK"))
+            else:
+                return (instance, pin)
+            depth += 1
+        return None
+
+    domains = {}
+    for flop in flops:
+        source = through_buffers(net_of.get((flop, "CLK")))
+        domains[flop] = source[1] if source and source[0] == "PORT" else None
+
+    enable = [flop for flop in flops if through_buffers(net_of.get((flop, "SCE"))) != ("PORT", "scan_en")]
+    report.check("scan enable", not enable, f"{len(flops) - len(enable)} of {len(flops)} scan flops read scan_en" + (f"; not {enable[:2]}" if enable else ""))
+
+    # Chains: from scan_in[k] through SCD and Q to scan_out[k], buffers allowed between
+    successor = {}
+    for flop in flops:
+        source = through_buffers(net_of.get((flop, "SCD")))
+        successor.setdefault(source, []).append(flop)
+    wanted = {0: {"acq_clk"}, 1: {"axi_clk"}}
+    covered = set()
+    for chain in range(CHAINS):
+        start = ("PORT", f"scan_in[{chain}]")
+        order = []
+        current = start
+        while True:
+            following = successor.get(current, [])
+            if len(following) != 1:
+                break
+            flop = following[0]
+            if flop in order:
+                break
+            order.append(flop)
+            output = "Q" if (flop, "Q") in net_of else "Q_N"
+            current = (flop, output)
+        last = order[-1] if order else None
+        out_source = None
+        for net, pins in pin_of_net.items():
+            if f"scan_out[{chain}]" in pins:
+                out_source = through_buffers(net)
+        ends = last is not None and out_source is not None and out_source[0] == last
+        clocks = {domains[flop] for flop in order}
+        expected = wanted.get(chain, {"core_clk"})
+        report.check(f"scan chain {chain}", ends and clocks == expected and not SYNCHRONISER.search(last or ""),
+                     f"{len(order)} flops on {sorted(c for c in clocks if c)}, ends on {last}" +
+                     ("" if ends else " without reaching its scan_out"))
+        covered.update(order)
+    missing = flops - covered
+    report.check("scan coverage", not missing, f"{len(covered)} of {len(flops)} scan flops on a chain" + (f"; off {sorted(missing)[:3]}" if missing else ""))
+
+
+def main():
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    here = os.path.dirname(os.path.abspath(__file__))
+    views = os.path.join(here, "..", "build", "flow", "views")
+    parser = argparse.ArgumentParser(description="Floorplan and scan targets of a placed layout")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", default=os.path.join(here, "config.mk"))
+    parser.add_argument("--lef", nargs="+", default=[
+        os.path.join(flow_home, "platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"),
+        os.path.join(views, BANK + ".lef"), os.path.join(views, INDEX + ".lef")])
+    parser.add_argument("--no-scan", action="store_true", help="before the chains are stitched: fails the scan check")
+    arguments = parser.parse_args()
+
+    masters = read_lef(arguments.lef)
+    design = read_def(arguments.def_file)
+    settings = read_config(arguments.config)
+    report = Report()
+    core, plan = check_floorplan(design, masters, settings, report)
+    check_pins(design, core, plan, report)
+    check_layers(design, settings, report)
+    if arguments.no_scan:
+        report.check("scan chains", False, "not checked before stitching")
+    else:
+        check_scan(design, masters, report)
+    print(f"check_layout: {report.misses} misses")
+    sys.exit(1 if report.misses else 0)
+
+
+if __name__ == "__main__":
+    main()

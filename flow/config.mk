@@ -1,0 +1,65 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(PROJECT_DIR)/tools/tools.mk
+
+# DESIGN
+export DESIGN_NAME = pune_hre
+export DESIGN_NICKNAME = pune_hre
+export PLATFORM = sky130hd
+export WORK_HOME = $(PROJECT_DIR)/build/flow
+export FLOW_VARIANT ?= base
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
+export VERILOG_FILES = $(SYNTH_NETLIST)
+export SDC_FILE = $(PROJECT_DIR)/constraints/pune_hre.sdc
+export PUNE_HRE_SDC = $(SDC_FILE)
+# The flow times mode func with scan_en left free, so that it gets a buffer tree and shift paths get hold repair
+export SIGNOFF_MODE = func
+export TEST_PORTS = free
+export NUM_CORES = 8
+
+# CELLS
+# The approved subset is built from the installed Liberty by flow/cell_list.py
+DONT_USE_FILE = $(PROJECT_DIR)/build/flow/dont_use.txt
+ifeq ($(wildcard $(DONT_USE_FILE)),)
+$(error $(DONT_USE_FILE) is missing: run flow/cell_list.py first)
+endif
+export DONT_USE_CELLS += $(shell grep -v "^#" $(DONT_USE_FILE))
+
+# MACROS
+# Run-time copies of the SRAM views made by flow/macro_views.py
+VIEWS_DIR = $(PROJECT_DIR)/build/flow/views
+SRAM_NAMES = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(VIEWS_DIR)/$(name)_TT_1p8V_25C.lib)
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(VIEWS_DIR)/$(name).lef)
+export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(name).gds)
+
+# CORNERS
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+# Pins are placed by the footprint hook, right after the rows are made. They are fixed, so the flow's own pin
+# placer finds none left to place.
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+# With a halo the macro placer puts soft blockages round the fixed macros that fill the channels and the south
+# strip. The halos come from the row cuts of the tap step instead.
+export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY ?= 0.50
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# TIMING
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.1
