@@ -37,6 +37,9 @@ CLEAR_WAIT = 400
 DRAIN_WAIT = 100
 TRIGGERS_PER_LINE = 16
 
+# The tap count that the RTL is built with
+DEFAULT_TAPS = 10
+
 
 class Case:
     """Commands and expected columns of one directed case, built beside the model."""
@@ -370,7 +373,7 @@ CASES = {
 
 def main():
     parser = argparse.ArgumentParser(description="Write the directed cases and their expected columns.")
-    parser.add_argument("--taps", type=int, default=8, choices=(6, 8, 10))
+    parser.add_argument("--taps", type=int, default=DEFAULT_TAPS, choices=(6, 8, 10))
     parser.add_argument("--output", type=pathlib.Path, default=CASES_PATH)
     parser.add_argument("names", nargs="*", help=f"cases to write, all by default ({', '.join(CASES)})")
     arguments = parser.parse_args()

@@ -187,7 +187,7 @@ def test_reopened_segment_loses_reads_below_claimed_count():
 
 def test_case_files_are_current(tmp_path):
     for name, build in gen_cases.CASES.items():
-        build(8).save(tmp_path)
+        build(gen_cases.DEFAULT_TAPS).save(tmp_path)
         for suffix in (".case", ".exp"):
             committed = gen_cases.CASES_PATH / f"{name}{suffix}"
             assert committed.read_text() == (tmp_path / f"{name}{suffix}").read_text(), committed.name

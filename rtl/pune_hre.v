@@ -1,6 +1,6 @@
 // History and zoom replay engine, top level.
 module pune_hre #(
-    parameter TAPS = 8
+    parameter TAPS = 10
 ) (
     input          core_clk,
     input          core_rst_n,
