@@ -9,7 +9,7 @@ PROJECT_DIR ?= $(abspath $(TOOLS_DIR)/..)
 
 # SYNTHESIS
 # synth.tcl writes the flat netlist, and with the word units the cell counts of each unit
-TAPS ?= 8
+TAPS ?= 10
 SYNTH_DIR ?= $(PROJECT_DIR)/build/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/pune_hre.v
 DONT_USE_LIST ?= $(PROJECT_DIR)/build/flow/dont_use.txt
