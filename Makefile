@@ -1,11 +1,12 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SIGNOFF_CONFIG = signoff/pune_hre.toml
 
+all: ci
+
 include $(PROJECT_DIR)/flow/flow.mk
+include $(PROJECT_DIR)/tools/checks.mk
 
 .PHONY: all ci cases model-test model function bench signoff-early clean
-
-all: ci
 
 # REFERENCE MODEL
 cases:
@@ -27,7 +28,7 @@ function:
 
 # CONTINUOUS INTEGRATION
 # The flow runs through global placement, then the placed design is checked and proved equal to the RTL
-ci: model-test function place layout-check equivalence signoff-early
+ci: model-test function place layout-check equivalence scan-shift four-state signoff-early
 
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
