@@ -137,6 +137,7 @@ module hre_return_path (
 `ifndef SYNTHESIS
             // Assertions
             // The grant cycle of each sequence number is taken from the scheduler, so a wrong pipeline depth shows too.
+            // They wait for a known reset, since a four-state simulation starts with it unknown.
             reg [3:0]  pending;
             reg [31:0] cycle;
             reg [31:0] grant_cycle [0:3];
@@ -146,7 +147,7 @@ module hre_return_path (
                 if (!reset_n) begin
                     pending <= 4'd0;
                     cycle <= 32'd0;
-                end else begin
+                end else if (reset_n === 1'b1) begin
                     assert (!(held_waiting && arrival && !arrival_next)) else $error("stream %0d reorder buffer overflow", stream);
                     assert (!(held_waiting && held_seq != expected + 2'd1)) else $error("stream %0d buffered word more than one ahead", stream);
                     assert (!(grant_valid[stream] && pending[grant_seqs[2*stream +: 2]])) else $error("stream %0d sequence %0d granted again before delivery", stream, grant_seqs[2*stream +: 2]);

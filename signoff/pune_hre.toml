@@ -4,7 +4,8 @@ design = "design.json"
 [files]
 synth = "build/synth/pune_hre.v"
 def = "build/flow/results/sky130hd/pune_hre/base/6_final.def"
-gds = "build/flow/results/sky130hd/pune_hre/base/6_final.gds"
+# Port shapes copied to the drawing datatype by flow/gds_pins.py
+gds = "build/flow/results/sky130hd/pune_hre/base/pune_hre.gds"
 
 # MODES
 [[mode]]
@@ -20,10 +21,12 @@ sdc = ["constraints/pune_hre.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[timing.macro_pin]]
 name = ["u_bank*.u_macro/addr0*", "u_bank*.u_macro/addr1*", "u_bank*.u_macro/wmask0*",
