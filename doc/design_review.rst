@@ -124,14 +124,15 @@ Later review of the plan
      - high
      - The packer circles inside the open segment until it closes, and replay addresses wrap inside the segment.
        Segment lengths are powers of two from 32 to 4,096, so always multiples of eight.
-     - Directed case ``segments`` (a segment with no trigger for several laps, records wrapping inside their segment).
+     - Directed case ``segments`` (a segment with no trigger for several laps, records wrapping inside their segment);
+       bench run ``records``.
    * - R15
      - TAPS 8, acquisition stopped after the last word of the newest segment. The last zoom column needs four words
        after the record and waits at the write pointer for ever, or in an older segment filters samples of the next
        segment.
      - high
      - Reads are clamped to the record's captured range, and the edge sample is repeated, so every window completes.
-     - Directed cases ``segments`` and ``zoom_in`` (windows past both ends of records).
+     - Directed cases ``segments`` and ``zoom_in`` (windows past both ends of records); bench run ``records``.
    * - R16
      - acq_rst_n falls just before an acq_clk edge during a push. The asynchronous clear drops the push enable inside
        the setup window of the write pointer, which can load partly and shift every later ring address.
@@ -153,4 +154,34 @@ Later review of the plan
      - medium
      - A word that arrives in order bypasses the reorder buffer and loads the resampler's input register at edge 4,
        so a delayed older word arrives at edge 5 and the younger one at edge 6.
-     - RTL assertion on grant to input register within six cycles; pipeline model; bench runs with bank conflicts.
+     - RTL assertion on grant to input register within six cycles, timed from the scheduler's grant; pipeline model;
+       bench run ``records`` with bank conflicts.
+
+Protocol models
+---------------
+
+The two Murphi models found two further faults in the rules of the plan before the scheduler's RTL was final.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - Two segments of two words. A stream's look-up is granted while the other segment is open, and its first read
+       of offset 0 is checked against the packer's registered state in the cycle in which its own segment closes and
+       reopens. The read and the reopened segment's first write are granted together.
+     - high
+     - Reads at offsets 0 and 1 are lost at once in the cycle in which their segment reopens.
+     - Message model; bench run ``races`` (start times swept across the reopening).
+   * - R20
+     - Both streams on one bank with a parked write and a segment start. Zoom's oldest read is skipped, crosses the
+       lost limit on its second check and returns a zero, while its younger read, granted ahead, returns a real word
+       behind it.
+     - medium
+     - A skipped read keeps the verdict of its first offer.
+     - Pipeline model; bench run ``races``.

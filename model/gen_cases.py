@@ -284,6 +284,9 @@ def decimate(taps):
 
     case.comment("a step and a column count of 0 act as 1")
     case.replay(main=(0, 17, 0, 0), zoom=(0, -3, 5, 0))
+
+    case.comment("windows far outside the record, whose reads wait more than 16,384 positions at its ends")
+    case.replay(main=(0, -30000, 4095, 0x70), zoom=(0, 32000, 50, 0x10))
     return case
 
 
@@ -351,6 +354,11 @@ def index(taps):
     case.read_mask(STATUS, 4 << 16, 0xFFFF000F)
     case.check_counters()
     read_index(case)
+
+    case.comment("a replay started while the index is being cleared waits and finds no valid entry")
+    case.write(CTRL, 0)
+    case.write(CTRL, RUN | SINGLE)
+    case.replay(main=(1, 0, 20, 0x10))
     return case
 
 
