@@ -71,7 +71,8 @@
       "+test=case +case=decimate",
       "+test=case +case=index",
       "+test=case +case=segments",
-      "+test=case +case=zoom_in"
+      "+test=case +case=zoom_in",
+      "+test=races"
     ]
   },
   "spec": "doc/plan.rst",

@@ -150,7 +150,8 @@ module hre_return_path (
                 end else if (reset_n === 1'b1) begin
                     assert (!(held_waiting && arrival && !arrival_next)) else $error("stream %0d reorder buffer overflow", stream);
                     assert (!(held_waiting && held_seq != expected + 2'd1)) else $error("stream %0d buffered word more than one ahead", stream);
-                    assert (!(grant_valid[stream] && pending[grant_seqs[2*stream +: 2]])) else $error("stream %0d sequence %0d granted again before delivery", stream, grant_seqs[2*stream +: 2]);
+                    // A sequence number may be granted again in the cycle in which its earlier word leaves.
+                    assert (!(grant_valid[stream] && pending[grant_seqs[2*stream +: 2]] && !(out_valid[stream] && expected == grant_seqs[2*stream +: 2]))) else $error("stream %0d sequence %0d granted again before delivery", stream, grant_seqs[2*stream +: 2]);
                     for (entry = 0; entry < 4; entry = entry + 1) begin
                         if (pending[entry] && !(out_valid[stream] && expected == entry[1:0])) begin
                             assert (cycle - grant_cycle[entry] < 32'd5) else $error("stream %0d sequence %0d not delivered within six cycles of its grant", stream, entry);
@@ -161,7 +162,7 @@ module hre_return_path (
                     if (grant_valid[stream]) begin
                         grant_cycle[grant_seqs[2*stream +: 2]] <= cycle;
                     end
-                    pending <= (pending | ({3'd0, grant_valid[stream]} << grant_seqs[2*stream +: 2])) & ~({3'd0, out_valid[stream]} << expected);
+                    pending <= (pending & ~({3'd0, out_valid[stream]} << expected)) | ({3'd0, grant_valid[stream]} << grant_seqs[2*stream +: 2]);
                     cycle <= cycle + 32'd1;
                 end
             end
