@@ -227,10 +227,23 @@ module hre_scheduler (
         end
     endfunction
 
+    function bank_full;
+        input [2:0] index;
+        begin
+            bank_full = (|p0_select[6*index +: 6]) & (|p1_select[4*index +: 4]);
+        end
+    endfunction
+
     integer index;
 
     always @(posedge clk) begin
         if (reset_n) begin
+            // Work conservation, read from the selects alone: a read or write left waiting found its ports in use.
+            assert (!(block_n && main_rd0_valid && !main_rd0_lost && !main_gnt0 && !bank_full(main_bank0))) else $error("main oldest read left waiting on a free port");
+            assert (!(block_n && zoom_rd0_valid && !zoom_rd0_lost && !zoom_gnt0 && !bank_full(zoom_bank0))) else $error("zoom oldest read left waiting on a free port");
+            assert (!(block_n && main_rd0_valid && !main_rd0_lost && !main_gnt0 && main_rd1_valid && !main_rd1_lost && !main_gnt1 && !bank_full(main_bank1))) else $error("main second read left waiting on a free port");
+            assert (!(block_n && zoom_rd0_valid && !zoom_rd0_lost && !zoom_gnt0 && zoom_rd1_valid && !zoom_rd1_lost && !zoom_gnt1 && !bank_full(zoom_bank1))) else $error("zoom second read left waiting on a free port");
+            assert (!(block_n && wr_valid && !p0_select[6*new_bank+5] && !(|p0_select[6*new_bank +: 5]))) else $error("new write parked on a free port 0");
             assert (!(park_valid && block_n && !p0_select[6*park_bank+4])) else $error("parked write not drained");
             assert (!(park_valid && new_parked && !park_request)) else $error("park buffer overflow");
             assert (!(main_skipped && block_n && !main_gnt0)) else $error("skipped main read not granted");
