@@ -11,10 +11,12 @@ UTILIZATION = 0.45
 REGION_DENSITY = 0.60
 KEEPOUT = 300.0
 SIDE_MARGIN = 30.0
-CHANNEL = 70.0
+CHANNEL = 105.0
 SOUTH_STRIP = 70.0
 NORTH_BAND = 490.0
-SPINE = (170.0, 200.0)
+SPINE = (350.0, 380.0)
+# Routing-grid alignment of the macro edges adds up to one routing cell to a spacing
+ALIGNMENT = 6.9
 ROUTING_LAYERS = ("met1", "met4")
 CHAINS = 8
 SYNCHRONISER = re.compile(r"(\.stage1\\?\[|\.stage2\\?\[|_reset\.stage\\?\[)")
@@ -123,7 +125,10 @@ def read_def(path):
         body = rest.split("+ ROUTED")[0].split("+ USE")[0]
         connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)
         layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", rest))
-        design["nets"][name] = {"connections": connections, "layers": layers}
+        points = []
+        for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", rest.split("+ ROUTED", 1)[1] if "+ ROUTED" in rest else ""):
+            points.append((x, y))
+        design["nets"][name] = {"connections": connections, "layers": layers, "points": points, "unit": unit}
 
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
     if section:
@@ -139,6 +144,12 @@ def read_def(path):
             across_y = width if y1 == y2 else 0.0
             design["special"].append((layer, min(x1, x2) - across_x, min(y1, y2) - across_y,
                                       max(x1, x2) + across_x, max(y1, y2) + across_y))
+
+    design["fills"] = []
+    section = re.search(r"^FILLS \d+ ;(.*?)^END FILLS", text, re.M | re.S)
+    if section:
+        for match in re.finditer(r"- LAYER (\S+) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section.group(1)):
+            design["fills"].append((match.group(1),) + tuple(int(value) / unit for value in match.groups()[1:]))
 
     section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
     if section:
@@ -162,6 +173,10 @@ def read_config(path):
 
 
 # GEOMETRY
+def unit_of(net):
+    return net["unit"]
+
+
 def overlap(a, b):
     return min(a[2], b[2]) > max(a[0], b[0]) + 1e-6 and min(a[3], b[3]) > max(a[1], b[1]) + 1e-6
 
@@ -224,11 +239,11 @@ def check_floorplan(design, masters, settings, report):
     rows = sorted({round(box[1], 2) for box in banks.values()})
     tops = sorted({round(box[3], 2) for box in banks.values()})
     channels = [rows[i + 1] - tops[i] for i in range(len(rows) - 1)]
-    report.check("bank rows", len(rows) == 4 and min(channels) >= CHANNEL - 0.01,
+    report.check("bank rows", len(rows) == 4 and min(channels) >= CHANNEL - 0.01 and max(channels) <= CHANNEL + ALIGNMENT,
                  f"{len(rows)} rows, channels {', '.join(f'{c:.2f}' for c in channels)} um")
     south = rows[0] - core[1]
     north = core[3] - tops[-1]
-    report.check("south strip", south >= SOUTH_STRIP - 0.01, f"{south:.2f} um")
+    report.check("south strip", SOUTH_STRIP - 0.01 <= south <= SOUTH_STRIP + ALIGNMENT, f"{south:.2f} um")
     report.check("north band", north >= NORTH_BAND - 0.01, f"{north:.2f} um")
     report.check("index macro", index[4] in ("N", "FN") and abs(index[3] - core[3]) < 0.01 and index[0] - core[0] < 0.5 * (core[2] - core[0]),
                  f"{index[4]} at {index[0]:.2f} {index[1]:.2f}, top edge {'on' if abs(index[3] - core[3]) < 0.01 else 'off'} the core's north edge, port-0 edge south")
@@ -243,7 +258,19 @@ def check_floorplan(design, masters, settings, report):
     report.check("keep-out cells", not inside, f"{len(inside)} instances inside {inside[:3]}")
     wires = [shape for shape in design["special"] if overlap(shape[1:], keepout)]
     report.check("keep-out grid", not wires, f"{len(wires)} supply shapes inside")
-    routed = [name for name, net in design["nets"].items() if net["layers"]]
+    crossing = []
+    for name, net in design["nets"].items():
+        last = (None, None)
+        for x, y in net["points"]:
+            x = last[0] if x == "*" else int(x) / unit_of(net)
+            y = last[1] if y == "*" else int(y) / unit_of(net)
+            last = (x, y)
+            if x is not None and y is not None and keepout[0] < x < keepout[2] and keepout[1] < y < keepout[3]:
+                crossing.append(name)
+                break
+    fills = [shape for shape in design["fills"] if overlap(shape[1:], keepout)]
+    report.check("keep-out fill", not fills, f"{len(fills)} fill shapes inside")
+    report.check("keep-out wires", not crossing, f"{len(crossing)} signal nets routed inside" + (f" {crossing[:3]}" if crossing else ""))
     pins_inside = [name for name, pin in design["pins"].items() if pin["x"] is not None
                    and keepout[0] <= pin["x"] <= keepout[2] and keepout[1] <= pin["y"] <= keepout[3]]
     report.check("keep-out pins", not pins_inside, f"{len(pins_inside)} ports inside")
@@ -260,8 +287,9 @@ def check_floorplan(design, masters, settings, report):
     blocked = sum((box[2] - box[0] + 2 * halo) * (box[3] - box[1] + 2 * halo) for box in macros.values())
     blocked += area_inside(keepout, core)
     utilization = cell_area / (core_area - blocked)
-    least_width = 2 * (banks[0][2] - banks[0][0]) + SPINE[0] + 2 * SIDE_MARGIN
-    least_height = SOUTH_STRIP + 4 * (banks[0][3] - banks[0][1]) + 3 * CHANNEL + NORTH_BAND
+    # The least core of the macro plan, with the spine, channels and strip that the checks above bound
+    least_width = 2 * (banks[0][2] - banks[0][0]) + spine + 2 * SIDE_MARGIN
+    least_height = south + 4 * (banks[0][3] - banks[0][1]) + sum(channels) + NORTH_BAND
     at_least = (core[2] - core[0]) - least_width < 12.0 and (core[3] - core[1]) - least_height < 12.0
     passed = utilization <= UTILIZATION + 0.03 and (utilization >= UTILIZATION - 0.03 or at_least)
     report.check("utilization", passed,
@@ -368,7 +396,7 @@ def check_scan(design, masters, report):
                 return None
             instance, pin = driver[net]
             master = components[instance]["master"]
-            if re.search(r"__(clk)?(buf|inv|bufinv|bufbuf)_", master):
+            if re.search(r"__(clk)?(dly)?(buf|inv|bufinv|bufbuf)", master):
                 net = net_of.get((instance, "A"))
             elif re.search(r"__s?dlclkp_", master) and pin == "GCLK":
                 net = net_of.get((instance, "CLK"))

@@ -55,10 +55,36 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY ?= 0.50
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+# The SRAMs' capture registers are moved to their dout pins ahead of the repair after placement
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/capture_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/padding.tcl
+# Repairs leave a margin below the slew and load limits for what routing adds to the estimates. At 30% a few
+# long nets in the spine still broke the slew limit after routing.
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 30
+
+# CLOCK TREE
+# Timing is repaired in the hook after the tree, once the SDC has been read again on the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+# Sign-off allows 150 ps on clock pins at the typical corner, so the tree aims at 200 ps at the slow one. Its
+# default skew bound is a tenth of the period, which left 0.97 ns between core registers at the slow corner.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 0.2 -max_skew 0.4
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_pre.tcl
+# Antennas are repaired in the hook after global routing, with a margin
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_post.tcl
+
+# FINISHING
+# Metal fill goes to the kit's fill layers through the run-time copy of the layout technology file, which the
+# make file gives on the command line because the platform sets its own
+export USE_FILL = 1
+export POST_DENSITY_FILL_TCL = $(PROJECT_DIR)/flow/fill_post.tcl
 
 # TIMING
 export SETUP_SLACK_MARGIN = 0.0

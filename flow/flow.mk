@@ -4,10 +4,19 @@ include $(PROJECT_DIR)/tools/tools.mk
 FLOW_CONFIG = $(PROJECT_DIR)/flow/config.mk
 FLOW_VARIANT ?= base
 FLOW_RESULTS = $(PROJECT_DIR)/build/flow/results/sky130hd/pune_hre/$(FLOW_VARIANT)
-FLOW_MAKE = $(MAKE) --no-print-directory -C $(PROJECT_DIR)/build/flow -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG)
+# The platform sets the layout technology file, so the run-time copy is given on the command line
+FLOW_MAKE = $(MAKE) --no-print-directory -C $(PROJECT_DIR)/build/flow -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+    KLAYOUT_TECH_FILE=$(PROJECT_DIR)/build/flow/views/sky130hd.lyt
 DEF_WRITER = $(OPENROAD_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
 
-.PHONY: cells views synth floorplan place place-report picture layout-check
+.PHONY: cells views synth floorplan place place-report picture layout-check layout layout-picture signoff
+
+# LIBRARIES FOR OWN TIMING SESSIONS
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_LIBS = $(PROJECT_DIR)/build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+    $(PROJECT_DIR)/build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+SLOW_LIBS = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+FAST_LIBS = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
 
 # CELL LIST AND MACRO VIEWS
 cells: $(DONT_USE_LIST)
@@ -55,3 +64,57 @@ place-report:
 picture:
 	DEF_FILE=$(FLOW_RESULTS)/3_place.def IMAGE_FILE=$(PROJECT_DIR)/build/flow/placed/$(FLOW_VARIANT)/layout_placed.png \
 	    QT_QPA_PLATFORM=offscreen openroad -exit $(PROJECT_DIR)/flow/picture.tcl
+
+# ROUTED LAYOUT AND GDS
+# The flow's final DEF leaves out the keep-out's routing blockages, so the layout check reads a DEF written from
+# the final database. Port shapes are copied from the pin to the drawing datatype, so that wires at the chip
+# level end on metal.
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+FINAL_GDS = $(FLOW_RESULTS)/pune_hre.gds
+CHECK_DIR = $(PROJECT_DIR)/build/flow/checks/$(FLOW_VARIANT)
+MACRO_LEFS = $(PROJECT_DIR)/build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+    $(PROJECT_DIR)/build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+
+layout: cells views $(SYNTH_NETLIST)
+	$(FLOW_MAKE) finish
+	ODB_FILE=$(FLOW_RESULTS)/6_final.odb DEF_FILE=$(FLOW_RESULTS)/6_final_layout.def $(DEF_WRITER)
+	cd $(PROJECT_DIR) && python3 flow/gds_pins.py --input $(FLOW_RESULTS)/6_final.gds --output $(FINAL_GDS)
+
+# The README's picture: drawn at 2 um a pixel, then cut to 32 colours to stay under 300 KB
+layout-picture:
+	mkdir -p $(PROJECT_DIR)/build/flow/placed/$(FLOW_VARIANT)
+	DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(PROJECT_DIR)/build/flow/placed/$(FLOW_VARIANT)/layout_final.png PICTURE_RESOLUTION=2.0 \
+	    QT_QPA_PLATFORM=offscreen openroad -exit $(PROJECT_DIR)/flow/picture.tcl
+	convert $(PROJECT_DIR)/build/flow/placed/$(FLOW_VARIANT)/layout_final.png -colors 32 $(PROJECT_DIR)/doc/layout.png
+	test $$(stat -c %s $(PROJECT_DIR)/doc/layout.png) -lt 307200
+
+# SIGN-OFF
+# Every result is rebuilt from the sources: cell list, macro views, synthesis and the flow to GDS. The sign-off
+# command then runs whole, and the project's own checks after it, each of which fails the target.
+# SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
+signoff:
+	rm -rf $(PROJECT_DIR)/build/flow/views $(DONT_USE_LIST) $(SYNTH_NETLIST) $(FLOW_RESULTS) \
+	    $(PROJECT_DIR)/build/flow/logs/sky130hd/pune_hre/$(FLOW_VARIANT) \
+	    $(PROJECT_DIR)/build/flow/reports/sky130hd/pune_hre/$(FLOW_VARIANT) \
+	    $(PROJECT_DIR)/build/flow/objects/sky130hd/pune_hre/$(FLOW_VARIANT) $(CHECK_DIR)
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) layout
+	mkdir -p $(CHECK_DIR)
+	cd $(PROJECT_DIR) && status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
+	python3 flow/check_hold_buffers.py --def $(FINAL_DEF) || status=1; \
+	python3 flow/check_cells.py --netlist $(FLOW_RESULTS)/6_final.v --dont-use $(DONT_USE_LIST) || status=1; \
+	python3 flow/check_layout.py --def $(FLOW_RESULTS)/6_final_layout.def || status=1; \
+	MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+	    python3 flow/check_clocks.py --def $(FINAL_DEF) --spef $(FLOW_RESULTS)/6_final.spef \
+	    --report $(CHECK_DIR)/clock_latency.txt || status=1; \
+	if [ -f tools/checks.mk ]; then \
+	    $(MAKE) --no-print-directory -C $(PROJECT_DIR) scan-shift || status=1; \
+	    $(MAKE) --no-print-directory -C $(PROJECT_DIR) four-state || status=1; \
+	    $(MAKE) --no-print-directory -C $(PROJECT_DIR) scan-shift-routed || status=1; \
+	    $(MAKE) --no-print-directory -C $(PROJECT_DIR) four-state-routed || status=1; \
+	else \
+	    echo "FAIL scan-shift, four-state: tools/checks.mk is missing"; status=1; \
+	fi; \
+	exit $$status

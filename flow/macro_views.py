@@ -10,6 +10,11 @@ import sys
 MACROS = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"]
 LIBERTY_SUFFIX = "_TT_1p8V_25C.lib"
 ANTENNA = "      ANTENNAGATEAREA 0.06 ;\n"
+
+# The layout technology copy streams the metal fill of each routing layer to the kit's fill layer (datatype 28
+# of the mask layer), where the stock file leaves the names unmapped.
+TECH_FILE = "platforms/sky130hd/sky130hd.lyt"
+FILL_LAYERS = {"met1": "36/28", "met2": "41/28", "met3": "34/28", "met4": "51/28", "met5": "59/28"}
 SLEW_LIMIT = re.compile(r"^\s*max_transition\s*:\s*0\.04\s*;\s*$")
 
 
@@ -47,8 +52,21 @@ def copy_liberty(source, target):
     return removed
 
 
+def copy_tech(source, target):
+    text = open(source, encoding="utf-8").read()
+    match = re.search(r"(<lefdef>.*?<layer-map>layer_map\()(.*?)(\)</layer-map>)", text, re.S)
+    if not match:
+        sys.exit(f"macro_views: {source} has no layer map for DEF")
+    if ".FILL" in match.group(2):
+        sys.exit(f"macro_views: {source} already maps fill layers")
+    fills = ";".join(f"'{layer}.FILL : {gds}'" for layer, gds in FILL_LAYERS.items())
+    text = text[:match.start(2)] + match.group(2) + ";" + fills + text[match.end(2):]
+    with open(target, "w", encoding="utf-8") as handle:
+        handle.write(text)
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Run-time copies of the SRAM views")
+    parser = argparse.ArgumentParser(description="Run-time copies of the SRAM views and the layout technology file")
     parser.add_argument("--output", default="build/flow/views")
     arguments = parser.parse_args()
     kit = os.path.join(os.environ.get("PDK_ROOT", ""), "sky130A/libs.ref/sky130_sram_macros")
@@ -60,6 +78,12 @@ def main():
         removed = copy_liberty(os.path.join(kit, "lib", name + LIBERTY_SUFFIX),
                                os.path.join(arguments.output, name + LIBERTY_SUFFIX))
         print(f"macro_views: {name}: antenna area on {inputs} input pins, {removed} slew limits removed")
+    flow_home = os.environ.get("FLOW_HOME", "")
+    tech = os.path.join(flow_home, TECH_FILE)
+    if not os.path.isfile(tech):
+        sys.exit(f"macro_views: no layout technology file {tech} (is FLOW_HOME set?)")
+    copy_tech(tech, os.path.join(arguments.output, os.path.basename(tech)))
+    print(f"macro_views: {os.path.basename(tech)}: fill of {', '.join(FILL_LAYERS)} mapped to the kit's fill layers")
 
 
 if __name__ == "__main__":

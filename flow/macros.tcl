@@ -47,3 +47,6 @@ foreach layer [[ord::get_db_tech] getLayers] {
     }
 }
 puts [format "macros: keep-out %.2f %.2f to %.2f %.2f on every routing layer" $keepout_lx $keepout_ly $keepout_ux $keepout_uy]
+
+# BANK REGIONS
+source [file join [file dirname [info script]] regions.tcl]

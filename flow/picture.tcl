@@ -13,4 +13,8 @@ foreach {control value} {
 } {
     lappend options -display_option [list $control $value]
 }
-save_image -resolution 2.0 {*}$options $::env(IMAGE_FILE)
+set resolution 2.0
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(IMAGE_FILE)

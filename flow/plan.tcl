@@ -5,13 +5,18 @@ set ::plan(site_y) 2.72
 set ::plan(die_edge) 10.88
 set ::plan(macro_halo) 5.0
 set ::plan(side_margin) 30.0
-set ::plan(spine) 180.0
+set ::plan(spine) 360.0
 set ::plan(south_strip) 70.0
-set ::plan(channel) 70.0
+set ::plan(channel) 105.0
 set ::plan(north_band) 490.0
 set ::plan(keepout) 300.0
 set ::plan(utilization) 0.45
 set ::plan(aspect) 1.5
+# Global routing counts tracks in cells of 6.9 um from the die origin. A macro edge with pins must lie 1.06 to
+# 1.48 um past a cell line, so that its pins (1.06 um deep) stand in the cell outside the macro and not in one
+# that the macro mostly blocks.
+set ::plan(gcell) 6.9
+set ::plan(pin_depth) {1.06 1.48}
 set ::plan(bank_master) sky130_sram_2kbyte_1rw1r_32x512_8
 set ::plan(index_master) sky130_sram_1kbyte_1rw1r_32x256_8
 
@@ -35,10 +40,46 @@ proc plan_master_size {name} {
 # Least core that holds two bank columns round the spine, four bank rows with their channels, and the north band
 proc plan_least_core {} {
     lassign [plan_master_size $::plan(bank_master)] bank_width bank_height
-    set width [expr {2 * $bank_width + $::plan(spine) + 2 * $::plan(side_margin)}]
-    set top_row [plan_snap_up [expr {$::plan(south_strip) + 3 * ($bank_height + $::plan(channel))}] $::plan(site_y)]
-    set height [expr {$top_row + $bank_height + $::plan(north_band)}]
+    lassign [plan_bank_grid $::plan(die_edge) $::plan(die_edge)] columns rows
+    set width [expr {[lindex $columns 1] + $bank_width + $::plan(side_margin) - $::plan(die_edge)}]
+    set height [expr {[lindex $rows end] + $bank_height + $::plan(north_band) - $::plan(die_edge)}]
     list $width $height
+}
+
+# A coordinate at or above the least value, on the step grid from the origin, whose distance past the next lower
+# routing cell line (side up) or before the next higher one (side down) lies near the middle of the pin depth
+proc plan_pin_aligned {least origin step side} {
+    lassign $::plan(pin_depth) low high
+    set middle [expr {($low + $high) / 2}]
+    set tolerance [expr {max(($high - $low) / 4, $step / 2)}]
+    set value [expr {$origin + [plan_snap_up [expr {$least - $origin}] $step]}]
+    for {set count 0} {$count < 2000} {incr count} {
+        set past [expr {fmod($value, $::plan(gcell))}]
+        set offset [expr {$side eq "up" ? $past : $::plan(gcell) - $past}]
+        if {$offset >= $low && $offset <= $high && abs($offset - $middle) <= $tolerance} {
+            return [expr {round($value * 1000) / 1000.0}]
+        }
+        set value [expr {$value + $step}]
+    }
+    error "plan: no routing-aligned place at or above $least"
+}
+
+# West and east bank x and the four row y, for a core whose lower-left corner is given. The spine-side pins of
+# both columns and the pins on the bottom and top edges of each bank stand outside the macro's routing cells.
+# Columns stay on the site grid. Rows take a 10 nm grid, since the row pitch and the routing cells share a
+# step only every 938 um.
+proc plan_bank_grid {core_lx core_ly} {
+    lassign [plan_master_size $::plan(bank_master)] bank_width bank_height
+    set west_right [plan_pin_aligned [expr {$core_lx + $::plan(side_margin) + $bank_width}] $core_lx $::plan(site_x) up]
+    set east_left [plan_pin_aligned [expr {$west_right + $::plan(spine)}] $core_lx $::plan(site_x) down]
+    set rows {}
+    set least [expr {$core_ly + $::plan(south_strip)}]
+    for {set row 0} {$row < 4} {incr row} {
+        set y [plan_pin_aligned $least $core_ly 0.01 down]
+        lappend rows $y
+        set least [expr {$y + $bank_height + $::plan(channel)}]
+    }
+    list [list [expr {$west_right - $bank_width}] $east_left] $rows
 }
 
 proc plan_box {name} {
@@ -57,16 +98,13 @@ proc plan_box {name} {
 # Bank k stands in row k / 2 from the south, the even banks in the west column.
 proc plan_macros {} {
     lassign [plan_box core] core_lx core_ly core_ux core_uy
-    lassign [plan_master_size $::plan(bank_master)] bank_width bank_height
     lassign [plan_master_size $::plan(index_master)] index_width index_height
+    lassign [plan_bank_grid $core_lx $core_ly] columns rows
+    lassign $columns west_x east_x
 
-    set west_x [expr {$core_lx + [plan_snap_up [expr {$::plan(side_margin)}] $::plan(site_x)]}]
-    set east_x [expr {$core_lx + [plan_snap_down [expr {$core_ux - $core_lx - $::plan(side_margin) - $bank_width}] $::plan(site_x)]}]
     set places {}
     for {set bank 0} {$bank < 8} {incr bank} {
-        set row [expr {$bank / 2}]
-        set offset [expr {$::plan(south_strip) + $row * ($bank_height + $::plan(channel))}]
-        set y [expr {$core_ly + [plan_snap_up $offset $::plan(site_y)]}]
+        set y [lindex $rows [expr {$bank / 2}]]
         if {$bank % 2 == 0} {
             dict set places bank$bank [list $west_x $y MY]
         } else {

@@ -1,11 +1,15 @@
 include = "signoff/pune_hre.limits.toml"
 design = "design.json"
 
+# The flow's variant; trial layouts are judged with -D variant=NAME
+[vars]
+variant = "base"
+
 [files]
 synth = "build/synth/pune_hre.v"
-def = "build/flow/results/sky130hd/pune_hre/base/6_final.def"
+def = "build/flow/results/sky130hd/pune_hre/$variant/6_final.def"
 # Port shapes copied to the drawing datatype by flow/gds_pins.py
-gds = "build/flow/results/sky130hd/pune_hre/base/pune_hre.gds"
+gds = "build/flow/results/sky130hd/pune_hre/$variant/pune_hre.gds"
 
 # MODES
 [[mode]]
@@ -32,6 +36,13 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 name = ["u_bank*.u_macro/addr0*", "u_bank*.u_macro/addr1*", "u_bank*.u_macro/wmask0*",
         "u_index.u_macro/addr0*", "u_index.u_macro/addr1*", "u_index.u_macro/wmask0*"]
 reason = "the SRAM views state 0.04 ns on address and mask pins, which no cell meets; the SDC's 0.75 ns limit holds instead"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]",
+         "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "registers are 32-bit words at byte addresses whose two low bits are ignored, and no register has a bit above 27"
 
 # SCAN
 [[inserted]]

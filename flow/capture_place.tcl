@@ -1,0 +1,63 @@
+source [file join [file dirname [info script]] plan.tcl]
+
+# CAPTURE REGISTERS
+# A dout pin of an SRAM allows 27.6 fF, about 170 um of met4, so the register (or buffer) that it drives is moved
+# to the pin, in the first row outside the macro's halo on the pin's edge, ahead of the repair after placement.
+# Within its strip the placer had left some of them 400 um away, and the repair's buffers, which belong to no
+# region, were then legalised out of the strip to the spine's edge. A moved cell outside any region joins the
+# region at its new place.
+set block [ord::get_db_block]
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set halo [expr {round($::plan(macro_halo) * $unit)}]
+set row [expr {round($::plan(site_y) * $unit)}]
+set moved 0
+set joined 0
+set pins 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set outline [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        if {![string match dout* [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        incr pins
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {[$box yMax] - [$outline yMin] < [$outline yMax] - [$box yMin]} {
+            set y [expr {[$outline yMin] - $halo - $row}]
+        } else {
+            set y [expr {[$outline yMax] + $halo}]
+        }
+        foreach sink [$net getITerms] {
+            set inst [$sink getInst]
+            if {[$inst getId] == [$macro getId] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+                continue
+            }
+            $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+            if {[$inst getGroup] eq "NULL"} {
+                foreach region [$block getRegions] {
+                    foreach area [$region getBoundaries] {
+                        if {$x >= [$area xMin] && $x <= [$area xMax] && $y >= [$area yMin] && $y <= [$area yMax]} {
+                            [$block findGroup [$region getName]] addInst $inst
+                            incr joined
+                        }
+                    }
+                }
+            }
+            incr moved
+        }
+    }
+}
+if {$pins == 0} {
+    error "capture_place: no SRAM dout pin found"
+}
+puts "capture_place: $moved cells moved beside $pins SRAM dout pins, $joined of them joined a region"

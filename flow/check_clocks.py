@@ -1,0 +1,107 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import subprocess
+import sys
+
+# Skew is the spread of register latencies within one clock. core_clk and axi_clk are timed as synchronous, so
+# their trees are held to one insertion delay. Each SRAM's clock pins are held to the mean latency of the
+# registers that drive or read its pins, so that no macro is clocked early or late against them.
+CLOCKS = ["core_clk", "axi_clk", "acq_clk"]
+CORNERS = ["slow", "fast"]
+SKEW_LIMIT = 0.5
+INSERTION_MATCH = 0.2
+
+
+def fail(message):
+    print(f"FAIL check_clocks: {message}")
+    sys.exit(1)
+
+
+def read_report(path):
+    if not os.path.isfile(path):
+        fail(f"no clock report {path}")
+    rows = {}
+    for line in open(path, encoding="utf-8"):
+        if line.startswith("#") or not line.strip():
+            continue
+        words = line.split()
+        if len(words) == 3 and words[2] == "0":
+            rows[(words[0], words[1])] = None
+            continue
+        if len(words) != 6:
+            fail(f"unparsed line in {path}: {line.strip()}")
+        rows[(words[0], words[1])] = (int(words[2]), float(words[3]), float(words[4]), float(words[5]))
+    return rows
+
+
+def main():
+    here = os.path.dirname(os.path.abspath(__file__))
+    parser = argparse.ArgumentParser(description="Clock skew and insertion delay of the final layout")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--reuse", action="store_true", help="judge an existing report without a new timing session")
+    arguments = parser.parse_args()
+
+    if not arguments.reuse:
+        for path in (arguments.def_file, arguments.spef):
+            if not os.path.isfile(path):
+                fail(f"no input {path}")
+        environment = dict(os.environ, DEF_FILE=arguments.def_file, SPEF_FILE=arguments.spef,
+                           REPORT_FILE=arguments.report, SDC_FILE=os.path.join(here, "..", "constraints", "pune_hre.sdc"))
+        for name in ("MACRO_LEFS", "SLOW_LIB_FILES", "FAST_LIB_FILES", "FLOW_HOME"):
+            if not environment.get(name):
+                fail(f"{name} is not set")
+        if os.path.exists(arguments.report):
+            os.remove(arguments.report)
+        log = arguments.report + ".log"
+        with open(log, "w") as handle:
+            result = subprocess.run(["openroad", "-exit", "-no_init", os.path.join(here, "clock_report.tcl")],
+                                    env=environment, stdout=handle, stderr=subprocess.STDOUT)
+        if result.returncode != 0:
+            fail(f"the timing session failed (exit {result.returncode}), see {log}")
+
+    rows = read_report(arguments.report)
+    misses = 0
+    for corner in CORNERS:
+        for clock in CLOCKS + ["sram_clk"]:
+            row = rows.get((clock, corner))
+            if row is None:
+                fail(f"{clock} has no latency at the {corner} corner")
+            count, least, mean, greatest = row
+            print(f"{clock:9s} {corner:5s} {count:5d} pins, latency {least:.3f} to {greatest:.3f} ns, mean {mean:.3f} ns, "
+                  f"skew {greatest - least:.3f} ns")
+        for clock in CLOCKS:
+            count, least, mean, greatest = rows[(clock, corner)]
+            passed = greatest - least <= SKEW_LIMIT
+            misses += not passed
+            print(f"{'PASS' if passed else 'FAIL'} skew {clock} {corner}: {greatest - least:.3f} ns (limit {SKEW_LIMIT} ns)")
+        core = rows[("core_clk", corner)]
+        axi = rows[("axi_clk", corner)]
+        difference = axi[2] - core[2]
+        passed = abs(difference) <= INSERTION_MATCH
+        misses += not passed
+        print(f"{'PASS' if passed else 'FAIL'} insertion axi_clk against core_clk {corner}: {difference:+.3f} ns "
+              f"(limit {INSERTION_MATCH} ns)")
+        macros = sorted(name[5:] for name, row_corner in rows if name.startswith("sram:") and row_corner == corner)
+        if not macros:
+            fail(f"no SRAM is reported at the {corner} corner")
+        for macro in macros:
+            own = rows.get((f"sram:{macro}", corner))
+            registers = rows.get((f"regs:{macro}", corner))
+            if own is None or registers is None:
+                fail(f"{macro} has no clock pin or no register latency at the {corner} corner")
+            difference = own[2] - registers[2]
+            passed = abs(difference) <= INSERTION_MATCH
+            misses += not passed
+            print(f"{'PASS' if passed else 'FAIL'} SRAM {macro} {corner}: clock pins {own[1]:.3f} to {own[3]:.3f} ns, "
+                  f"{registers[0]} registers at its pins {registers[1]:.3f} to {registers[3]:.3f} ns, mean against mean "
+                  f"{difference:+.3f} ns (limit {INSERTION_MATCH} ns)")
+    print(f"check_clocks: {misses} misses")
+    sys.exit(1 if misses else 0)
+
+
+if __name__ == "__main__":
+    main()
