@@ -34,3 +34,103 @@ Runs
      -
      - 0.351 after scan and repair
      - placement_first.rst
+   * - route-r1
+     - aabf346, working tree
+     - global route (failed)
+     -
+     -
+     -
+     - 137,041
+     -
+     -
+     - route_congestion.rst
+   * - route-r2
+     - aabf346, working tree
+     - global route
+     - +0.34 (ss)
+     - 0
+     - met (ff)
+     - 7,311
+     -
+     - 0.413
+     - route_congestion.rst
+   * - route-r3
+     - aabf346, working tree
+     - global route
+     - +0.74 (ss)
+     - 0
+     - met (ff)
+     - 2,511
+     -
+     - 0.400
+     - route_congestion.rst
+   * - route-r4
+     - aabf346, working tree
+     - global route
+     - +0.79 (ss)
+     - 0
+     - met (ff)
+     - 4,195
+     -
+     - 0.409
+     - route_congestion.rst
+   * - route-r5
+     - aabf346, working tree
+     - global route
+     - -0.16 (ss)
+     - -0.16
+     - met (ff)
+     - 6,876
+     -
+     - 0.407
+     - route_congestion.rst
+   * - route-r6
+     - aabf346, working tree
+     - global route
+     - +0.61 (ss)
+     - 0
+     - met (ff)
+     - 397
+     -
+     - 0.406
+     - route_congestion.rst
+   * - route-r7
+     - aabf346, working tree
+     - global route
+     - +0.78 (ss)
+     - 0
+     - met (ff)
+     - 57
+     -
+     - 0.406
+     - route_congestion.rst
+   * - signoff-1
+     - aabf346, working tree
+     - routed, GDS, whole sign-off
+     - +0.811 (func ss)
+     - 0
+     - +0.064 (ff)
+     - 57
+     - 0 (router, KLayout)
+     - 0.406
+     - route_signoff.rst
+   * - signoff-2
+     - df251bd, working tree
+     - routed, GDS, whole sign-off
+     - +0.927 (func ss)
+     - 0
+     - -0.095 (shift removal, ss)
+     - 166
+     - 0 (router, KLayout)
+     - 0.421
+     - route_signoff.rst
+   * - r10 (trial)
+     - df251bd, working tree
+     - routed, partial sign-off
+     - +1.062 (func ss)
+     - 0
+     - -0.057 (shift removal, ss)
+     -
+     - 0 (router)
+     -
+     - route_signoff.rst
