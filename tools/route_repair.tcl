@@ -1,0 +1,12 @@
+# ROUTED REPAIR
+# Slew, load and hold are repaired once more on extracted wires. Long routes in the spine and the bank strips run
+# past the global-route estimates, so pins there broke the slew limit after routing. Each round routes the changed
+# nets again and keeps only rounds that gain.
+set_propagated_clock [all_clocks]
+set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+set route_args [list -droute_end_iter 64 -or_seed 1]
+repair_routed_timing -rounds 4 -hold_margin 0.05 -extract_args $extraction -route_args $route_args \
+    -design_args [list -slew_margin 20 -cap_margin 20]
+extract_parasitics {*}$extraction
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
