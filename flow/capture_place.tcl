@@ -60,4 +60,12 @@ foreach macro [$block getInsts] {
 if {$pins == 0} {
     error "capture_place: no SRAM dout pin found"
 }
+
+# The dout nets stay as placed. A repair buffer on one was legalised 220 um from its pin, past the pin's load limit.
+set_dont_touch [get_nets -of_objects [get_pins {u_bank*.u_macro/dout* u_index.u_macro/dout*}]]
 puts "capture_place: $moved cells moved beside $pins SRAM dout pins, $joined of them joined a region"
+
+# TEST MODE NET
+# Case analysis holds test_mode constant, and the repair sees no slew on a constant net, though sign-off measures
+# it. The case is lifted for the repair after placement and set again after it.
+unset_case_analysis [get_ports test_mode]

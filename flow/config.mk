@@ -57,6 +57,7 @@ export PLACE_DENSITY ?= 0.50
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 # The SRAMs' capture registers are moved to their dout pins ahead of the repair after placement
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/capture_place.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/resize_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/padding.tcl
 # Repairs leave a margin below the slew and load limits for what routing adds to the estimates. At 30% a few
 # long nets in the spine still broke the slew limit after routing.
@@ -79,6 +80,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_pre.tcl
 # Antennas are repaired in the hook after global routing, with a margin
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_post.tcl
+# Repair on extracted wires after detailed routing
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_repair.tcl
 
 # FINISHING
 # Metal fill goes to the kit's fill layers through the run-time copy of the layout technology file, which the
