@@ -24,13 +24,42 @@ NOT_CELLS = re.compile(r"__(tapvpwrvgnd|fill|decap)")
 
 
 class Report:
-    def __init__(self):
+    """A miss listed in the pending file under layout-NAME stands open; a listed check that passes is a miss."""
+
+    def __init__(self, pending):
         self.misses = 0
+        self.pending = pending
+        self.seen = set()
 
     def check(self, name, passed, figure):
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {figure}")
-        if not passed:
+        key = "layout-" + name.replace(" ", "-")
+        self.seen.add(key)
+        if key in self.pending and passed:
+            print(f"FAIL {name}: {figure}; it passes, so remove {key} from the pending list")
             self.misses += 1
+        elif key in self.pending:
+            print(f"OPEN {name}: {figure} [pending: {self.pending[key]}]")
+        else:
+            print(f"{'PASS' if passed else 'FAIL'} {name}: {figure}")
+            self.misses += not passed
+
+    def finish(self):
+        for key in sorted(set(self.pending) - self.seen):
+            print(f"FAIL {key}: the pending list names a check that did not run")
+            self.misses += 1
+
+
+def read_pending(path):
+    rows = {}
+    if not os.path.isfile(path):
+        return rows
+    for line in open(path, encoding="utf-8"):
+        words = line.split(None, 1)
+        if words and words[0].startswith("layout-"):
+            if len(words) < 2 or not words[1].strip():
+                fail(f"pending row {words[0]} has no reason")
+            rows[words[0]] = words[1].strip()
+    return rows
 
 
 def fail(message):
@@ -291,7 +320,7 @@ def check_floorplan(design, masters, settings, report):
     least_width = 2 * (banks[0][2] - banks[0][0]) + spine + 2 * SIDE_MARGIN
     least_height = south + 4 * (banks[0][3] - banks[0][1]) + sum(channels) + NORTH_BAND
     at_least = (core[2] - core[0]) - least_width < 12.0 and (core[3] - core[1]) - least_height < 12.0
-    passed = utilization <= UTILIZATION + 0.03 and (utilization >= UTILIZATION - 0.03 or at_least)
+    passed = UTILIZATION - 0.03 <= utilization <= UTILIZATION + 0.03
     report.check("utilization", passed,
                  f"{100 * utilization:.1f}% of {(core_area - blocked) / 1e6:.3f} mm2 free, cells {cell_area / 1e6:.3f} mm2, "
                  f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um" +
@@ -461,12 +490,13 @@ def main():
         os.path.join(flow_home, "platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"),
         os.path.join(views, BANK + ".lef"), os.path.join(views, INDEX + ".lef")])
     parser.add_argument("--no-scan", action="store_true", help="before the chains are stitched: fails the scan check")
+    parser.add_argument("--pending", default=os.path.join(here, "..", "signoff", "pending"))
     arguments = parser.parse_args()
 
     masters = read_lef(arguments.lef)
     design = read_def(arguments.def_file)
     settings = read_config(arguments.config)
-    report = Report()
+    report = Report(read_pending(arguments.pending))
     core, plan = check_floorplan(design, masters, settings, report)
     check_pins(design, core, plan, report)
     check_layers(design, settings, report)
@@ -474,6 +504,7 @@ def main():
         report.check("scan chains", False, "not checked before stitching")
     else:
         check_scan(design, masters, report)
+    report.finish()
     print(f"check_layout: {report.misses} misses")
     sys.exit(1 if report.misses else 0)
 
