@@ -369,6 +369,23 @@ Clocks
 axi_clk is defined as a generated clock of core_clk on its own port. Paths between the register file and the core are
 timed as synchronous, and the two trees are built to the same insertion delay.
 
+Both trees enter at the south end of the spine. The axi_clk tree has 184 sinks against core_clk's 6,006, so a chain
+of clock buffers after the axi_clk port brings its mean register latency to core_clk's at the slow corner. The SRAM
+clock pins hang on the register tree. The tree aims at 0.2 ns of slew at the slow corner, since the sign-off allows
+150 ps on clock pins at the typical one. We hold the routed trees to these figures at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+   * - Skew of each clock over its registers
+     - 0.5 ns
+   * - Mean register latency of axi_clk against core_clk
+     - within 0.2 ns
+   * - Mean latency of each SRAM's clock pins against the registers at its pins
+     - within 0.2 ns
+
 acq_clk is asynchronous to the others. The crossings are the FIFO's Gray pointers and its drop count (each a
 two-stage synchroniser), the FIFO's storage (read under the synchronised write pointer) and the reset synchronisers.
 Each crossing is bounded by a maximum delay of one core period with the hold check removed.
@@ -439,14 +456,14 @@ cells fill 45% of the core left after the macros, their halos and the keep-out.
      - at least 70 um
      - the bottom row's port-0 registers, AXI and scan pin access
    * - Four bank rows and three channels
-     - 4 x 416.54 um plus channels of at least 70 um
+     - 4 x 416.54 um plus channels of 105 um
      - request and capture registers beside each pin edge
    * - North band
      - at least 490 um
      - index macro, write packer, resamplers, raster formatter
 
 - The banks form two columns of four, with margins of at least 30 um to the west and east core edges. The west column
-  is mirrored, so that both columns' port-0 sides face a central spine of about 180 um.
+  is mirrored, so that both columns' port-0 sides face a central spine of about 360 um.
 - The spine holds the gather and the clock trunks. Its north half holds the scheduler, the reorder buffers and the
   replay controllers, its south end the register file beside the AXI pins.
 - The index macro stands against the north edge at the west, port-0 edge facing south. The write packer and FIFO sit by
@@ -455,7 +472,38 @@ cells fill 45% of the core left after the macros, their halos and the keep-out.
 - The 300 um square at the north-east corner is a placement and routing blockage on every layer, and the grid stops
   at its edge.
 - No region is planned above 60% cell density.
+- Every bank edge with pins lies 1.1 to 1.4 um past a line of the 6.9 um global-routing grid, so that its pins stand
+  in the routing cell outside the macro.
+- The request and capture registers of each bank port are held to the strip beside its pin edge while cells are
+  placed, which keeps other logic out of the channels. The strips are released ahead of the clock tree, so that
+  the tree's leaf buffers stand among their registers.
 - Signals route on met1 to met4. The grid is met1 rails with met4 and met5 straps, and met5 straps cross the macros.
 
-The first estimate, with about 0.47 mm2 of cells after scan, tree and repair, is near 1,600 um by 2,450 um. The outline
-is recomputed from the placed cell area and fixed at RTL freeze.
+The first estimate, with about 0.47 mm2 of cells after scan, tree and repair, was near 1,600 um by 2,450 um. Global
+routing then needed a spine of 360 um and channels of 105 um (the congestion runs), and the macro plan with them
+sets the outline, which the floorplan script fixes at RTL freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 1,813.46 by 2,573.12 um, 4.666 mm2
+   * - Core
+     - 1,791.70 by 2,551.36 um, aspect 1.42
+   * - Area left by the macros with 5 um halos and the keep-out
+     - 1.92 mm2
+   * - Planned cells after scan, tree and repair
+     - 0.352 mm2, 18.4% of that area
+   * - Outline at 45% of the same cells, 1.5:1
+     - 1,514 by 2,271 um of core, too small for the macro plan
+
+The block has about 23,500 cells against the 38,000 planned, and the banks fix the width and height, so utilization
+stays near 22% and misses the 45% target. We add no logic to fill the core.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 624a149, the last commit that changed ``rtl/``. After the freeze, a change to the RTL is
+made as an ECO on the frozen layout. Coverage runs in CI from the freeze on.

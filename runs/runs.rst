@@ -134,3 +134,63 @@ Runs
      - 0 (router)
      -
      - route_signoff.rst
+   * - signoff-3
+     - 8a9b048
+     - routed, GDS, whole sign-off (clean rebuild of signoff-2)
+     - +0.927 (func ss)
+     - 0
+     - -0.095 (shift removal, ss)
+     - 166
+     - 0 (router, KLayout)
+     - 0.421
+     - route_closure.rst
+   * - t1
+     - 8a9b048, working tree
+     - stopped after the tree
+     - -10.5 (flow)
+     -
+     -
+     -
+     -
+     -
+     - route_closure.rst
+   * - t2
+     - 8a9b048, working tree
+     - routed, GDS, partial sign-off
+     - +0.029 (func ss)
+     - 0
+     - +0.069
+     -
+     -
+     -
+     - route_closure.rst
+   * - t3
+     - 390727c, working tree
+     - routed, GDS, partial sign-off
+     - +0.037 (func ss)
+     - 0
+     - +0.105
+     -
+     -
+     -
+     - route_closure.rst
+   * - t4
+     - 390727c, working tree
+     - detailed route (script error)
+     -
+     -
+     -
+     -
+     -
+     -
+     - route_closure.rst
+   * - t5
+     - 9e466bf
+     - routed, GDS, partial sign-off
+     - +0.863 (func ss)
+     - 0
+     - +0.111
+     -
+     -
+     -
+     - route_closure.rst
