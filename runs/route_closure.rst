@@ -99,3 +99,30 @@ The regions did their work during global placement, where they kept the spine's 
 the channels. Once placement is done they only push new cells away from their loads, so the hook ahead of the tree
 releases them (2,785 registers). Unchecked on the trials: DRC, LVS, antennas and the function checks, which the
 whole sign-off run of the commit judges (see the table of runs).
+
+Whole sign-off of the commit
+----------------------------
+
+signoff-4 rebuilt commit 76ff5a0 from a clean checkout to GDS and ran the sign-off whole, then the own checks. Every
+check passed but one: the mutants had been listed as pending, and this run caught 26 of 30 (mutant 21 was proved
+equivalent and replaced by one that the bench caught), so the row was stale and was removed. The own checks all
+pass, with the utilization miss open. Report lines::
+
+    PASS  slack        48 of 48 items passed
+    PASS  clocks       22 of 22 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  mutants      2 of 3 items passed
+            fail pending/all: nothing fails under the pending row pune_hre:mutants:all: remove the row
+    SIGNOFF FAIL pune_hre (not signed off): 27 passed; failed: mutants
+    PASS hold buffers: 428 cells, 1939.4 um2 of 414732.8 um2 cell area, 0.47% (limit 8%)
+    PASS check_cells: no disallowed cell
+    check_layout: 0 misses
+    check_clocks: 0 misses
+    scan_shift: PASS
+
+Global routing ended 99 tracks over the adjusted capacity (signoff-2: 166), and detailed routing left no violation.
+The whole run took 36 minutes on eight threads.
+

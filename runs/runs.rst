@@ -194,3 +194,13 @@ Runs
      -
      -
      - route_closure.rst
+   * - signoff-4
+     - 76ff5a0
+     - routed, GDS, whole sign-off and own checks
+     - +0.863 (func ss)
+     - 0
+     - +0.111 (ff)
+     - 99
+     - 0 (router, KLayout)
+     - 0.415
+     - route_closure.rst
