@@ -126,3 +126,7 @@ pass, with the utilization miss open. Report lines::
 Global routing ended 99 tracks over the adjusted capacity (signoff-2: 166), and detailed routing left no violation.
 The whole run took 36 minutes on eight threads.
 
+signoff-5 repeated the whole run on commit 13be290, which adds the bench's two-stream order check. The layout and
+every timing, electrical, clock and layout figure came out as in signoff-4, the mutants caught 27 of 30 (two proved
+equivalent) and 18 of 20, and the run ended in ``SIGNOFF PASS pune_hre: 28 passed``.
+

@@ -204,3 +204,13 @@ Runs
      - 0 (router, KLayout)
      - 0.415
      - route_closure.rst
+   * - signoff-5
+     - 13be290
+     - routed, GDS, whole sign-off and own checks (SIGNOFF PASS)
+     - +0.863 (func ss)
+     - 0
+     - +0.111 (ff)
+     - 99
+     - 0 (router, KLayout)
+     - 0.415
+     - route_closure.rst
