@@ -33,7 +33,7 @@ each survivor against the plan, probed the runs, and added a check where the pla
 
 For 18, 25 and 29 every run's raster output and log were compared cycle by cycle with and without the mutant, and
 were identical in all 11 runs. The control survivors 106 and 110 were not examined further. With the new check the
-mutant run of the helper build caught 27 of 30 and 18 of 20; the figures of record are those of the whole sign-off
+mutant check caught 27 of 30 and 18 of 20 in a run of the function checks; the figures of record are those of the whole sign-off
 run in the table of runs.
 
 Weaknesses

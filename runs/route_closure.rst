@@ -50,7 +50,7 @@ Trials
    * - t4
      - t3 with the dout nets kept from repairs and the router's tree repair on the routed layout
      - the tree repair undid both its rounds and left core skew at 0.600 ns; the hook then stopped on a latency
-       report whose helper the step had not loaded
+       report that needs a procedure the step had not loaded
    * - t5
      - t4 without the tree repair, tree slew back to 0.2 ns, strip regions taken off ahead of the tree
      - slack, electrical and clocks pass in both modes at every corner; own clock check passes
