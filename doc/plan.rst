@@ -491,7 +491,7 @@ sets the outline, which the floorplan script fixes at RTL freeze:
    * - Die
      - 1,813.46 by 2,573.12 um, 4.666 mm2
    * - Core
-     - 1,791.70 by 2,551.36 um, aspect 1.42
+     - 1,791.24 by 2,551.36 um, aspect 1.42
    * - Area left by the macros with 5 um halos and the keep-out
      - 1.92 mm2
    * - Planned cells after scan, tree and repair
