@@ -4,6 +4,7 @@ SIGNOFF_CONFIG = signoff/pune_hre.toml
 all: ci
 
 include $(PROJECT_DIR)/flow/flow.mk
+include $(PROJECT_DIR)/flow/handoff.mk
 include $(PROJECT_DIR)/tools/checks.mk
 
 .PHONY: all ci cases model-test model function bench signoff-early clean
