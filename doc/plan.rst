@@ -80,7 +80,8 @@ Wrappers stand around every macro and special cell: ``hre_bank_ram`` and ``hre_i
 reset synchronisers.
 
 TAPS is the one sizing parameter. It is even, from 6 to 10, and is chosen after the first synthesis to bring the
-block nearest 38,000 cells.
+block nearest 38,000 cells. At TAPS 10, the largest, synthesis gives about 24,000 cells, which is the planned size;
+the locked cell ceiling of 48,000 is twice that.
 
 Data flow
 ---------
@@ -478,6 +479,52 @@ cells fill 45% of the core left after the macros, their halos and the keep-out.
   placed, which keeps other logic out of the channels. The strips are released ahead of the clock tree, so that
   the tree's leaf buffers stand among their registers.
 - Signals route on met1 to met4. The grid is met1 rails with met4 and met5 straps, and met5 straps cross the macros.
+
+Sizes from the net counts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros block met1 to met3 and 97.8% of met4, so every signal runs in the spine, the channels, the margins and
+the band. Their sizes come from the nets that cross them. ``flow/net_classes.py`` counts the nets between the top
+level's units in the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Nets
+     - Unit loads
+   * - Bank requests and write data from the scheduler
+     - 206
+     - 1,088
+   * - Read data, tags and valids to the return path
+     - 576
+     - 576
+   * - Configuration from the register file
+     - 122
+     - 170
+   * - Acquisition input, FIFO and write packer
+     - 249
+     - 307
+   * - Replay controllers, index and column path
+     - 502
+     - 582
+
+A bank's selection logic stands in the spine, so a channel carries only the selected request and the returned word
+of the two bank ports that face it: 43 request nets and 36 return nets for a port 0, 10 and 36 for a port 1. The
+spine at the top of bank row 2 carries the returns of the six banks below it (432 nets), the 206 request nets going
+south, the register file's 122 configuration nets going north, the clock trunks and the scan chains, about 800 in
+all.
+
+Global routing leaves 30, 20, 10 and 10% of met1 to met4 to detailed routing. North-south, met2 and met4 then give
+2.72 tracks per um, so 800 nets need 294 um before any cell in the spine is wired. The selection logic of eight
+banks, the scheduler and the replay controllers stand there too, which sets the spine at 360 um. East-west, met3 gives
+1.32 tracks per um above the strips' cells and met1 little more, so the 125 nets of a channel mouth and the
+wiring of two register strips set a channel at 105 um.
+
+The 45% target would leave under 1 mm2 of core beside the macros, half of this plan's. Three topologies that fit
+a 1.5:1 die of 3.7 mm2 were tried (a grid of three rows of three macros with lanes and channels, the same grid with
+its columns abutted, and the grid with a spine), and none routed: the best, at 4.3 mm2, overflowed by 20,397 tracks
+against 187 for this plan (``runs/floorplan_topologies.rst``). This plan is the least routable outline.
 
 The first estimate, with about 0.47 mm2 of cells after scan, tree and repair, was near 1,600 um by 2,450 um. Global
 routing then needed a spine of 360 um and channels of 105 um (the congestion runs), and the macro plan with them

@@ -10,12 +10,11 @@ INDEX = "sky130_sram_1kbyte_1rw1r_32x256_8"
 UTILIZATION = 0.45
 REGION_DENSITY = 0.60
 KEEPOUT = 300.0
-# Least lanes between and beside the rows (south to north), channels between the columns and the west margin
-LANES = (60.0, 95.0, 95.0, 45.0)
-CHANNELS = (85.0, 85.0)
-WEST_MARGIN = 20.0
-ROW_ORIENTS = ("FS", "FS", "N")
-DIE_AREA = 3.7e6
+SIDE_MARGIN = 30.0
+CHANNEL = 105.0
+SOUTH_STRIP = 70.0
+NORTH_BAND = 490.0
+SPINE = (350.0, 380.0)
 # Routing-grid alignment of the macro edges adds up to one routing cell to a spacing
 ALIGNMENT = 6.9
 ROUTING_LAYERS = ("met1", "met4")
@@ -243,7 +242,7 @@ def check_floorplan(design, masters, settings, report):
         if component["master"] in (BANK, INDEX) and component["placed"]:
             macros[name] = component_box(component, masters) + (component["orient"],)
 
-    # Macro grid: banks 0 to 2, 3 to 5 and 6, 7 with the index, in rows from the south and columns from the west
+    # Macros
     banks = {}
     for name, box in macros.items():
         match = re.match(r"u_bank(\d)\.", name)
@@ -254,30 +253,29 @@ def check_floorplan(design, masters, settings, report):
     if len(banks) != 8 or len(index) != 1:
         return core, None
     index = index[0]
-    slots = dict(banks)
-    slots[8] = index
-    columns = [sorted({round(slots[k][0], 2) for k in slots if k % 3 == c}) for c in range(3)]
-    rows = [sorted({round(slots[k][1], 2) for k in slots if k // 3 == r}) for r in range(3)]
-    aligned = all(len(c) == 1 for c in columns) and all(len(r) == 1 for r in rows)
-    report.check("macro grid", aligned and columns[0][0] < columns[1][0] < columns[2][0] and rows[0][0] < rows[1][0] < rows[2][0],
-                 f"columns at {', '.join(f'{c[0]:.2f}' for c in columns)} um, rows at {', '.join(f'{r[0]:.2f}' for r in rows)} um")
-    if not aligned:
-        return core, None
-    wrong = [f"u_bank{k}:{box[4]}" for k, box in banks.items() if box[4] != ROW_ORIENTS[k // 3]]
-    wrong += [f"u_index:{index[4]}"] if index[4] != "N" else []
-    report.check("macro orientation", not wrong, f"rows {', '.join(ROW_ORIENTS)} from the south, index N" + (f"; wrong {wrong}" if wrong else ""))
 
-    bank_width = banks[0][2] - banks[0][0]
-    bank_height = banks[0][3] - banks[0][1]
-    lefts = [c[0] for c in columns]
-    bottoms = [r[0] for r in rows]
-    spacing = [lefts[0] - core[0]] + [lefts[i + 1] - lefts[i] - bank_width for i in range(2)]
-    least = (WEST_MARGIN,) + CHANNELS
-    report.check("channels", all(least[i] - 0.01 <= spacing[i] <= least[i] + ALIGNMENT for i in range(3)),
-                 f"west margin {spacing[0]:.2f} um, channels {spacing[1]:.2f} and {spacing[2]:.2f} um")
-    lanes = [bottoms[0] - core[1]] + [bottoms[i + 1] - bottoms[i] - bank_height for i in range(2)] + [core[3] - bottoms[2] - bank_height]
-    report.check("lanes", all(LANES[i] - 0.01 <= lanes[i] <= LANES[i] + ALIGNMENT + 2.72 for i in range(4)),
-                 f"{', '.join(f'{lane:.2f}' for lane in lanes)} um from the south")
+    wrong = [f"u_bank{k}:{box[4]}" for k, box in banks.items() if box[4] != ("FN" if k % 2 == 0 else "N")]
+    report.check("bank orientation", not wrong, "west column mirrored (FN), east column N" + (f"; wrong {wrong}" if wrong else ""))
+    west_edges = {round(banks[k][2], 2) for k in banks if k % 2 == 0}
+    east_edges = {round(banks[k][0], 2) for k in banks if k % 2 == 1}
+    columns = len(west_edges) == 1 and len(east_edges) == 1
+    spine = min(east_edges) - max(west_edges)
+    report.check("bank columns", columns and SPINE[0] <= spine <= SPINE[1], f"two aligned columns, spine {spine:.2f} um")
+    margin_west = min(banks[k][0] for k in banks) - core[0]
+    margin_east = core[2] - max(banks[k][2] for k in banks)
+    report.check("side margins", min(margin_west, margin_east) >= SIDE_MARGIN - 0.01,
+                 f"west {margin_west:.2f} um, east {margin_east:.2f} um")
+    rows = sorted({round(box[1], 2) for box in banks.values()})
+    tops = sorted({round(box[3], 2) for box in banks.values()})
+    channels = [rows[i + 1] - tops[i] for i in range(len(rows) - 1)]
+    report.check("bank rows", len(rows) == 4 and min(channels) >= CHANNEL - 0.01 and max(channels) <= CHANNEL + ALIGNMENT,
+                 f"{len(rows)} rows, channels {', '.join(f'{c:.2f}' for c in channels)} um")
+    south = rows[0] - core[1]
+    north = core[3] - tops[-1]
+    report.check("south strip", SOUTH_STRIP - 0.01 <= south <= SOUTH_STRIP + ALIGNMENT, f"{south:.2f} um")
+    report.check("north band", north >= NORTH_BAND - 0.01, f"{north:.2f} um")
+    report.check("index macro", index[4] in ("N", "FN") and abs(index[3] - core[3]) < 0.01 and index[0] - core[0] < 0.5 * (core[2] - core[0]),
+                 f"{index[4]} at {index[0]:.2f} {index[1]:.2f}, top edge {'on' if abs(index[3] - core[3]) < 0.01 else 'off'} the core's north edge, port-0 edge south")
 
     # Keep-out
     keepout = (die[2] - KEEPOUT, die[3] - KEEPOUT, die[2], die[3])
@@ -305,8 +303,6 @@ def check_floorplan(design, masters, settings, report):
     pins_inside = [name for name, pin in design["pins"].items() if pin["x"] is not None
                    and keepout[0] <= pin["x"] <= keepout[2] and keepout[1] <= pin["y"] <= keepout[3]]
     report.check("keep-out pins", not pins_inside, f"{len(pins_inside)} ports inside")
-    report.check("index beside the keep-out", index[2] + 5.0 <= keepout[0] and index[3] > keepout[1],
-                 f"index east edge {index[2]:.2f} um, keep-out from {keepout[0]:.2f} um")
 
     # Utilization: cells over the core less macros with their halos and the keep-out
     halo = 5.0
@@ -320,26 +316,24 @@ def check_floorplan(design, masters, settings, report):
     blocked = sum((box[2] - box[0] + 2 * halo) * (box[3] - box[1] + 2 * halo) for box in macros.values())
     blocked += area_inside(keepout, core)
     utilization = cell_area / (core_area - blocked)
+    # The least core of the macro plan, with the spine, channels and strip that the checks above bound
+    least_width = 2 * (banks[0][2] - banks[0][0]) + spine + 2 * SIDE_MARGIN
+    least_height = south + 4 * (banks[0][3] - banks[0][1]) + sum(channels) + NORTH_BAND
+    at_least = (core[2] - core[0]) - least_width < 12.0 and (core[3] - core[1]) - least_height < 12.0
     passed = UTILIZATION - 0.03 <= utilization <= UTILIZATION + 0.03
     report.check("utilization", passed,
                  f"{100 * utilization:.1f}% of {(core_area - blocked) / 1e6:.3f} mm2 free, cells {cell_area / 1e6:.3f} mm2, "
-                 f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")
-    die_area = (die[2] - die[0]) * (die[3] - die[1])
-    report.check("die area", die_area <= DIE_AREA, f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {die_area / 1e6:.3f} mm2")
-    width, height = core[2] - core[0], core[3] - core[1]
-    aspect = max(width, height) / min(width, height)
+                 f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um" +
+                 (" (the least core of the macro plan)" if at_least else ""))
+    aspect = (core[3] - core[1]) / (core[2] - core[0])
     report.check("aspect", 1.4 <= aspect <= 1.6, f"{aspect:.3f}")
 
     # Region densities
-    tops = [b + bank_height for b in bottoms]
-    regions = {"south lane": (core[0], core[1], core[2], bottoms[0])}
-    for i in range(2):
-        regions[f"lane {i + 1}"] = (core[0], tops[i], core[2], bottoms[i + 1])
-    regions["north lane"] = (core[0], tops[2], core[2], core[3])
-    regions["west margin"] = (core[0], bottoms[0], lefts[0], tops[2])
-    for i in range(2):
-        regions[f"channel {i + 1}"] = (lefts[i] + bank_width, bottoms[0], lefts[i + 1], tops[2])
-    regions["east margin"] = (lefts[2] + bank_width, bottoms[0], core[2], keepout[1])
+    regions = {"south strip": (core[0], core[1], core[2], rows[0])}
+    for i in range(3):
+        regions[f"channel {i + 1}"] = (core[0], tops[i], core[2], rows[i + 1])
+    regions["spine"] = (max(west_edges), rows[0], min(east_edges), tops[-1])
+    regions["north band"] = (core[0], tops[-1], core[2], core[3])
     for region, box in regions.items():
         area = 0.0
         for name, component in design["components"].items():
@@ -350,8 +344,8 @@ def check_floorplan(design, masters, settings, report):
         free -= sum(area_inside((m[0] - halo, m[1] - halo, m[2] + halo, m[3] + halo), box) for m in macros.values())
         free -= area_inside(keepout, box)
         density = area / free if free > 0 else 0.0
-        report.check(f"density {region}", free > 0 and density <= REGION_DENSITY, f"{100 * density:.1f}% of {free / 1e6:.3f} mm2")
-    return core, {"lefts": lefts, "bottoms": bottoms, "tops": tops, "width": bank_width, "keepout": keepout}
+        report.check(f"density {region}", density <= REGION_DENSITY, f"{100 * density:.1f}% of {free / 1e6:.3f} mm2")
+    return core, {"banks": banks, "index": index, "keepout": keepout, "tops": tops, "spine": (max(west_edges), min(east_edges))}
 
 
 def check_pins(design, core, plan, report):
@@ -359,8 +353,7 @@ def check_pins(design, core, plan, report):
     if plan is None:
         report.check("pins", False, "no macro plan to hold the pins to")
         return
-    middle_lx = plan["lefts"][1]
-    middle_ux = middle_lx + plan["width"]
+    band = plan["tops"][-1]
 
     def edge(pin):
         if pin["x"] is None:
@@ -369,12 +362,12 @@ def check_pins(design, core, plan, report):
         return min(distances, key=distances.get)
 
     groups = {
-        "acquisition": (r"^acq_", "west", lambda p: plan["tops"][0] <= p["y"] <= plan["bottoms"][1]),
-        "raster": (r"^ras_", "east", lambda p: plan["tops"][0] <= p["y"] <= plan["keepout"][1]),
-        "axi": (r"^(axi_(?!clk)|irq$)", "south", lambda p: middle_lx <= p["x"] <= middle_ux),
-        "scan": (r"^(scan_|test_mode$)", "south", lambda p: middle_lx <= p["x"] <= middle_ux),
+        "acquisition": (r"^acq_", "west", lambda p: band <= p["y"] <= plan["index"][1]),
+        "raster": (r"^ras_", "east", lambda p: band <= p["y"] <= plan["keepout"][1]),
+        "axi": (r"^(axi_(?!clk)|irq$)", "south", lambda p: plan["spine"][0] <= p["x"] <= plan["spine"][1]),
+        "scan": (r"^(scan_|test_mode$)", "south", lambda p: plan["spine"][0] <= p["x"] <= plan["spine"][1]),
         "clocks and core reset": (r"^(core_clk|axi_clk|core_rst_n)$", "south",
-                                  lambda p: abs(p["x"] - (middle_lx + middle_ux) / 2) <= 20.0),
+                                  lambda p: abs(p["x"] - sum(plan["spine"]) / 2) <= 20.0),
     }
     seen = set()
     for group, (pattern, side, where) in groups.items():

@@ -30,16 +30,23 @@ set tree_and_repair 0.10
 set planned_cells [expr {($cell_area + $scan_growth) * (1.0 + $tree_and_repair)}]
 
 # OUTLINE
-# The macro plan sets the core. The keep-out lies at the die's corner, so the core holds its share of it.
-lassign [plan_core_size] width height
+# The core holds the macros with their halos, the keep-out and the cells at the planned utilization,
+# at an aspect of 1.5, and never less than the least core of the macro plan
+set keepout_area [expr {$::plan(keepout) * $::plan(keepout)}]
+set needed [expr {$macro_area + $keepout_area + $planned_cells / $::plan(utilization)}]
+lassign [plan_least_core] least_width least_height
+set width [expr {max($least_width, sqrt($needed / $::plan(aspect)))}]
+set height [expr {max($least_height, $needed / $width)}]
+set width [plan_snap_up $width $::plan(site_x)]
+set height [plan_snap_up $height $::plan(site_y)]
+
 set edge $::plan(die_edge)
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {$width + 2 * $edge}] [expr {$height + 2 * $edge}]]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $edge $edge [expr {$width + $edge}] [expr {$height + $edge}]]
 
-set keepout_core [expr {$::plan(keepout) - $edge}]
-set free [expr {$width * $height - $macro_area - $keepout_core * $keepout_core}]
+set free [expr {$width * $height - $macro_area - $keepout_area}]
 puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, planned with tree and repair %.0f um2" \
     $cell_area $scan_growth $planned_cells]
-puts [format "floorplan: core %.2f x %.2f um, aspect %.3f, free %.0f um2, planned utilization %.1f%% (target %.0f%%)" \
-    $width $height [expr {$width / $height}] $free [expr {100.0 * $planned_cells / $free}] [expr {100.0 * $::plan(utilization)}]]
+puts [format "floorplan: core %.2f x %.2f um (least %.2f x %.2f), free %.0f um2, planned utilization %.1f%%" \
+    $width $height $least_width $least_height $free [expr {100.0 * $planned_cells / $free}]]
 puts "floorplan: DIE_AREA $::env(DIE_AREA) CORE_AREA $::env(CORE_AREA)"

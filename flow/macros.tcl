@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] plan.tcl]
 
 # MACROS
-# Banks by their instance name, the index by its master, at the places and orientations of the macro grid
+# Banks by their instance name, the index by its master. The west column is mirrored so that the port-0
+# side pins of both columns face the spine, and the index is mirrored so that its port-0 side pins face the band.
 set block [ord::get_db_block]
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 set places [plan_macros]

@@ -34,39 +34,38 @@ proc port_names {patterns} {
 }
 
 set places [plan_macros]
-set lanes [plan_lanes]
-lassign [plan_master_size $::plan(bank_master)] bank_width bank_height
+lassign [plan_spine] spine_lx spine_ux
 lassign [plan_keepout] keepout_lx keepout_ly keepout_ux keepout_uy
+set band_bottom [plan_north_band_bottom]
+lassign [plan_master_size $::plan(index_master)] index_width index_height
+set index_bottom [lindex [dict get $places index] 1]
 
 # ACQUISITION
-# West end of the lane between the south and middle rows, beside the FIFO
-lassign [lindex $lanes 1] lane_lx lane_ly lane_ux lane_uy
+# West edge of the north band, below the index macro, beside the FIFO
 set acquisition [port_names {acq_clk acq_rst_n acq_valid acq_trig acq_data[*]}]
-place_edge west [expr {$lane_ly + 5}] [expr {$lane_uy - 5}] $acquisition
+place_edge west [expr {$band_bottom + 5}] [expr {$index_bottom - 5}] $acquisition
 
 # RASTER
-# East edge between the south row's top and the keep-out, beside the formatter in the east margin
+# East edge of the north band, below the keep-out, beside the formatter
 set raster [port_names {ras_valid ras_ready ras_window ras_first ras_last ras_data[*]}]
-place_edge east [expr {$lane_ly + 5}] [expr {$keepout_ly - 5}] $raster
+place_edge east [expr {$band_bottom + 5}] [expr {$keepout_ly - 5}] $raster
 
 # CLOCKS AND CORE RESET
-# Centre of the middle column, where the clock trunks start
-set column_lx [lindex [dict get $places bank1] 0]
-set column_ux [expr {$column_lx + $bank_width}]
-set middle [expr {($column_lx + $column_ux) / 2}]
-place_edge south [expr {$middle - 6}] [expr {$middle + 6}] {core_clk axi_clk core_rst_n}
+# Centre of the spine, where the clock trunks start
+set spine_middle [expr {($spine_lx + $spine_ux) / 2}]
+place_edge south [expr {$spine_middle - 6}] [expr {$spine_middle + 6}] {core_clk axi_clk core_rst_n}
 
 # AXI AND SCAN
-# Both halves of the middle column's south edge, beside the register file
+# Both halves of the spine's south end, beside the register file
 set axi [port_names {axi_awaddr[*] axi_awvalid axi_awready axi_wdata[*] axi_wstrb[*] axi_wvalid axi_wready
     axi_bresp[*] axi_bvalid axi_bready axi_araddr[*] axi_arvalid axi_arready axi_rdata[*] axi_rresp[*]
     axi_rvalid axi_rready irq}]
 set half [expr {[llength $axi] / 2}]
-place_edge south [expr {$column_lx + 25}] [expr {$middle - 8}] [lrange $axi 0 [expr {$half - 1}]]
-place_edge south [expr {$middle + 8}] [expr {$column_ux - 25}] [lrange $axi $half end]
+place_edge south [expr {$spine_lx + 25}] [expr {$spine_middle - 8}] [lrange $axi 0 [expr {$half - 1}]]
+place_edge south [expr {$spine_middle + 8}] [expr {$spine_ux - 25}] [lrange $axi $half end]
 set scan [port_names {scan_en test_mode scan_in[*] scan_out[*]}]
-place_edge south [expr {$column_lx + 2}] [expr {$column_lx + 23}] [lrange $scan 0 8]
-place_edge south [expr {$column_ux - 23}] [expr {$column_ux - 2}] [lrange $scan 9 end]
+place_edge south [expr {$spine_lx + 2}] [expr {$spine_lx + 23}] [lrange $scan 0 8]
+place_edge south [expr {$spine_ux - 23}] [expr {$spine_ux - 2}] [lrange $scan 9 end]
 
 set unplaced {}
 foreach bterm [[ord::get_db_block] getBTerms] {

@@ -4,33 +4,28 @@ set ::plan(site_x) 0.46
 set ::plan(site_y) 2.72
 set ::plan(die_edge) 10.88
 set ::plan(macro_halo) 5.0
+set ::plan(side_margin) 30.0
+set ::plan(spine) 360.0
+set ::plan(south_strip) 70.0
+set ::plan(channel) 105.0
+set ::plan(north_band) 490.0
 set ::plan(keepout) 300.0
 set ::plan(utilization) 0.45
+set ::plan(aspect) 1.5
+# Global routing counts tracks in cells of 6.9 um from the die origin. A macro edge with pins must lie 1.06 to
+# 1.48 um past a cell line, so that its pins (1.06 um deep) stand in the cell outside the macro and not in one
+# that the macro mostly blocks.
+set ::plan(gcell) 6.9
+set ::plan(pin_depth) {1.06 1.48}
 set ::plan(bank_master) sky130_sram_2kbyte_1rw1r_32x512_8
 set ::plan(index_master) sky130_sram_1kbyte_1rw1r_32x256_8
 
-# MACRO GRID
-# Three rows of three macros. Banks 0 to 2 form the south row, 3 to 5 the middle row, 6 and 7 the west and centre of
-# the north row, and the index takes the north-east slot beside the keep-out. Lanes run east to west between the
-# rows and along the south and north edges, channels run north to south between the columns. Heights of the four
-# lanes from the south, widths of the two channels from the west, in um.
-set ::plan(lanes) {60.0 95.0 95.0 45.0}
-set ::plan(channels) {85.0 85.0}
-set ::plan(west_margin) 20.0
-# Room between the index and the keep-out for the index's two east pins
-set ::plan(index_gap) 15.0
-# The south and middle rows are mirrored about their width, so that the south and north lanes hold only port-1
-# edges, which carry 36 nets each to the return path against 162 for a port-0 edge
-set ::plan(row_orients) {MX MX R0}
-
-# Global routing counts tracks in cells of 6.9 um from the die origin. A macro edge with pins must lie 1.06 to
-# 1.48 um past a cell line, so that its pins (1.06 um deep) stand in the cell outside the macro and not in one
-# that the macro mostly blocks. A bank is 60.37 cells high, so both its pin edges line up at once.
-set ::plan(gcell) 6.9
-set ::plan(pin_depth) {1.06 1.48}
-
 proc plan_snap_up {value grid} {
     expr {ceil($value / $grid - 1e-9) * $grid}
+}
+
+proc plan_snap_down {value grid} {
+    expr {floor($value / $grid + 1e-9) * $grid}
 }
 
 proc plan_master_size {name} {
@@ -40,6 +35,15 @@ proc plan_master_size {name} {
     }
     set unit [[ord::get_db_tech] getDbUnitsPerMicron]
     list [expr {double([$master getWidth]) / $unit}] [expr {double([$master getHeight]) / $unit}]
+}
+
+# Least core that holds two bank columns round the spine, four bank rows with their channels, and the north band
+proc plan_least_core {} {
+    lassign [plan_master_size $::plan(bank_master)] bank_width bank_height
+    lassign [plan_bank_grid $::plan(die_edge) $::plan(die_edge)] columns rows
+    set width [expr {[lindex $columns 1] + $bank_width + $::plan(side_margin) - $::plan(die_edge)}]
+    set height [expr {[lindex $rows end] + $bank_height + $::plan(north_band) - $::plan(die_edge)}]
+    list $width $height
 }
 
 # A coordinate at or above the least value, on the step grid from the origin, whose distance past the next lower
@@ -60,37 +64,22 @@ proc plan_pin_aligned {least origin step side} {
     error "plan: no routing-aligned place at or above $least"
 }
 
-# West x of the three columns and south y of the three rows, for a core whose lower-left corner is given. The
-# west edges, which hold the port-0 side pins, and both pin edges of every row stand outside the macros' routing
-# cells. Columns stay on the site grid, rows take a 10 nm grid.
-proc plan_grid {core_lx core_ly} {
+# West and east bank x and the four row y, for a core whose lower-left corner is given. The spine-side pins of
+# both columns and the pins on the bottom and top edges of each bank stand outside the macro's routing cells.
+# Columns stay on the site grid. Rows take a 10 nm grid, since the row pitch and the routing cells share a
+# step only every 938 um.
+proc plan_bank_grid {core_lx core_ly} {
     lassign [plan_master_size $::plan(bank_master)] bank_width bank_height
-    set columns {}
-    set least [expr {$core_lx + $::plan(west_margin)}]
-    foreach channel [concat $::plan(channels) 0] {
-        set x [plan_pin_aligned $least $core_lx $::plan(site_x) down]
-        lappend columns $x
-        set least [expr {$x + $bank_width + $channel}]
-    }
+    set west_right [plan_pin_aligned [expr {$core_lx + $::plan(side_margin) + $bank_width}] $core_lx $::plan(site_x) up]
+    set east_left [plan_pin_aligned [expr {$west_right + $::plan(spine)}] $core_lx $::plan(site_x) down]
     set rows {}
-    set least [expr {$core_ly + [lindex $::plan(lanes) 0]}]
-    foreach lane [lrange $::plan(lanes) 1 end] {
+    set least [expr {$core_ly + $::plan(south_strip)}]
+    for {set row 0} {$row < 4} {incr row} {
         set y [plan_pin_aligned $least $core_ly 0.01 down]
         lappend rows $y
-        set least [expr {$y + $bank_height + $lane}]
+        set least [expr {$y + $bank_height + $::plan(channel)}]
     }
-    list $columns $rows
-}
-
-# Core size of the macro plan: the north-east slot holds the index, the gap and the keep-out's share of the core
-proc plan_core_size {} {
-    lassign [plan_master_size $::plan(bank_master)] bank_width bank_height
-    lassign [plan_master_size $::plan(index_master)] index_width index_height
-    set edge $::plan(die_edge)
-    lassign [plan_grid $edge $edge] columns rows
-    set east [expr {[lindex $columns 2] + max($bank_width, $index_width + $::plan(index_gap) + $::plan(keepout) - $edge)}]
-    set north [expr {[lindex $rows 2] + $bank_height + [lindex $::plan(lanes) 3]}]
-    list [plan_snap_up [expr {$east - $edge}] $::plan(site_x)] [plan_snap_up [expr {$north - $edge}] $::plan(site_y)]
+    list [list [expr {$west_right - $bank_width}] $east_left] $rows
 }
 
 proc plan_box {name} {
@@ -105,17 +94,25 @@ proc plan_box {name} {
         [expr {double([$rect xMax]) / $unit}] [expr {double([$rect yMax]) / $unit}]
 }
 
-# Lower-left corners and orientations of the macros, from the core of the database
+# Lower-left corners and orientations of the macros, from the core and die of the database.
+# Bank k stands in row k / 2 from the south, the even banks in the west column.
 proc plan_macros {} {
     lassign [plan_box core] core_lx core_ly core_ux core_uy
-    lassign [plan_grid $core_lx $core_ly] columns rows
+    lassign [plan_master_size $::plan(index_master)] index_width index_height
+    lassign [plan_bank_grid $core_lx $core_ly] columns rows
+    lassign $columns west_x east_x
+
     set places {}
     for {set bank 0} {$bank < 8} {incr bank} {
-        set row [expr {$bank / 3}]
-        set column [expr {$bank % 3}]
-        dict set places bank$bank [list [lindex $columns $column] [lindex $rows $row] [lindex $::plan(row_orients) $row]]
+        set y [lindex $rows [expr {$bank / 2}]]
+        if {$bank % 2 == 0} {
+            dict set places bank$bank [list $west_x $y MY]
+        } else {
+            dict set places bank$bank [list $east_x $y R0]
+        }
     }
-    dict set places index [list [lindex $columns 2] [lindex $rows 2] R0]
+    set index_y [expr {round(($core_uy - $index_height) * 1000) / 1000.0}]
+    dict set places index [list $west_x $index_y MY]
     return $places
 }
 
@@ -124,43 +121,21 @@ proc plan_keepout {} {
     list [expr {$die_ux - $::plan(keepout)}] [expr {$die_uy - $::plan(keepout)}] $die_ux $die_uy
 }
 
-# Lanes from the south: the core's width between the core edge or a row's top and the next row or the core edge
-proc plan_lanes {} {
-    lassign [plan_box core] core_lx core_ly core_ux core_uy
+# Bottom of the north band: the top of the highest bank row plus a channel
+proc plan_north_band_bottom {} {
     lassign [plan_master_size $::plan(bank_master)] bank_width bank_height
-    lassign [plan_grid $core_lx $core_ly] columns rows
-    set lanes {}
-    set low $core_ly
-    foreach y [concat $rows $core_uy] {
-        lappend lanes [list $core_lx $low $core_ux $y]
-        set low [expr {$y + $bank_height}]
+    set top 0
+    dict for {name place} [plan_macros] {
+        if {[string match bank* $name]} {
+            set top [expr {max($top, [lindex $place 1] + $bank_height)}]
+        }
     }
-    return $lanes
+    return $top
 }
 
-# Channels from the west, between the rows' south edge and north edge: the west margin, the two channels and the
-# east margin beside the south and middle rows
-proc plan_channels {} {
-    lassign [plan_box core] core_lx core_ly core_ux core_uy
+# West and east x of the spine between the two bank columns
+proc plan_spine {} {
     lassign [plan_master_size $::plan(bank_master)] bank_width bank_height
-    lassign [plan_grid $core_lx $core_ly] columns rows
-    set low [lindex $rows 0]
-    set high [expr {[lindex $rows 2] + $bank_height}]
-    set channels {}
-    set west $core_lx
-    foreach x $columns {
-        lappend channels [list $west $low $x $high]
-        set west [expr {$x + $bank_width}]
-    }
-    lappend channels [list $west $low $core_ux [lindex [plan_keepout] 1]]
-    return $channels
-}
-
-# Edge of a macro's port pins: port 0 on the south edge unmirrored, port 1 on the north edge
-proc plan_port_edge {orient port} {
-    set south [expr {$port == 0}]
-    if {$orient in {MX R180}} {
-        set south [expr {!$south}]
-    }
-    expr {$south ? "south" : "north"}
+    set places [plan_macros]
+    list [expr {[lindex [dict get $places bank0] 0] + $bank_width}] [lindex [dict get $places bank1] 0]
 }
