@@ -3,8 +3,9 @@ Pune-HRE design review
 
 The plan was read against the requirements by reviewers who had no part in it, and each fault below was shown with a
 concrete case before the plan was changed. The first table holds the review of the architecture plan. The second holds
-a later review of the plan, whose cases led to the record and reset rules of the current specification. The last
-column names the test or run that covers each finding, and the run records say where it stands.
+a later review of the plan, whose cases led to the record and reset rules of the current specification. The protocol
+models add two more, and the last table holds the review of the floorplan. The last column names the test or run
+that covers each finding, and the run records say where it stands.
 
 Architecture plan
 -----------------
@@ -185,3 +186,79 @@ The two Murphi models found two further faults in the rules of the plan before t
      - medium
      - A skipped read keeps the verdict of its first offer.
      - Pipeline model; bench run ``races``.
+
+Floorplan
+---------
+
+A reviewer read the requirements and the floorplan section against the routed layout of signoff-5, after the grid
+topologies had failed (``runs/floorplan_topologies.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21
+     - The drop analysis fed each supply over all 269 met5 straps along their whole length, so met5 added no drop:
+       0.047% (0.85 mV). The parent can join the block only where its straps reach the west and east edges, and the
+       straps under the keep-out reach only the west edge.
+     - high
+     - The analysis feeds the supplies at the straps' ends on the west and east edges, the points that
+       ``flow/power_sources.py`` reads from the routed grid; ``make signoff`` fails if the committed points differ
+       from the layout's. The drop rose to 0.125% (2.24 mV) on the same layout.
+     - Sign-off ir with ``signoff/pune_hre.sources.toml``.
+   * - R22
+     - The spine's track count left out the grid's met4 straps and via stacks: 2.30 tracks per um, not 2.72, so 800
+       nets need about 350 um, not 294. The routed layout has 559 to 682 nets across the spine and 151 to 180 at each
+       channel mouth, not 125.
+     - medium
+     - The derivation counts the grid and gives the routed counts, and states that the sizes come from the
+       congestion runs.
+     - ``runs/route_congestion.rst``.
+   * - R23
+     - The plan placed the FIFO by the acquisition pins and the formatter's output stage under the keep-out, but no
+       script holds them there: the FIFO stood 850 um south of the pins and the output registers 950 um from the
+       raster pins behind three or four buffers.
+     - medium
+     - The plan describes where the placer puts them. Regions on whole units failed in the congestion runs (137,041
+       tracks of overflow), so none is added; the ports keep at least 3.5 ns of slack.
+     - Sign-off port budgets (constrained, slack).
+   * - R24
+     - The index's request and capture registers stood in the spine, up to 2,128 um from the index, each capture behind
+       four to six inverters; its capture slack of 3.14 ns rests on the typical SRAM view.
+     - medium
+     - Not fixed: a strip for the index is not part of this layout. The plan states it, and the dout load stays within
+       27.6 fF (15.9 fF at most).
+     - Sign-off electrical and slack (estimates through the SRAM).
+   * - R25
+     - Seven of port 1's nine address bits and csb1 leave a bank by the edge opposite the strip or by its outer side,
+       up to 1,033 um from their registers, so a channel's count of 10 request nets for a port 1 was wrong.
+     - medium
+     - The plan gives port 1's pin edges; the SDC's 0.75 ns slew limit holds at those pins.
+     - Sign-off electrical with ``[[timing.macro_pin]]``.
+   * - R26
+     - A bank is exactly 99 routing cells wide, so with the spine side aligned, its outer edge puts 48 port-1 pins in
+       routing cells that are 80% macro; the index's east edge puts nine port-0 pins in one that is 73% macro.
+     - low
+     - The plan limits the alignment rule to the edges that hold it.
+     - Global route overflow of the closing runs.
+   * - R27
+     - The outline table gave 0.352 mm2 and 18.4%, the text near 22%, and the keep-out as 90,000 um2 where 83,590 um2
+       lie in the core.
+     - low
+     - The table takes the routed run's figures.
+     - ``doc/plan.rst``, signoff-5.
+   * - R28
+     - The plan said no region goes above 60%, but 14 bins of 50 um do, up to 68.7%.
+     - low
+     - The plan states that the layout check holds the regions to 60% and gives the bins' figure.
+     - Layout check.
+   * - R29
+     - The comment of the north band's bottom said it added a channel, which the code does not.
+     - low
+     - Comment corrected.
+     - ``flow/plan.tcl``.

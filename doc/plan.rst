@@ -465,20 +465,31 @@ cells fill 45% of the core left after the macros, their halos and the keep-out.
 
 - The banks form two columns of four, with margins of at least 30 um to the west and east core edges. The west column
   is mirrored, so that both columns' port-0 sides face a central spine of about 360 um.
-- The spine holds the gather and the clock trunks. Its north half holds the scheduler, the reorder buffers and the
-  replay controllers, its south end the register file beside the AXI pins.
-- The index macro stands against the north edge at the west, port-0 edge facing south. The write packer and FIFO sit by
-  the acquisition pins on the west edge, the resamplers across the middle of the band, and the raster formatter at the
-  east under the keep-out, by the raster pins.
+- The spine holds the gather, the banks' selection logic and the clock trunks. The register file stands at its
+  south end beside the AXI pins. The placer puts the scheduler, the return path and the replay controllers in the
+  spine's south and middle part, and no script holds them there.
+- The index macro stands against the north edge at the west, port-0 edge facing south. The resamplers take the
+  middle of the north band. The FIFO, the write packer and the raster formatter follow their nets, and in signoff-5
+  the FIFO stood about 850 um south of the acquisition pins and the formatter's output registers about 950 um west
+  of the raster pins, behind three or four buffers; every port still met its budget with 3.5 ns to spare.
 - The 300 um square at the north-east corner is a placement and routing blockage on every layer, and the grid stops
   at its edge.
-- No region is planned above 60% cell density.
-- Every bank edge with pins lies 1.1 to 1.4 um past a line of the 6.9 um global-routing grid, so that its pins stand
-  in the routing cell outside the macro.
-- The request and capture registers of each bank port are held to the strip beside its pin edge while cells are
-  placed, which keeps other logic out of the channels. The strips are released ahead of the clock tree, so that
-  the tree's leaf buffers stand among their registers.
+- The layout check holds every region of the table to 60% cell density. Within a region, bins of 50 um reach about
+  69% (signoff-5).
+- The spine-side edge and the bottom and top edges of every bank lie 1.1 to 1.4 um past a line of the 6.9 um
+  global-routing grid, so that their pins stand in the routing cell outside the macro. A bank is exactly 99 cells
+  wide, so its outer edge cannot be aligned as well, and neither is the index's east edge.
+- The request and capture registers of each bank port are held to the strip beside its main pin edge while cells
+  are placed, which keeps other logic out of the channels. The strips are released ahead of the clock tree, so that
+  the tree's leaf buffers stand among their registers. Each dout net drives the register or buffer that is moved
+  beside its pin, which keeps it under the SRAM's 27.6 fF (15.9 fF at most in signoff-5). The index's request and
+  capture registers belong to no strip, and the placer put them in the spine, up to 2,100 um from the index.
+- Port 1 leaves a bank on three edges: dout1, two address bits and clk1 on the strip's edge, two address bits on the
+  opposite edge and five with csb1 on the outer side, so seven of its nine address bits run from the strip round the
+  bank. They meet timing with 9 ns to spare, and the SDC's 0.75 ns slew limit holds at their pins.
 - Signals route on met1 to met4. The grid is met1 rails with met4 and met5 straps, and met5 straps cross the macros.
+  The parent feeds the block at the ends of the met5 straps on the west and east edges, and the drop analysis feeds
+  it there alone.
 
 Sizes from the net counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -510,24 +521,26 @@ level's units in the RTL:
      - 582
 
 A bank's selection logic stands in the spine, so a channel carries only the selected request and the returned word
-of the two bank ports that face it: 43 request nets and 36 return nets for a port 0, 10 and 36 for a port 1. The
-spine at the top of bank row 2 carries the returns of the six banks below it (432 nets), the 206 request nets going
-south, the register file's 122 configuration nets going north, the clock trunks and the scan chains, about 800 in
-all.
+of the bank ports that face it: 43 request nets and 36 return nets for a port 0, 10 and 36 for a port 1. The spine
+at the top of bank row 2 carries the returns of the six banks below it (432 nets), the 206 request nets going south,
+the register file's 122 configuration nets going north, the clock trunks and the scan chains, about 800 in all. In
+the routed layout of signoff-5, 559 to 682 nets cross the spine at each bank row and 151 to 180 enter each channel
+mouth, more than the 125 of this count because port 1's address runs round the bank (see above).
 
 Global routing leaves 30, 20, 10 and 10% of met1 to met4 to detailed routing. North-south, met2 and met4 then give
-2.72 tracks per um, so 800 nets need 294 um before any cell in the spine is wired. The selection logic of eight
-banks, the scheduler and the replay controllers stand there too, which sets the spine at 360 um. East-west, met3 gives
-1.32 tracks per um above the strips' cells and met1 little more, so the 125 nets of a channel mouth and the
-wiring of two register strips set a channel at 105 um.
+2.72 tracks per um, and the grid's met4 straps and their via stacks take away about 7 tracks each, which leaves
+2.30 tracks per um in the spine. The 800 nets then need about 350 um before any cell in the spine is wired.
+East-west, the vias of the met4 straps block half of the met3 tracks beside them, so met3 gives about 0.66 tracks
+per um above the strips' cells. These figures put the spine near its 360 um and the channels beyond their 105 um;
+the sizes themselves come from the congestion runs (``runs/route_congestion.rst``), which routed with 57 tracks of
+overflow at these sizes and with 2,511 at a spine of 320 um and channels of 101 um.
 
 The 45% target would leave under 1 mm2 of core beside the macros, half of this plan's. Three topologies that fit
 a 1.5:1 die of 3.7 mm2 were tried (a grid of three rows of three macros with lanes and channels, the same grid with
 its columns abutted, and the grid with a spine), and none routed: the best, at 4.3 mm2, overflowed by 20,397 tracks
 against 187 for this plan (``runs/floorplan_topologies.rst``). This plan is the least routable outline.
 
-The first estimate, with about 0.47 mm2 of cells after scan, tree and repair, was near 1,600 um by 2,450 um. Global
-routing then needed a spine of 360 um and channels of 105 um (the congestion runs), and the macro plan with them
+Global routing needed a spine of 360 um and channels of 105 um (the congestion runs), and the macro plan with them
 sets the outline, which the floorplan script fixes at RTL freeze:
 
 .. list-table::
@@ -539,15 +552,16 @@ sets the outline, which the floorplan script fixes at RTL freeze:
      - 1,813.46 by 2,573.12 um, 4.666 mm2
    * - Core
      - 1,791.24 by 2,551.36 um, aspect 1.42
-   * - Area left by the macros with 5 um halos and the keep-out
+   * - Area left by the macros with 5 um halos and the keep-out (83,590 um2 of it inside the core)
      - 1.92 mm2
-   * - Planned cells after scan, tree and repair
-     - 0.352 mm2, 18.4% of that area
-   * - Outline at 45% of the same cells, 1.5:1
-     - 1,514 by 2,271 um of core, too small for the macro plan
+   * - Cells planned by the floorplan script (scan twins and a tenth for tree and repair)
+     - 0.352 mm2
+   * - Cells in the routed layout of signoff-5
+     - 0.415 mm2, 21.6% of the free area, 29% above synthesis with scan twins
+   * - Outline at 45% of the routed cells, 1.5:1
+     - a core near 1,543 by 2,314 um, too small for the macro plan
 
-The block has about 23,500 cells against the 38,000 planned, and the banks fix the width and height, so utilization
-stays near 22% and misses the 45% target. We add no logic to fill the core.
+We add no logic to fill the core, so utilization stays near 22% and misses the 45% target.
 
 RTL freeze
 ----------

@@ -9,7 +9,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(PROJECT_DIR)/build/flow -f $(FLOW_
     KLAYOUT_TECH_FILE=$(PROJECT_DIR)/build/flow/views/sky130hd.lyt
 DEF_WRITER = $(OPENROAD_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
 
-.PHONY: cells views synth floorplan place place-report picture layout-check layout layout-picture signoff
+.PHONY: cells views synth floorplan place place-report picture layout-check layout layout-picture signoff power-sources
 
 # LIBRARIES FOR OWN TIMING SESSIONS
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -94,6 +94,13 @@ layout-picture:
 # SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
+# Feed points of the supplies for the drop analysis, from the routed grid. The committed file is compared with the
+# routed layout's at every sign-off.
+POWER_SOURCES = $(PROJECT_DIR)/signoff/pune_hre.sources.toml
+
+power-sources:
+	cd $(PROJECT_DIR) && python3 flow/power_sources.py --def $(FINAL_DEF) --output $(POWER_SOURCES)
+
 signoff:
 	rm -rf $(PROJECT_DIR)/build/flow/views $(DONT_USE_LIST) $(SYNTH_NETLIST) $(FLOW_RESULTS) \
 	    $(PROJECT_DIR)/build/flow/logs/sky130hd/pune_hre/$(FLOW_VARIANT) \
@@ -102,6 +109,8 @@ signoff:
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) layout
 	mkdir -p $(CHECK_DIR)
 	cd $(PROJECT_DIR) && status=0; \
+	python3 flow/power_sources.py --def $(FINAL_DEF) --output $(CHECK_DIR)/power_sources.toml || status=1; \
+	cmp -s $(CHECK_DIR)/power_sources.toml $(POWER_SOURCES) || { echo "FAIL power sources: $(POWER_SOURCES) differs from the routed grid's, regenerate it with 'make power-sources'"; status=1; }; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	python3 flow/check_hold_buffers.py --def $(FINAL_DEF) || status=1; \
 	python3 flow/check_cells.py --netlist $(FLOW_RESULTS)/6_final.v --dont-use $(DONT_USE_LIST) || status=1; \

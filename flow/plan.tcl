@@ -121,7 +121,7 @@ proc plan_keepout {} {
     list [expr {$die_ux - $::plan(keepout)}] [expr {$die_uy - $::plan(keepout)}] $die_ux $die_uy
 }
 
-# Bottom of the north band: the top of the highest bank row plus a channel
+# Bottom of the north band: the top of the highest bank row
 proc plan_north_band_bottom {} {
     lassign [plan_master_size $::plan(bank_master)] bank_width bank_height
     set top 0

@@ -1,4 +1,4 @@
-include = "signoff/pune_hre.limits.toml"
+include = ["signoff/pune_hre.limits.toml", "signoff/pune_hre.sources.toml"]
 design = "design.json"
 
 # The flow's variant; trial layouts are judged with -D variant=NAME
