@@ -231,9 +231,10 @@ topologies had failed (``runs/floorplan_topologies.rst``).
      - The index's request and capture registers stood in the spine, up to 2,128 um from the index, each capture behind
        four to six inverters; its capture slack of 3.14 ns rests on the typical SRAM view.
      - medium
-     - Not fixed: a strip for the index is not part of this layout. The plan states it, and the dout load stays within
-       27.6 fF (15.9 fF at most).
-     - Sign-off electrical and slack (estimates through the SRAM).
+     - The index's request and capture registers are held to a 20 um strip below its port-0 edge while cells are
+       placed. All 75 of them then stood at its pins, and the axi_clk buffers were given a 0.1 ns allowance for the
+       latency that repair and routing add, since the moved registers shifted core_clk's mean.
+     - Run idx-2 (partial sign-off, own clock check); the final sign-off run.
    * - R25
      - Seven of port 1's nine address bits and csb1 leave a bank by the edge opposite the strip or by its outer side,
        up to 1,033 um from their registers, so a channel's count of 10 request nets for a port 1 was wrong.

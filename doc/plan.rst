@@ -483,7 +483,7 @@ cells fill 45% of the core left after the macros, their halos and the keep-out.
   are placed, which keeps other logic out of the channels. The strips are released ahead of the clock tree, so that
   the tree's leaf buffers stand among their registers. Each dout net drives the register or buffer that is moved
   beside its pin, which keeps it under the SRAM's 27.6 fF (15.9 fF at most in signoff-5). The index's request and
-  capture registers belong to no strip, and the placer put them in the spine, up to 2,100 um from the index.
+  capture registers are held to a 20 um strip below its port-0 edge in the same way.
 - Port 1 leaves a bank on three edges: dout1, two address bits and clk1 on the strip's edge, two address bits on the
   opposite edge and five with csb1 on the outer side, so seven of its nine address bits run from the strip round the
   bank. They meet timing with 9 ns to spare, and the SDC's 0.75 ns slew limit holds at their pins.

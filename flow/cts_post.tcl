@@ -40,7 +40,11 @@ set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 set axi_port [$block findBTerm axi_clk]
 set port_x [expr {double([[[lindex [$axi_port getBPins] 0] getBBox] xMin]) / $unit}]
 set port_y [expr {20.0}]
-set step_limit 0.08
+# Each buffer adds about 0.16 ns. The repair after the tree and the routed wires later add 0.08 to 0.2 ns to the
+# axi tree against core_clk's (signoff-6 and the run with the index strip), so the buffers stop with axi_clk about
+# 0.1 ns early, within half a step.
+set target_gap 0.10
+set step_limit [expr {$target_gap + 0.08}]
 set added {}
 for {set count 0} {$count < 24} {incr count} {
     set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]

@@ -9,7 +9,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(PROJECT_DIR)/build/flow -f $(FLOW_
     KLAYOUT_TECH_FILE=$(PROJECT_DIR)/build/flow/views/sky130hd.lyt
 DEF_WRITER = $(OPENROAD_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
 
-.PHONY: cells views synth floorplan place place-report picture layout-check layout layout-picture signoff power-sources
+.PHONY: cells views synth floorplan place place-report picture layout-check layout layout-picture signoff power-sources release
 
 # LIBRARIES FOR OWN TIMING SESSIONS
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -126,4 +126,12 @@ signoff:
 	else \
 	    echo "FAIL scan-shift, four-state: tools/checks.mk is missing"; status=1; \
 	fi; \
+	exit $$status
+
+# RELEASE
+# After make signoff: the sign-off's release bars, then the hand-off views and their checks
+release:
+	cd $(PROJECT_DIR) && status=0; \
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) handoff-check || status=1; \
 	exit $$status

@@ -70,3 +70,31 @@ foreach strip {0 1 2 3 4} {
             [llength [dict get $members $name]] $lx $ly $ux $uy]
     }
 }
+
+# INDEX STRIP
+# The index's request and capture registers are held to a strip below its port-0 edge. Without it the placer put
+# them in the spine, up to 2,100 um from the index, each capture behind four to six inverters.
+lassign [plan_master_size $::plan(index_master)] index_width index_height
+lassign [dict get $places index] index_x index_y
+set depth 20.0
+set registers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_index\.(request|capture)} [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        lappend registers $inst
+    }
+}
+if {![llength $registers]} {
+    error "regions: no register for the index"
+}
+set high [expr {$index_y - $::plan(macro_halo)}]
+set low [expr {$high - $depth}]
+set region [odb::dbRegion_create $block index_strip]
+odb::dbBox_create $region [expr {round(($index_x + $inset) * $unit)}] [expr {round(($low + $inset) * $unit)}] \
+    [expr {round(($index_x + $index_width - $inset) * $unit)}] [expr {round(($high - $inset) * $unit)}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region index_strip]
+foreach inst $registers {
+    $group addInst $inst
+}
+puts [format "regions: %-12s %4d registers in %.2f %.2f to %.2f %.2f" index_strip [llength $registers] \
+    $index_x $low [expr {$index_x + $index_width}] $high]

@@ -214,3 +214,63 @@ Runs
      - 0 (router, KLayout)
      - 0.415
      - route_closure.rst
+   * - grid1, gch, gchd, gw
+     - 731e0d5 with the sizes of the record
+     - placement, trial global route
+     - −0.224 to −0.611 (ss, placed)
+     - −0.63 to −1.86
+     - +0.042 to +0.102
+     - 72,232 to 112,440
+     -
+     - 0.41 to 0.44
+     - floorplan_topologies.rst
+   * - gab
+     - 731e0d5 with the sizes of the record
+     - placement, trial global route
+     - −1.259 (ss, placed)
+     - −15.41
+     - +0.075
+     - 105,789
+     -
+     - 0.425
+     - floorplan_topologies.rst
+   * - gsp1 to gsp4
+     - 731e0d5 with the sizes of the record
+     - placement, trial global route
+     - −0.116 to −0.427 (ss, placed)
+     - −0.30 to −7.77
+     - +0.098 to +0.137
+     - 20,397 to 63,654
+     -
+     - 0.40 to 0.43
+     - floorplan_topologies.rst
+   * - signoff-6
+     - 8ce20d6
+     - routed, GDS, whole sign-off and own checks (SIGNOFF OPEN: die-area goal)
+     - +0.863 (func ss)
+     - 0
+     - +0.111 (ff)
+     - 99
+     - 0 (router, KLayout)
+     - 0.415
+     - floorplan_topologies.rst
+   * - idx-1
+     - 3226454 with the index strip
+     - routed, GDS, partial sign-off, own clock check
+     - +1.055 (func ss)
+     - 0
+     - +0.097 (ff)
+     - 108
+     - 0 (router)
+     - 0.410
+     - index_strip.rst
+   * - idx-2
+     - idx-1 with the axi_clk allowance
+     - routed, GDS, partial sign-off, own clock check
+     - +0.859 (func ss)
+     - 0
+     - +0.104 (ff)
+     - 83
+     - 0 (router)
+     - 0.410
+     - index_strip.rst
