@@ -408,6 +408,12 @@ the FIFO's write pointer and drop count, and in the AXI domain the register file
 are the index entries that have been written. The open segment, a parked write, replays in progress, the FIFO's
 contents and all configuration are lost.
 
+Every clock gate in front of registers with a reset is held open while that reset is asserted, since its enable is
+ORed with the inverted synchronised reset. These registers are therefore cleared on clock edges as well as by the level
+of their asynchronous clear, and none depends on a falling edge of the synchronised reset. A simulation that starts
+with a synchroniser at 0 sees no such edge, and a register behind a closed gate, such as the FIFO's drop count, then
+kept its start value.
+
 acq_rst_n passes a two-stage synchroniser in the acquisition domain. While it is active the input register is cleared
 and nothing is pushed. Words already in the FIFO drain, and the core carries on, so no segment advances for lack of
 words. Only the words presented during the reset, and up to two edges before it took effect, are lost.

@@ -42,7 +42,7 @@ module hre_cdc_fifo (
 
     hre_clock_gate u_wr_pointer_gate (
         .clk         (wr_clk),
-        .enable      (accept),
+        .enable      (accept | ~wr_reset_n),
         .test_enable (test_enable),
         .gated_clk   (wr_gated_clk)
     );
@@ -72,7 +72,7 @@ module hre_cdc_fifo (
 
     hre_clock_gate u_drop_gate (
         .clk         (wr_clk),
-        .enable      (drop),
+        .enable      (drop | ~wr_reset_n),
         .test_enable (test_enable),
         .gated_clk   (drop_gated_clk)
     );
@@ -134,7 +134,7 @@ module hre_cdc_fifo (
 
     hre_clock_gate u_rd_pointer_gate (
         .clk         (rd_clk),
-        .enable      (take),
+        .enable      (take | ~rd_reset_n),
         .test_enable (test_enable),
         .gated_clk   (rd_gated_clk)
     );

@@ -140,7 +140,7 @@ module hre_raster (
 
     hre_clock_gate u_out_gate (
         .clk         (clk),
-        .enable      (out_load),
+        .enable      (out_load | ~reset_n),
         .test_enable (test_enable),
         .gated_clk   (out_clk)
     );

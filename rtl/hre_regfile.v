@@ -214,7 +214,7 @@ module hre_regfile #(
 
     hre_clock_gate u_irq_enable_gate (
         .clk         (axi_clk),
-        .enable      (write_fire & write_irq_enable),
+        .enable      ((write_fire & write_irq_enable) | ~axi_reset_n),
         .test_enable (test_enable),
         .gated_clk   (irq_enable_clk)
     );
@@ -229,7 +229,7 @@ module hre_regfile #(
 
     hre_clock_gate u_seg_config_gate (
         .clk         (axi_clk),
-        .enable      (write_fire & write_seg_config),
+        .enable      ((write_fire & write_seg_config) | ~axi_reset_n),
         .test_enable (test_enable),
         .gated_clk   (seg_config_clk)
     );
@@ -253,7 +253,7 @@ module hre_regfile #(
 
     hre_clock_gate u_main_segment_gate (
         .clk         (axi_clk),
-        .enable      (write_fire & write_main_segment),
+        .enable      ((write_fire & write_main_segment) | ~axi_reset_n),
         .test_enable (test_enable),
         .gated_clk   (main_segment_clk)
     );
@@ -268,7 +268,7 @@ module hre_regfile #(
 
     hre_clock_gate u_main_offset_gate (
         .clk         (axi_clk),
-        .enable      (write_fire & write_main_offset),
+        .enable      ((write_fire & write_main_offset) | ~axi_reset_n),
         .test_enable (test_enable),
         .gated_clk   (main_offset_clk)
     );
@@ -288,7 +288,7 @@ module hre_regfile #(
 
     hre_clock_gate u_main_columns_gate (
         .clk         (axi_clk),
-        .enable      (write_fire & write_main_columns),
+        .enable      ((write_fire & write_main_columns) | ~axi_reset_n),
         .test_enable (test_enable),
         .gated_clk   (main_columns_clk)
     );
@@ -308,7 +308,7 @@ module hre_regfile #(
 
     hre_clock_gate u_main_step_gate (
         .clk         (axi_clk),
-        .enable      (write_fire & write_main_step),
+        .enable      ((write_fire & write_main_step) | ~axi_reset_n),
         .test_enable (test_enable),
         .gated_clk   (main_step_clk)
     );
@@ -328,7 +328,7 @@ module hre_regfile #(
 
     hre_clock_gate u_zoom_segment_gate (
         .clk         (axi_clk),
-        .enable      (write_fire & write_zoom_segment),
+        .enable      ((write_fire & write_zoom_segment) | ~axi_reset_n),
         .test_enable (test_enable),
         .gated_clk   (zoom_segment_clk)
     );
@@ -343,7 +343,7 @@ module hre_regfile #(
 
     hre_clock_gate u_zoom_offset_gate (
         .clk         (axi_clk),
-        .enable      (write_fire & write_zoom_offset),
+        .enable      ((write_fire & write_zoom_offset) | ~axi_reset_n),
         .test_enable (test_enable),
         .gated_clk   (zoom_offset_clk)
     );
@@ -363,7 +363,7 @@ module hre_regfile #(
 
     hre_clock_gate u_zoom_columns_gate (
         .clk         (axi_clk),
-        .enable      (write_fire & write_zoom_columns),
+        .enable      ((write_fire & write_zoom_columns) | ~axi_reset_n),
         .test_enable (test_enable),
         .gated_clk   (zoom_columns_clk)
     );
@@ -383,7 +383,7 @@ module hre_regfile #(
 
     hre_clock_gate u_zoom_step_gate (
         .clk         (axi_clk),
-        .enable      (write_fire & write_zoom_step),
+        .enable      ((write_fire & write_zoom_step) | ~axi_reset_n),
         .test_enable (test_enable),
         .gated_clk   (zoom_step_clk)
     );
@@ -490,7 +490,7 @@ module hre_regfile #(
 
     hre_clock_gate u_rdata_gate (
         .clk         (axi_clk),
-        .enable      ((read_fire & ~read_index) | index_answer),
+        .enable      ((read_fire & ~read_index) | index_answer | ~axi_reset_n),
         .test_enable (test_enable),
         .gated_clk   (rdata_clk)
     );
@@ -568,7 +568,7 @@ module hre_regfile #(
 
     hre_clock_gate u_stalls_gate (
         .clk         (core_clk),
-        .enable      (stall_clear | (ras_stall & ~(&ras_stalls))),
+        .enable      (stall_clear | (ras_stall & ~(&ras_stalls)) | ~core_reset_n),
         .test_enable (test_enable),
         .gated_clk   (stalls_clk)
     );
@@ -603,7 +603,7 @@ module hre_regfile #(
 
     hre_clock_gate u_capture_gate (
         .clk         (core_clk),
-        .enable      (idx_valid),
+        .enable      (idx_valid | ~core_reset_n),
         .test_enable (test_enable),
         .gated_clk   (capture_clk)
     );

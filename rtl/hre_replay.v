@@ -89,7 +89,7 @@ module hre_replay #(
 
     hre_clock_gate u_config_gate (
         .clk         (clk),
-        .enable      (accept),
+        .enable      (accept | ~reset_n),
         .test_enable (test_enable),
         .gated_clk   (config_clk)
     );
@@ -150,7 +150,7 @@ module hre_replay #(
 
     hre_clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (capture),
+        .enable      (capture | ~reset_n),
         .test_enable (test_enable),
         .gated_clk   (entry_clk)
     );
@@ -192,7 +192,7 @@ module hre_replay #(
 
     hre_clock_gate u_multiply_gate (
         .clk         (clk),
-        .enable      (multiply_enable),
+        .enable      (multiply_enable | ~reset_n),
         .test_enable (test_enable),
         .gated_clk   (multiply_clk)
     );
@@ -246,7 +246,7 @@ module hre_replay #(
 
     hre_clock_gate u_setup_gate (
         .clk         (clk),
-        .enable      (setting_up),
+        .enable      (setting_up | ~reset_n),
         .test_enable (test_enable),
         .gated_clk   (setup_clk)
     );
@@ -342,7 +342,7 @@ module hre_replay #(
 
     hre_clock_gate u_generator_gate (
         .clk         (clk),
-        .enable      (init | push),
+        .enable      (init | push | ~reset_n),
         .test_enable (test_enable),
         .gated_clk   (generator_clk)
     );
@@ -502,21 +502,21 @@ module hre_replay #(
 
     hre_clock_gate u_slot0_gate (
         .clk         (clk),
-        .enable      (slot0_load),
+        .enable      (slot0_load | ~reset_n),
         .test_enable (test_enable),
         .gated_clk   (slot0_clk)
     );
 
     hre_clock_gate u_slot1_gate (
         .clk         (clk),
-        .enable      (slot1_load),
+        .enable      (slot1_load | ~reset_n),
         .test_enable (test_enable),
         .gated_clk   (slot1_clk)
     );
 
     hre_clock_gate u_slot2_gate (
         .clk         (clk),
-        .enable      (slot2_load),
+        .enable      (slot2_load | ~reset_n),
         .test_enable (test_enable),
         .gated_clk   (slot2_clk)
     );

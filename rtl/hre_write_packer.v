@@ -152,7 +152,7 @@ module hre_write_packer (
 
     hre_clock_gate u_config_gate (
         .clk         (clk),
-        .enable      (run_start),
+        .enable      (run_start | ~reset_n),
         .test_enable (test_enable),
         .gated_clk   (config_clk)
     );
@@ -176,7 +176,7 @@ module hre_write_packer (
 
     hre_clock_gate u_position_gate (
         .clk         (clk),
-        .enable      (take | clear_done),
+        .enable      (take | clear_done | ~reset_n),
         .test_enable (test_enable),
         .gated_clk   (position_clk)
     );
@@ -225,7 +225,7 @@ module hre_write_packer (
 
     hre_clock_gate u_trigger_gate (
         .clk         (clk),
-        .enable      (trig_now),
+        .enable      (trig_now | ~reset_n),
         .test_enable (test_enable),
         .gated_clk   (trigger_clk)
     );
@@ -245,7 +245,7 @@ module hre_write_packer (
 
     hre_clock_gate u_write_gate (
         .clk         (clk),
-        .enable      (take),
+        .enable      (take | ~reset_n),
         .test_enable (test_enable),
         .gated_clk   (write_clk)
     );
@@ -267,7 +267,7 @@ module hre_write_packer (
 
     hre_clock_gate u_index_gate (
         .clk         (clk),
-        .enable      (run_start | clearing | close_now | word1_pending | abandon),
+        .enable      (run_start | clearing | close_now | word1_pending | abandon | ~reset_n),
         .test_enable (test_enable),
         .gated_clk   (index_clk)
     );
@@ -303,7 +303,7 @@ module hre_write_packer (
 
     hre_clock_gate u_count_gate (
         .clk         (clk),
-        .enable      (take | run_start),
+        .enable      (take | run_start | ~reset_n),
         .test_enable (test_enable),
         .gated_clk   (count_clk)
     );
@@ -320,7 +320,7 @@ module hre_write_packer (
 
     hre_clock_gate u_claimed_gate (
         .clk         (clk),
-        .enable      (take | opened | (recording & ~active)),
+        .enable      (take | opened | (recording & ~active) | ~reset_n),
         .test_enable (test_enable),
         .gated_clk   (claimed_clk)
     );
@@ -339,7 +339,7 @@ module hre_write_packer (
 
     hre_clock_gate u_closed_gate (
         .clk         (clk),
-        .enable      (run_start | word1_pending),
+        .enable      (run_start | word1_pending | ~reset_n),
         .test_enable (test_enable),
         .gated_clk   (closed_clk)
     );
