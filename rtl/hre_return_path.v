@@ -84,6 +84,42 @@ module hre_return_path (
     wire [3:0]  arrival_seq = {zoom_seq_chain[33:32], main_seq_chain[33:32]};
     wire [63:0] arrival_data = {zoom_data_chain[543:512], main_data_chain[543:512]};
 
+`ifndef SYNTHESIS
+    // ASSERTIONS
+    // The reset synchroniser starts from any value, so its output is trusted only after three low edges in a row.
+    reg [1:0] reset_low_edges = 2'd0;
+    wire      checking = reset_n && reset_low_edges == 2'd3;
+
+    always @(posedge clk) begin
+        if (reset_low_edges == 2'd3) begin
+            reset_low_edges <= 2'd3;
+        end else if (!reset_n) begin
+            reset_low_edges <= reset_low_edges + 2'd1;
+        end else begin
+            reset_low_edges <= 2'd0;
+        end
+    end
+
+    // ONE WORD PER STREAM AND CYCLE
+    function [4:0] stream_words;
+        input zoom;
+        integer count_port;
+        begin
+            stream_words = {4'd0, lost_valid_capture[zoom]};
+            for (count_port = 0; count_port < 16; count_port = count_port + 1) begin
+                stream_words = stream_words + {4'd0, port_valid[count_port] & (port_tag[3*count_port+2] == zoom)};
+            end
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        if (checking) begin
+            assert (stream_words(1'b0) <= 5'd1) else $error("two main words in one cycle");
+            assert (stream_words(1'b1) <= 5'd1) else $error("two zoom words in one cycle");
+        end
+    end
+`endif
+
     // REORDER BUFFER PER STREAM
     wire [1:0]  out_valid;
     wire [63:0] out_data;
@@ -137,7 +173,6 @@ module hre_return_path (
 `ifndef SYNTHESIS
             // Assertions
             // The grant cycle of each sequence number is taken from the scheduler, so a wrong pipeline depth shows too.
-            // They wait for a known reset, since a four-state simulation starts with it unknown.
             reg [3:0]  pending;
             reg [31:0] cycle;
             reg [31:0] grant_cycle [0:3];
@@ -147,7 +182,7 @@ module hre_return_path (
                 if (!reset_n) begin
                     pending <= 4'd0;
                     cycle <= 32'd0;
-                end else if (reset_n === 1'b1) begin
+                end else if (checking) begin
                     assert (!(held_waiting && arrival && !arrival_next)) else $error("stream %0d reorder buffer overflow", stream);
                     assert (!(held_waiting && held_seq != expected + 2'd1)) else $error("stream %0d buffered word more than one ahead", stream);
                     // A sequence number may be granted again in the cycle in which its earlier word leaves.
@@ -169,27 +204,6 @@ module hre_return_path (
 `endif
         end
     endgenerate
-
-`ifndef SYNTHESIS
-    // ONE WORD PER STREAM AND CYCLE
-    function [4:0] stream_words;
-        input zoom;
-        integer count_port;
-        begin
-            stream_words = {4'd0, lost_valid_capture[zoom]};
-            for (count_port = 0; count_port < 16; count_port = count_port + 1) begin
-                stream_words = stream_words + {4'd0, port_valid[count_port] & (port_tag[3*count_port+2] == zoom)};
-            end
-        end
-    endfunction
-
-    always @(posedge clk) begin
-        if (reset_n) begin
-            assert (stream_words(1'b0) <= 5'd1) else $error("two main words in one cycle");
-            assert (stream_words(1'b1) <= 5'd1) else $error("two zoom words in one cycle");
-        end
-    end
-`endif
 
     // OUTPUTS
     assign main_valid = out_valid[0];

@@ -191,6 +191,20 @@ module hre_scheduler (
 
 `ifndef SYNTHESIS
     // ASSERTIONS
+    // The reset synchroniser starts from any value, so its output is trusted only after three low edges in a row.
+    reg [1:0] reset_low_edges = 2'd0;
+    wire      checking = reset_n && reset_low_edges == 2'd3;
+
+    always @(posedge clk) begin
+        if (reset_low_edges == 2'd3) begin
+            reset_low_edges <= 2'd3;
+        end else if (!reset_n) begin
+            reset_low_edges <= reset_low_edges + 2'd1;
+        end else begin
+            reset_low_edges <= 2'd0;
+        end
+    end
+
     function pending_write;
         input [11:0] address;
         begin
@@ -237,7 +251,7 @@ module hre_scheduler (
     integer index;
 
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (checking) begin
             // Work conservation, read from the selects alone: a read or write left waiting found its ports in use.
             assert (!(block_n && main_rd0_valid && !main_rd0_lost && !main_gnt0 && !bank_full(main_bank0))) else $error("main oldest read left waiting on a free port");
             assert (!(block_n && zoom_rd0_valid && !zoom_rd0_lost && !zoom_gnt0 && !bank_full(zoom_bank0))) else $error("zoom oldest read left waiting on a free port");
