@@ -21,10 +21,20 @@ model:
 	sh model/murphi/run.sh
 
 # FUNCTION
+# The sign-off's bench starts every run from zeros. random-start repeats every run from random register values, and
+# the reset test from 24 seeds, since a reset synchroniser that starts at 0 shows only in some of them.
+RANDOM_START_DIR = $(PROJECT_DIR)/build/checks/random_start
+RESET_SEEDS = 24
+
+.PHONY: random-start
+
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
-function:
+random-start:
+	python3 checks/random_start.py --work $(RANDOM_START_DIR) --extra "+test=resets" --extra-seeds $(RESET_SEEDS) --threads 4
+
+function: random-start
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # CONTINUOUS INTEGRATION

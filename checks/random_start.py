@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import json
+import os
+import pathlib
+import subprocess
+import sys
+
+PROJECT = pathlib.Path(__file__).resolve().parent.parent
+CELL_MODELS = ["primitives.v", "sky130_fd_sc_hd.v"]
+
+
+def build(design, work, netlist, threads, trace):
+    kit = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
+    models = [str(kit / name) for name in CELL_MODELS] + sorted(str(path) for path in (PROJECT / "tb/models").glob("*.v"))
+    design_files = [netlist] if netlist else [str(PROJECT / name) for name in design["files"]]
+    bench_files = [str(PROJECT / name) for name in design["bench"]["files"]]
+    command = ["verilator", "--cc", "--main", "--exe", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
+               "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL",
+               "-DUNIT_DELAY=", "--x-initial", "unique", "--x-assign", "unique", "--output-groups", str(threads),
+               "--output-split-cfuncs", "1000", "--Mdir", str(work / "obj"), "--top-module", design["bench"]["top"],
+               "-o", "bench"]
+    if trace:
+        command += ["--trace-vcd", "--trace-underscore"]
+    command += models + design_files + bench_files
+    with open(work / "build.log", "w") as log:
+        if subprocess.run(command, cwd=PROJECT, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+            return False
+
+    # The bench's main task is one long function, which the C++ compiler takes minutes to optimise
+    command = ["make", "-s", "-C", str(work / "obj"), "-f", "V%s.mk" % design["bench"]["top"], "-j", str(threads),
+               "OPT_FAST=-O0", "OPT_GLOBAL=-O1"]
+    with open(work / "compile.log", "w") as log:
+        return subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode == 0
+
+
+def run(work, name, plusargs, seed, period, timeout_s):
+    log_path = work / ("%s.seed%d.log" % (name, seed))
+    command = [str(work / "obj/bench"), "+verilator+rand+reset+2", "+verilator+seed+%d" % seed] + plusargs.split()
+    command.append("+period_ns=%g" % period)
+    with open(log_path, "w") as log:
+        try:
+            status = subprocess.run(command, cwd=PROJECT, stdout=log, stderr=subprocess.STDOUT, timeout=timeout_s).returncode
+        except subprocess.TimeoutExpired:
+            return name, seed, "time-out after %d s" % timeout_s
+    lines = log_path.read_text(errors="replace").splitlines()
+    bench_lines = [line for line in lines if line.startswith("BENCH")]
+    if status != 0:
+        return name, seed, "exit %d" % status
+    if any("Assertion failed" in line or line.startswith("%Error") for line in lines):
+        return name, seed, "assertion or error"
+    if not bench_lines or bench_lines[-1] != "BENCH PASS" or any(line.startswith("BENCH FAIL") for line in bench_lines):
+        return name, seed, "no BENCH PASS"
+    return name, seed, None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--netlist", help="synthesized or routed netlist in place of the RTL")
+    parser.add_argument("--runs", nargs="*", help="plusargs of the runs; the bench's own runs when left out")
+    parser.add_argument("--seeds", type=int, default=1)
+    parser.add_argument("--extra", help="plusargs of one run that is repeated from more seeds")
+    parser.add_argument("--extra-seeds", type=int, default=0)
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--trace", action="store_true")
+    args = parser.parse_args()
+
+    design = json.loads((PROJECT / "design.json").read_text())
+    work = pathlib.Path(args.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    if not build(design, work, args.netlist, args.threads, args.trace):
+        print("random start: build failed, see %s" % work)
+        return 1
+
+    runs = args.runs if args.runs else design["bench"]["plusargs"]
+    starts = [(plusargs, seed) for plusargs in runs for seed in range(1, args.seeds + 1)]
+    if args.extra:
+        starts += [(args.extra, seed) for seed in range(1, args.extra_seeds + 1) if (args.extra, seed) not in starts]
+    period = design["clocks"][0]["period_ns"]
+    jobs = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
+        for plusargs, seed in starts:
+            name = plusargs.replace("+", "").replace(" ", ",")
+            jobs.append(pool.submit(run, work, name, plusargs, seed, period, args.timeout))
+    failures = [job.result() for job in jobs if job.result()[2]]
+    for name, seed, reason in failures:
+        print("random start: %s seed %d fails: %s" % (name, seed, reason))
+    print("random start: %d of %d runs pass" % (len(jobs) - len(failures), len(jobs)))
+    return 1 if failures or not jobs else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
