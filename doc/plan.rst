@@ -572,5 +572,9 @@ We add no logic to fill the core, so utilization stays near 22% and misses the 4
 RTL freeze
 ----------
 
-The RTL is frozen at commit 624a149, the last commit that changed ``rtl/``. After the freeze, a change to the RTL is
-made as an ECO on the frozen layout. Coverage runs in CI from the freeze on.
+The RTL was first frozen at commit 624a149. The testbench then showed registers behind a stopped clock gate that
+kept their start value through a reset, so the gates of reset registers are held open while their reset is asserted
+(commit 7ab8bd1), and the RTL assertions wait for their domain's reset (commit b22945d, simulation only). The
+layout was being rebuilt for the floorplan review, so the fix went through the whole flow rather than an ECO. The RTL
+is frozen at commit b22945d; a later change to it is made as an ECO on the frozen layout. Coverage runs in CI from
+the freeze on.
