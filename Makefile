@@ -26,13 +26,20 @@ model:
 RANDOM_START_DIR = $(PROJECT_DIR)/build/checks/random_start
 RESET_SEEDS = 24
 
-.PHONY: random-start
+.PHONY: random-start activity
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 random-start:
-	python3 checks/random_start.py --work $(RANDOM_START_DIR) --extra "+test=resets" --extra-seeds $(RESET_SEEDS) --threads 4
+	python3 checks/bench_runs.py --work $(RANDOM_START_DIR) --extra "+test=resets" --extra-seeds $(RESET_SEEDS) --threads 4
+
+# Switching activity of the workload run for power, in SAIF
+ACTIVITY_DIR = $(PROJECT_DIR)/build/checks/activity
+
+activity:
+	python3 checks/bench_runs.py --work $(ACTIVITY_DIR) --runs "+test=workload" --zero-start \
+	    --dump $(ACTIVITY_DIR)/workload.saif --threads 4
 
 function: random-start
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function

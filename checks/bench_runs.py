@@ -11,7 +11,7 @@ PROJECT = pathlib.Path(__file__).resolve().parent.parent
 CELL_MODELS = ["primitives.v", "sky130_fd_sc_hd.v"]
 
 
-def build(design, work, netlist, threads, trace):
+def build(design, work, netlist, threads, dump):
     kit = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
     models = [str(kit / name) for name in CELL_MODELS] + sorted(str(path) for path in (PROJECT / "tb/models").glob("*.v"))
     design_files = [netlist] if netlist else [str(PROJECT / name) for name in design["files"]]
@@ -21,8 +21,9 @@ def build(design, work, netlist, threads, trace):
                "-DUNIT_DELAY=", "--x-initial", "unique", "--x-assign", "unique", "--output-groups", str(threads),
                "--output-split-cfuncs", "1000", "--Mdir", str(work / "obj"), "--top-module", design["bench"]["top"],
                "-o", "bench"]
-    if trace:
-        command += ["--trace-vcd", "--trace-underscore"]
+    if dump:
+        command += ["--trace-saif" if dump.endswith(".saif") else "--trace-vcd", "--trace-underscore"]
+        bench_files.append(str(PROJECT / "tests/activity_dump.sv"))
     command += models + design_files + bench_files
     with open(work / "build.log", "w") as log:
         if subprocess.run(command, cwd=PROJECT, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
@@ -35,15 +36,20 @@ def build(design, work, netlist, threads, trace):
         return subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode == 0
 
 
-def run(work, name, plusargs, seed, period, timeout_s):
+def run(work, name, plusargs, seed, period, timeout_s, random_start, dump):
     log_path = work / ("%s.seed%d.log" % (name, seed))
-    command = [str(work / "obj/bench"), "+verilator+rand+reset+2", "+verilator+seed+%d" % seed] + plusargs.split()
+    command = [str(work / "obj/bench"), "+verilator+rand+reset+%d" % (2 if random_start else 0), "+verilator+seed+%d" % seed]
+    command += plusargs.split()
+    if dump:
+        command.append("+dump=%s" % dump)
     command.append("+period_ns=%g" % period)
     with open(log_path, "w") as log:
         try:
             status = subprocess.run(command, cwd=PROJECT, stdout=log, stderr=subprocess.STDOUT, timeout=timeout_s).returncode
         except subprocess.TimeoutExpired:
             return name, seed, "time-out after %d s" % timeout_s
+    if dump and not pathlib.Path(dump).is_file():
+        return name, seed, "no activity file"
     lines = log_path.read_text(errors="replace").splitlines()
     bench_lines = [line for line in lines if line.startswith("BENCH")]
     if status != 0:
@@ -65,14 +71,16 @@ def main():
     parser.add_argument("--extra-seeds", type=int, default=0)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=600)
-    parser.add_argument("--trace", action="store_true")
+    parser.add_argument("--zero-start", action="store_true", help="start from zeros instead of random values")
+    parser.add_argument("--dump", help="activity file (.saif or .vcd) of the run")
     args = parser.parse_args()
 
     design = json.loads((PROJECT / "design.json").read_text())
     work = pathlib.Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    if not build(design, work, args.netlist, args.threads, args.trace):
-        print("random start: build failed, see %s" % work)
+    dump = str(pathlib.Path(args.dump).resolve()) if args.dump else None
+    if not build(design, work, args.netlist, args.threads, dump):
+        print("bench runs: build failed, see %s" % work)
         return 1
 
     runs = args.runs if args.runs else design["bench"]["plusargs"]
@@ -84,11 +92,11 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
         for plusargs, seed in starts:
             name = plusargs.replace("+", "").replace(" ", ",")
-            jobs.append(pool.submit(run, work, name, plusargs, seed, period, args.timeout))
+            jobs.append(pool.submit(run, work, name, plusargs, seed, period, args.timeout, not args.zero_start, dump))
     failures = [job.result() for job in jobs if job.result()[2]]
     for name, seed, reason in failures:
-        print("random start: %s seed %d fails: %s" % (name, seed, reason))
-    print("random start: %d of %d runs pass" % (len(jobs) - len(failures), len(jobs)))
+        print("bench runs: %s seed %d fails: %s" % (name, seed, reason))
+    print("bench runs: %d of %d runs pass" % (len(jobs) - len(failures), len(jobs)))
     return 1 if failures or not jobs else 0
 
 

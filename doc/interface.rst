@@ -176,6 +176,16 @@ Columns of one window leave in ascending order. Columns of the two windows inter
 column ready the formatter alternates, main first after reset. A window always sends exactly its column count, even when
 its record is lost.
 
+A START write reaches the core as one command for every stream whose bit is set. A stream that takes it issues its
+first read 16 core cycles later, a time set by the controller's multiplication of the column count by the step, when
+the index port grants its look-up within four cycles of the request. Index writes of the packer (clearing and closing)
+are served ahead of look-ups, and main's look-up ahead of zoom's, so this holds whenever the packer writes no more
+than three index words in those cycles. Both streams therefore take exactly the same time from START to their first
+read, whatever their settings. For one START write to both streams with equal settings, no writes and ras_ready high,
+the first columns of the two windows are ready in the same cycle, and the port carries main's first column, then
+zoom's, and then one column of each window in turn to the end. Where these conditions do not hold, the order between
+the two windows is free, and only the order within each window is specified.
+
 AXI4-Lite port
 --------------
 
