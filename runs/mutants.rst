@@ -4,48 +4,151 @@ Mutants and testbench weaknesses
 The first whole mutant runs caught 25 of 30 drawn mutants (83.3%, bar 85%) and 18 of 20 in control logic. We read
 each survivor against the plan, probed the runs, and added a check where the plan fixes a behaviour at the ports.
 
+Mutant run of commit 1dac19b
+----------------------------
+
+The run ``mutants-6`` is ``signoff run --only design,bench,mutants`` on a copy of commit 1dac19b (the lock check passed
+on the same tree in the checkout). It caught 28 of 30 mutants over all modules (93.3%, bar 85%) and 19 of 20 in
+control logic (95%, bar 70%). The sign-off's own proof replaced three mutants of the first draw and two of the control
+draw as equivalent, among them 25. Numbers from 106 on moved against the earlier record, because the draw of the
+control set changed with the edited clock-gate enables.
+
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Change
-     - Outcome
+     - Outcome in mutants-6
+   * - 18
+     - ``hre_scheduler.v:73``, main's second read never offered
+     - survives, see below
    * - 21
      - ``hre_scheduler.v:124``, ``zoom1_port0`` stuck at 0
-     - equivalent: a SAT proof on the scheduler showed ``zoom1_port0`` and ``main1_port0`` constant 0 from any state,
-       and the sign-off's own proof agreed once it finished within its time (signoff-4), so it drew a replacement
+     - equivalent by the sign-off's proof, as in signoff-4
    * - 22
      - ``hre_replay.v:239``, main's ``setup_count[1]`` stuck at 1
-     - caught by ``test=resets``: each minimum-length reset round now starts both streams on one window, and the
-       raster port must alternate from main, since main's look-up and reads are served first
-   * - 18
-     - ``hre_scheduler.v:73``, main's second read while its oldest is blocked
-     - survives: no run reaches a blocked main read (a probe counted none), and the reorder buffer gives the
-       resampler the same words on the same edges either way; not simulated in the blocked case
+     - caught by ``test=resets``: the order check after each minimum-length reset, which now rests on the equal start
+       time of both streams that the interface description states
    * - 25
      - ``hre_replay.v:200``, ``multiply_count`` never reset
-     - survives: the count is at most 12 and runs down during the 8-cycle minimum reset and the cycles before the
-       first START, which reloads it; only a reset shorter than the minimum could show it
+     - equivalent by the sign-off's proof
    * - 29
      - ``hre_write_packer.v:80``, the FIFO pops in the cycle before a core reset takes hold
-     - survives: the core reset clears all that the extra pop changes, and the FIFO's contents are lost on that
-       reset by the plan
+     - survives, see below
+   * - 106
+     - ``hre_index_port.v:29``, main's look-up granted while the packer writes the index
+     - caught by ``test=records``: the new case starts a replay while the index is cleared and expects the whole window
+       lost, because the look-up must be served after the clear. With the mutant the look-up takes the macro's last
+       read word, a valid entry, and the window carries data (also seen alone on a copy of the RTL with the change)
+   * - 111 (110 in the earlier draw)
+     - ``hre_replay.v:596``, zoom's ``slot0_lost`` inverted in its second read's lost flag
+     - survives, see below
 
-For 18, 25 and 29 every run's raster output and log were compared cycle by cycle with and without the mutant, and
-were identical in all 11 runs. The control survivors 106 and 110 were not examined further. With the new check the
-mutant check caught 27 of 30 and 18 of 20 in a run of the function checks; the figures of record are those of the whole sign-off
-run in the table of runs.
+Open survivors:
 
-Weaknesses
-----------
+- 18 and 111 only withhold a stream's second read while its oldest read waits (rule 4 of the scheduler), for main and
+  for zoom. The lost flag of 111 makes the second read look lost, and a lost second read is never granted. Both
+  delay a word by one cycle and change no data, so the reorder buffer hands the resampler the same words, at most a
+  cycle later. A case that catches them needs a stream's oldest read blocked on both ports of its bank (a parked write
+  on port 0 and the other stream's skipped read on port 1) and a check of the cycle in which the column leaves. The
+  bench has neither, so both stay survivors.
+- 29 pops one FIFO word in the cycle in which the core's second reset stage has blocked requests and the third has not
+  yet cleared the packer. The reset clears every register that the pop changes, and the plan gives the FIFO's
+  contents as lost on a core reset. We know of no port-level effect, but no proof of the FIFO and the packer under
+  the minimum reset length was run, so it stays a survivor.
 
-- Started from random or all-ones register values (``+verilator+rand+reset+2`` or ``+1``), the plain RTL fails the
-  return path's assertions at 6 ns, before reset has acted. The sign-off's bench runs start from zeros and do not
-  see this. The assertions are not gated by reset.
-- From random values, ``test=resets`` fails in 1 to 3 of 24 starts (for example DROPS reads 0xd6 after the first
-  reset). The acquisition-side reset synchroniser can start at 0, so the simulator never sees a falling edge on its
-  output and never applies the asynchronous clear to registers whose gated clock is stopped, while the hardware
-  clears on the level. We read this as a simulation effect, not a design fault; it was not checked on netlists
-  beyond the sign-off's gate-level runs, which pass.
-- The bench's two-stream order check assumes that both replay controllers take the same time from START to the
-  first column for equal settings. They are one unit instantiated twice, and the plan gives no start latency.
+Resets from random register values
+----------------------------------
+
+From random register values (``+verilator+rand+reset+2``), ``test=resets`` failed in one of 24 seeds at commit
+5471218 (seed 12: DROPS read 0xd6 after the first reset, and the first record missed six words). A probe bound into
+the bench printed the reset synchroniser of the acquisition side (``u_acq_ptr_reset``), its output, the drop
+counter's clock gate and the counter at the first acq_clk edges of seed 12:
+
+.. code-block:: text
+
+   PROBE acq edge 1 t=16.347 core_rst_n=0 sync_stage=000 acq_ptr_reset_n=0 drop_gate_enable=0 drop_gated_clk_edges=0 drop_gray=bd
+   PROBE acq edge 8 t=107.493 core_rst_n=0 sync_stage=000 acq_ptr_reset_n=0 drop_gate_enable=0 drop_gated_clk_edges=0 drop_gray=bd
+   PROBE acq_ptr_reset_n rises t=185.618 after 0 falling edges, drop_gray=bd drop_count=00
+
+The synchroniser started at 000, so its output was low from time 0 and never fell. ``drop_gray`` is cleared by
+``negedge wr_reset_n`` or on an edge of its gated clock, and the gate stayed closed, so it kept its start value. Gray
+0xbd is binary 0xd6, the value that DROPS read. The write pointer behind its own gate kept its value in the same way,
+which cost the six words. In a seed where the synchroniser started with a 1 in it, the output fell and the counter
+cleared.
+
+We changed the design rather than the start state (commit 7ab8bd1): every clock gate in front of registers with a
+reset now also opens while that reset is asserted, so the registers clear on clock edges as well as by the level of
+their asynchronous clear (plan, section Resets). The netlist's flip-flops clear on the level, so the change adds
+nothing that the hardware needed, but no register depends any longer on a falling reset edge that a simulation may
+not see.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Result
+   * - ``test=resets``, 24 seeds from random values
+     - RTL of 5471218 with the gated assertions of b22945d
+     - 23 of 24 pass, seed 12 fails as above (this is also the failing input of the random-start check)
+   * - the same
+     - RTL of b22945d
+     - 24 of 24 pass
+   * - ``make random-start``: every run from random values and ``test=resets`` from 24 seeds
+     - RTL of 1dac19b
+     - 34 of 34 runs pass
+   * - ``test=resets``, 24 seeds from random values, the sign-off's netlist bench of signoff-5
+     - synthesized netlist of the RTL before the fix
+     - 24 of 24 pass, since its flip-flop models apply the asynchronous clear at power-on
+   * - ``test=resets``, 24 seeds, the kit's cell models in Verilator
+     - synthesized netlist of 5471218 (``make synth`` in a copy)
+     - 0 of 24: AXI reads are never accepted, from the first access on
+
+The last run does not simulate the netlist correctly, so we draw no conclusion from it. The likely cause is the
+kit's latch-based clock gate model under Verilator, whose flops take the latch's new value on the opening edge. The
+gate-level runs of the sign-off and the four-state run of the placed netlist remain the netlist checks. The 24 random
+starts were not repeated on a netlist of the fixed RTL.
+
+``make function`` now runs ``random-start`` (``checks/bench_runs.py``) before the sign-off's checks, whose bench starts
+every run from zeros.
+
+Assertions before reset
+-----------------------
+
+Started from random values, the return path's assertions fired at 6 ns, because the synchronised reset that gated
+them started from any value too and could read high during the synchroniser's first edges, and even fall and rise
+again. The assertions of the scheduler and of the return path now start only after their domain's synchronised reset
+has been low for three edges in a row, and are off while it is low (commit b22945d). The sign-off's design and bench
+checks pass with them.
+
+Two-stream order
+----------------
+
+The bench's order check after each minimum-length reset assumed that both replay controllers take the same time
+from START to the first column. A probe bound into the bench measured 16 core cycles from the cycle in which a
+controller takes the START command to its first read, for both streams, in every window of the workload, records,
+overwrite, races and resets runs (860 starts). The time is set by the controller's 12-step multiplication, as long as
+the look-up is granted within four cycles. The interface description now states this start time and its condition,
+and that the order between the windows is free where the condition does not hold. The check in ``test=resets`` is
+made under exactly that condition: one START write for two equal windows, recording stopped and ras_ready high.
+
+Port figures and activity
+-------------------------
+
+``test=workload`` prints the figures of its measured interval as ``PORTS`` lines, all taken at the ports: the replay
+rate from the columns at the raster port times their steps, the FIFO's peak from FIFO_PEAK, the backpressure from
+ras_valid and ras_ready (and RAS_STALLS), and the words from WORD_COUNT and DROPS. At commit 1dac19b:
+
+.. code-block:: text
+
+   PORTS interval: 17664 core cycles, sink ready at random in 85% of cycles
+   PORTS replay rate: 1.856 words per core cycle (main 0.944, zoom 0.912), from 8319 columns at the raster port times their steps
+   PORTS FIFO peak occupancy: 1 of 16 words (FIFO_PEAK over AXI)
+   PORTS raster backpressure: ras_valid high and ras_ready low in 1458 of 17664 cycles (0.083), ras_valid high in 0.553, RAS_STALLS 1459
+   PORTS acquisition: 20000 words sent, 20000 recorded (WORD_COUNT), DROPS 0
+
+``make activity`` runs the workload from zeros and writes its switching activity of the whole block to
+``build/checks/activity/workload.saif``. The bench itself writes no file, since the sign-off forbids it, so the
+dump comes from ``tests/activity_dump.sv``, bound into the bench only in that build. The sign-off's power check makes
+its own activity from the run named ``test=workload``.
