@@ -274,3 +274,33 @@ Runs
      - 0 (router)
      - 0.410
      - index_strip.rst
+   * - signoff-7
+     - e3c0b01
+     - routed, GDS, whole sign-off (SIGNOFF OPEN: die-area goal), own clock check failed
+     - see signoff-8
+     -
+     -
+     -
+     -
+     -
+     - clock_skew.rst
+   * - signoff-8
+     - e46c4e9
+     - routed, GDS, whole sign-off and own checks (SIGNOFF OPEN: die-area goal; core_clk skew 0.583 ns failed)
+     - +1.084 (func ss)
+     - 0
+     - +0.079 (ff)
+     - 543
+     - 0 (router, KLayout)
+     - 0.420
+     - clock_skew.rst
+   * - skew-1 to skew-4
+     - e46c4e9 with the hook of the record
+     - routed, partial sign-off, own clock check
+     - +1.075 (func ss, skew-4)
+     - 0
+     - +0.088 (ff, skew-4)
+     -
+     - 0 (router)
+     - 0.420
+     - clock_skew.rst
