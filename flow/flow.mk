@@ -129,9 +129,12 @@ signoff:
 	exit $$status
 
 # RELEASE
-# After make signoff: the sign-off's release bars, then the hand-off views and their checks
+# After make signoff: the sign-off's release bars, then the hand-off views and their checks. RELEASE_ARGS=--record
+# writes the run's figures to runs/signoff.csv.
+RELEASE_ARGS ?=
+
 release:
 	cd $(PROJECT_DIR) && status=0; \
-	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --release $(RELEASE_ARGS) --out build/signoff/release || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) handoff-check || status=1; \
 	exit $$status
