@@ -6,14 +6,14 @@ notes give chip integration what it needs to place, power, clock and time the bl
 specified in the Pune-HRE interface description, and clocking and resets in the design plan.
 
 Every figure below comes from ``make handoff`` and ``make handoff-check`` on the routed layout and the extracted
-parasitics of run signoff-5 (commit 13be290), unless the row names another run. They are refreshed from the final
-layout before release.
+parasitics of run signoff-9 (commit 0e8ca31, release 1.0), built and checked in run release-1, unless the row
+names another run.
 
 Views
 -----
 
-``make handoff`` builds every view from the routed database into ``build/handoff/`` in about a minute (48 s for
-signoff-5 with four jobs). It reads the flow's results of the current variant and the parasitics that ``make
+``make handoff`` builds every view from the routed database into ``build/handoff/`` in about a minute (about 50 s with
+four jobs). It reads the flow's results of the current variant and the parasitics that ``make
 signoff`` extracted for each corner, and stops if either is missing. ``make handoff-check`` builds the views anew and
 then runs the checks below (1 min 45 s in all).
 
@@ -94,19 +94,19 @@ clock pins and clock gates left out).
      - tt
      - ff
    * - core_clk
-     - 3.591 / 3.969
-     - 1.942 / 2.146
-     - 1.273 / 1.407
+     - 3.832 / 4.235
+     - 2.068 / 2.286
+     - 1.359 / 1.502
    * - axi_clk
-     - 3.381 / 3.737
-     - 1.834 / 2.027
-     - 1.223 / 1.352
+     - 3.653 / 4.038
+     - 1.968 / 2.175
+     - 1.304 / 1.442
    * - acq_clk
-     - 2.044 / 2.260
-     - 1.122 / 1.240
-     - 0.750 / 0.829
+     - 2.047 / 2.262
+     - 1.109 / 1.226
+     - 0.741 / 0.820
 
-The late spread over core_clk's registers is 3.388 to 4.249 ns at ss. The Liberty models carry the same trees as
+core_clk's registers spread from 3.578 ns (early) to 4.531 ns (late) at ss. The Liberty models carry the same trees as
 min and max clock tree paths at each clock port.
 
 Resets
@@ -202,8 +202,11 @@ edges, and the upper ones stop at the keep-out. These met5 straps are the supply
 VSS 271), and the parent's met5 grid joins the block there. Over the block met5 holds nothing else, and the abstract
 leaves it open outside the keep-out, so a parent route on met5 must keep its spacing to the straps.
 
-The static drop of the block is 0.047% on VDD and on VSS (signoff-5, 5 mW for each active SRAM). Of the 3% drop that
-the specification allows to each rail, the parent therefore has 2.95%.
+The sign-off's drop analysis feeds each rail only at the ends of the met5 straps on the west and east edges (176
+points on VDD, 177 on VSS, listed in ``signoff/pune_hre.sources.toml``), where the parent's grid joins. Each SRAM
+draws its Liberty power plus 5 mW. The static drop of the block is then 0.124% (2.24 mV) on each rail (signoff-9).
+Of the 3% drop that the specification allows to each rail, the block takes a share of 0.5% and the parent keeps
+2.5%.
 
 Keep-out
 --------
@@ -231,12 +234,12 @@ was seen to fail on an edited copy of its view.
    * - Check
      - Compares
      - Tolerance
-     - Result (signoff-5)
+     - Result (release-1)
    * - Timing model, each corner
      - Worst setup and hold slack at each input and clock-to-output slack at each output, of the model in a wrapper
        against the routed netlist with the corner's SPEF in OpenSTA, under the same port constraints
      - model slack at most 5 ps above and 50 ps below the block's
-     - 438 port checks a corner; ss -30.3 to +2.2 ps, tt -15.0 to +4.1 ps, ff -8.6 to +0.7 ps
+     - 438 port checks a corner; ss -30.9 to +1.4 ps, tt -15.2 to +2.7 ps, ff -8.8 to +0.5 ps
    * - Abstract
      - Size, each signal pin's direction, layer, shape and edge, the supply pins' met5 shapes, and the obstructions
        against the routed DEF
@@ -256,4 +259,5 @@ Open items
 - The trim fuse bank lies within the block's outline. How it is placed in the keep-out, and whether its wiring may
   cross the square's edge, is to be agreed with chip integration.
 - The Liberty models are written for func only. The shift mode is timed with the shift SDC on the netlist and SPEF.
-- The figures are of signoff-5 and are refreshed from the final layout.
+- The block is not signed off: its die of 4.666 mm2 misses the goal of 3.7 mm2, and its utilization of 21.9% the
+  target of 45% (README).

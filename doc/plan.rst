@@ -565,8 +565,8 @@ sets the outline, which the floorplan script fixes at RTL freeze:
      - 1.92 mm2
    * - Cells planned by the floorplan script (scan twins and a tenth for tree and repair)
      - 0.352 mm2
-   * - Cells in the routed layout of signoff-5
-     - 0.415 mm2, 21.6% of the free area, 29% above synthesis with scan twins
+   * - Cells in the routed layout of signoff-9 (release 1.0)
+     - 0.420 mm2, 21.9% of the free area, 31% above synthesis with scan twins
    * - Outline at 45% of the routed cells, 1.5:1
      - a core near 1,543 by 2,314 um, too small for the macro plan
 
