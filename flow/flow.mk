@@ -9,7 +9,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(PROJECT_DIR)/build/flow -f $(FLOW_
     KLAYOUT_TECH_FILE=$(PROJECT_DIR)/build/flow/views/sky130hd.lyt
 DEF_WRITER = $(OPENROAD_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
 
-.PHONY: cells views synth floorplan place place-report picture layout-check layout layout-picture signoff power-sources release
+.PHONY: cells views synth floorplan place place-report picture layout-check layout layout-picture signoff power-sources record release
 
 # LIBRARIES FOR OWN TIMING SESSIONS
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -129,12 +129,13 @@ signoff:
 	exit $$status
 
 # RELEASE
-# After make signoff: the sign-off's release bars, then the hand-off views and their checks. RELEASE_ARGS=--record
-# writes the run's figures to runs/signoff.csv.
-RELEASE_ARGS ?=
+# After make signoff: the sign-off's run that writes its figures to runs/signoff.csv, then its release bars, which
+# compare the figures with that record, then the hand-off views and their checks
+record:
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/record
 
 release:
 	cd $(PROJECT_DIR) && status=0; \
-	signoff run $(SIGNOFF_CONFIG) --release $(RELEASE_ARGS) --out build/signoff/release || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) handoff-check || status=1; \
 	exit $$status
