@@ -101,6 +101,9 @@ not see.
    * - ``test=resets``, 24 seeds from random values, the sign-off's netlist bench of signoff-5
      - synthesized netlist of the RTL before the fix
      - 24 of 24 pass, since its flip-flop models apply the asynchronous clear at power-on
+   * - ``test=resets``, 24 seeds from random values, the sign-off's netlist bench of signoff-9
+     - synthesized and routed netlists of 0e8ca31 (RTL of b22945d)
+     - 24 of 24 pass on each
    * - ``test=resets``, 24 seeds, the kit's cell models in Verilator
      - synthesized netlist of 5471218 (``make synth`` in a copy)
      - 0 of 24: AXI reads are never accepted, from the first access on
@@ -108,7 +111,8 @@ not see.
 The last run does not simulate the netlist correctly, so we draw no conclusion from it. The likely cause is the
 kit's latch-based clock gate model under Verilator, whose flops take the latch's new value on the opening edge. The
 gate-level runs of the sign-off and the four-state run of the placed netlist remain the netlist checks. The 24 random
-starts were not repeated on a netlist of the fixed RTL.
+starts on the netlists of signoff-9 ran the sign-off's compiled netlist bench by hand with ``+verilator+rand+reset+2``
+and seeds 1 to 24; no make target repeats them.
 
 ``make function`` now runs ``random-start`` (``checks/bench_runs.py``) before the sign-off's checks, whose bench starts
 every run from zeros.
