@@ -304,3 +304,23 @@ Runs
      - 0 (router)
      - 0.420
      - clock_skew.rst
+   * - signoff-9
+     - 0e8ca31
+     - routed, GDS, whole sign-off and own checks (SIGNOFF OPEN: die-area goal)
+     - +1.074 (func ss)
+     - 0
+     - +0.087 (ff, shift)
+     - 543
+     - 0 (router, KLayout)
+     - 0.420
+     - release.rst
+   * - release-1
+     - 0e8ca31 layout, clone at 080e174
+     - record run, release run, hand-off views and their checks
+     - +1.074 (func ss)
+     - 0
+     - +0.087 (ff, shift)
+     - 543
+     - 0 (router, KLayout)
+     - 0.420
+     - release.rst
