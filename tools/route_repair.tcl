@@ -10,11 +10,54 @@ set_dont_use $::env(DONT_USE_CELLS)
 set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -exact]
 set route_args [list -droute_end_iter 64 -or_seed 1]
 # Case analysis holds test_mode constant, and repair sees no slew on a constant net, though the sign-off measures it:
-# the test_mode net to every SRAM chip select, sent round a channel, reached 0.864 ns at ss. The case is lifted for
-# the repair and set again after it.
+# the test_mode net to every SRAM chip select, sent round a channel, reached 0.864 ns at ss. Lifting the case for the
+# whole repair (release 1.1) also freed the reset bypass muxes, so the repair timed the raw reset ports and test_mode
+# into the acquisition domain's recovery checks (-11.7 ns at 3.777 mm2). It then judged every round by that false
+# total slack, undid the rounds that mended 50 slew misses on long nets, and left 51 pins over the limit. The case is
+# therefore moved from the port to the pins that the test_mode tree controls, through its buffers and inverters:
+# the tree's own nets are no longer constant and get repaired, and every path past it is timed as the sign-off's func
+# mode times it. The case goes back onto the port after the repair.
+proc test_mode_tree {port value} {
+    set controlled {}
+    set tree_nets {}
+    set queue [list [list [get_nets -of_objects [get_ports $port]] $value]]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net level
+        lappend tree_nets [get_full_name $net]
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            set lib_cell [get_lib_cells -of_objects $cell]
+            set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+            if {[llength $outputs] == 1 && [get_property $lib_cell is_buffer]} {
+                lappend queue [list [get_nets -of_objects $outputs] $level]
+            } elseif {[llength $outputs] == 1 && [get_property $lib_cell is_inverter]} {
+                lappend queue [list [get_nets -of_objects $outputs] [expr {1 - $level}]]
+            } elseif {[llength $outputs]} {
+                lappend controlled [list [get_full_name $pin] $level]
+            }
+        }
+    }
+    list $controlled $tree_nets
+}
+lassign [test_mode_tree test_mode 0] controlled tree_nets
+if {![llength $controlled]} {
+    error "route_repair: the test_mode tree controls no pin"
+}
+puts "route_repair: test_mode held at [llength $controlled] controlled pins, its tree of [llength $tree_nets] nets free"
 unset_case_analysis [get_ports test_mode]
+foreach item $controlled {
+    lassign $item pin level
+    set_case_analysis $level [get_pins $pin]
+}
 repair_routed_timing -rounds 4 -setup_margin 0.05 -hold_margin 0.05 -all_gains -extract_args $extraction \
     -route_args $route_args -design_args [list -slew_margin 20 -cap_margin 20]
+foreach item $controlled {
+    lassign $item pin level
+    if {[llength [get_pins -quiet $pin]]} {
+        unset_case_analysis [get_pins $pin]
+    }
+}
 set_case_analysis 0 [get_ports test_mode]
 extract_parasitics {*}$extraction
 report_worst_slack -max -digits 3
