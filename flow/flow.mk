@@ -57,8 +57,14 @@ layout-check:
 	cd $(PROJECT_DIR) && python3 flow/check_layout.py --def $(FLOW_RESULTS)/3_place.def
 
 # TIMING AT PLACEMENT
+# Two trial global routes of the placed database, on the stock basis and on the flow's, with their overflow in
+# placed_overflow.txt
+PLACED_DIR = $(PROJECT_DIR)/build/flow/placed/$(FLOW_VARIANT)
+FLOW_LOGS = $(PROJECT_DIR)/build/flow/logs/sky130hd/pune_hre/$(FLOW_VARIANT)
+
 place-report:
-	$(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_report_placed REPORT_DIR=$(PROJECT_DIR)/build/flow/placed/$(FLOW_VARIANT)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_report_placed REPORT_DIR=$(PLACED_DIR)
+	cd $(PROJECT_DIR) && python3 tools/trial_overflow.py --log $(FLOW_LOGS)/3_report_placed.log --output $(PLACED_DIR)/placed_overflow.txt
 
 # PICTURE
 picture:

@@ -10,7 +10,12 @@ foreach corner {slow fast} {
         read_liberty -corner $corner $lib
     }
 }
-read_db $results/3_place.odb
+# PLACED_DB names another database of the run (the tree's, to compare the flow basis with the flow's own route)
+if {[info exists ::env(PLACED_DB)] && $::env(PLACED_DB) ne ""} {
+    read_db $::env(PLACED_DB)
+} else {
+    read_db $results/3_place.odb
+}
 
 # Mode func with its case analysis, as the sign-off times it
 set ::env(SIGNOFF_MODE) func
@@ -37,7 +42,19 @@ report_checks -corner slow -path_delay max -digits 3 -group_path_count 20 -forma
 report_checks -corner fast -path_delay min -group_path_count 10 -format end > $out/placed_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/placed_electrical.txt
 
-# GLOBAL ROUTE ESTIMATE
-# A trial route of the placed cells, not saved, for the overflow figure
+# GLOBAL ROUTE ESTIMATES
+# Two trial routes of the placed cells on the same database, not saved; tools/trial_overflow.py reads their totals
+# from this log by the markers.
+# - stock: the platform's uniform layer adjustment of 0.2 and the router's default passes, the basis of the outline
+#   runs up to release 1.1
+# - flow: the layer adjustments and cell padding of the flow's global routing hook, its pin access and its 30
+#   congestion iterations, as the flow's global routing step uses them after the clock tree
+# The placed database has no clock tree, so on both bases each clock is one net to all of its sinks.
+puts "trial route: stock basis"
 source $::env(FLOW_HOME)/platforms/sky130hd/fastroute.tcl
 global_route -allow_congestion -congestion_report_file $out/placed_congestion.rpt -verbose
+puts "trial route: flow basis"
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+pin_access
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $out/placed_congestion_flow.rpt -verbose
+puts "trial route: end"
