@@ -698,9 +698,28 @@ against about 128 nets at a mouth (the selected requests of two ports, about 58,
 70).
 
 Both counts lie at or above the capacity at 3.7 mm2, and the runs confirmed it. The spine of 205 um and the
-channels of 52 um come from the runs (``runs/floorplan_outline.rst``): overflow fell by about a third for each
-0.1 mm2 of die. 3.830 mm2 was the least die whose layout had routed without a violation when the outline was fixed;
-a die of 3.777 mm2 (spine 190 um) routed later and is the next step toward the goal.
+channels of 52 um of release 1.1 come from the runs (``runs/floorplan_outline.rst``): overflow fell by about a third
+for each 0.1 mm2 of die. Release 1.2 takes the spine to 190 um and the margins to 14 um, a die of 3.777 mm2, the least
+that routed; the three attempts at 3.7 mm2 (``runs/outline_release_1_2.rst``) each overflowed two to six times as much
+as that outline.
+
+Judging an outline
+~~~~~~~~~~~~~~~~~~
+
+An outline is judged after placement by two trial global routes of the placed database (``make place-report``): one
+with the platform's uniform layer adjustment (the basis of the outline runs up to release 1.1), and one with the
+flow's own settings, as its global routing step uses them after the clock tree (the hook's layer adjustments, its cell
+padding, pin access and 30 congestion iterations). On the tree's database the second gives the flow's own figure
+within 1% (2,439 against 2,426 at 3.830 mm2).
+
+On the flow basis, the layouts that the detailed router took to no violation had 28 to 18,204 tracks of overflow
+after placement (4.242 down to 3.777 mm2) and 1 to 8,111 after the tree. The placed figure overstates the routed
+demand, since each clock is still one net to all its sinks; the tree's route read 0.04 to 0.58 of it. The largest
+cleared figure, 18,204 at 3.777 mm2, is also the edge: that router ran 20 minutes, and the long nets that it sent round
+the spine broke the slew limit until the routed repair was mended. A candidate therefore goes to detailed routing only
+when its placed overflow on the flow basis is at most about 18,000 tracks and its placed setup WNS at ss is within
+about 5% of the period (the 3.777 mm2 layout read -0.697 ns, 5.6%, and closed). Every layout that was not routed had
+27,136 tracks or more on this basis.
 
 RTL freeze
 ----------
