@@ -6,7 +6,9 @@ set_propagated_clock [all_clocks]
 # The flow's routing step sets no cell list, and repair had put in three buf_12 cells that the approved list bars
 set_dont_use $::env(DONT_USE_CELLS)
 # Every net is extracted exactly, so that repair judges long nets that go round a channel by their routed wires.
-# Setup keeps 50 ps in hand for the sign-off's extraction.
+# Setup keeps 0.35 ns in hand for the sign-off's extraction: on the 3.777 mm2 outline the repair ended at +0.068 ns
+# and the sign-off read -0.240 ns on the return chain's path from bank 0 to the column path (run s777), 0.47 ns later
+# at the launch clock, 0.36 ns at the capture clock and 0.13 ns in the data; 50 ps had been enough on the larger die.
 set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -exact]
 set route_args [list -droute_end_iter 64 -or_seed 1]
 # Case analysis holds test_mode constant, and repair sees no slew on a constant net, though the sign-off measures it:
@@ -50,7 +52,7 @@ foreach item $controlled {
     lassign $item pin level
     set_case_analysis $level [get_pins $pin]
 }
-repair_routed_timing -rounds 4 -setup_margin 0.05 -hold_margin 0.05 -all_gains -extract_args $extraction \
+repair_routed_timing -rounds 4 -setup_margin 0.35 -hold_margin 0.05 -all_gains -extract_args $extraction \
     -route_args $route_args -design_args [list -slew_margin 20 -cap_margin 20]
 foreach item $controlled {
     lassign $item pin level
