@@ -232,3 +232,44 @@ What limits the outline
   120) can leave the spine only if the register file's read-back leaves with them, which changes no AXI latency only
   if it stays combinational across the die. Neither was written in this release; both need the review, model and
   bench work that the plan asks for an RTL change.
+
+4. The 3.777 mm2 outline through sign-off
+----------------------------------------
+
+Two clean ``make signoff`` runs of o11's outline (margins 14, spine 190, channels 48 um; die 1,611.06 by 2,344.64 um)
+were made in scratch clones of main with the feed points at the new east edge (commit 43d0381 holds that outline).
+
+- s777a (scripts of 256884c, the moved case, setup margin 0.05 ns): electrical now passes (0 pins over; worst slew
+  0.543 ns), but slack failed on one endpoint by 0.240 ns at ss, u_bank0.p0_read_capture through the west return chain
+  to u_columns.channel[3].u_resampler.stream[1].input_word[3]. The routed repair had ended at +0.068 ns on its own
+  extraction; the sign-off's extraction put both clock ends later (launch 0.47 ns, capture 0.36 ns) and the data
+  0.13 ns later. The routed repair now keeps 0.35 ns of setup in hand (commit 6cf5e01).
+- s777b (6cf5e01 with the outline): the sign-off passed every check but the record and the die-area goal: setup WNS
+  func ss +0.085 ns, hold +0.073 ns at ff in func and shift, recovery +1.208 ns, removal +0.128 ns, 0 slew, load and
+  fanout misses, clock pin slew 146 ps at tt, drop 0.488% VDD / 0.432% VSS, DRC 0, LVS clean, cell area 0.428 mm2,
+  hold buffers 459 (0.66%). The project's own clock check failed: core_clk's registers lay 0.630 ns apart at ss
+  (limit 0.5 ns), 3.439 to 4.069 ns. Utilization was 41.1% of 1.043 mm2.
+
+The late end is one region, not a few leaves: about 300 registers of the replay controllers and their clock gates in
+the spine's middle, under two branches of the tree (132 and 175 registers), 0.25 to 0.44 ns after the mean, while
+about 3,200 registers lie between 3.45 and 3.60 ns. Their wires are not detours (routed length 1.0 to 1.3 times the pins'
+half perimeter on every net of the branch). The placement estimate that the tree builder balances against puts that
+region at the mean; the extracted layout makes the rest of the tree faster than the estimate and this region no
+faster, in the crowded middle of the 190 um spine. The estimate after global routing shows it (0.47 ns after the
+mean). Three repairs were tried on copies of the layout and none was kept:
+
+- every weak cell on the late branches one size up (buffers, inverters and clock gates to size 8 or 4): 0.590 ns;
+- each late branch moved past one buffer of the tree, at global routing: the high branches are entirely late, and
+  moving them onto their grandparent nets hung long new wires on the trunk (estimated spread 0.732 to 0.893 ns, and
+  to 2.3 ns once the whole chain moved);
+- buffers at most 400 um apart in the tree: estimated spread 0.644 ns against 0.732 ns, at 1.5 ns more latency.
+
+A tighter skew bound for the tree builder (0.3 ns) built the same tree. The 3.777 mm2 outline is therefore not
+released: it passes every check of the sign-off, but not the project's own skew limit.
+
+5. Release 1.2
+--------------
+
+Release 1.2 is made from the least outline that passes every check, release 1.1's 3.830 mm2, with the flow's fixes of
+this release (trial basis, routed repair's case and margin). The records of its runs are in ``runs/release_1_2.rst``.
+

@@ -445,3 +445,64 @@ Runs
      - 0 (router, KLayout)
      - 0.427
      - floorplan_outline.rst
+   * - trial-basis
+     - 256884c, on the kept databases of o1b, o2f, o6 to o11
+     - trial global routes on the stock and the flow basis, placed and after the tree
+     -
+     -
+     -
+     - flow basis placed: 28 (o6) to 18,204 (o11) for layouts that routed; 27,136 to 43,680 for those never routed
+     -
+     -
+     - outline_release_1_2.rst
+   * - a1
+     - 256884c, scratch tree: spine 183.5, channels 45.8, band 428.8 um
+     - placement and trial global routes at 3.691 mm2
+     - -2.155 (ss, placed)
+     - -38.4
+     - +0.084 (ff, placed)
+     - 71,658 stock, 68,423 flow basis
+     -
+     - 0.394 placed
+     - outline_release_1_2.rst
+   * - a2
+     - 256884c, scratch tree: register file, FIFO and packer in a 47 um south band, spine 149.0 um
+     - placement and trial global routes at 3.689 mm2
+     - -2.554 (ss, placed)
+     - -9.0
+     - +0.117 (ff, placed)
+     - 48,768 stock, 44,371 flow basis
+     -
+     - 0.394 placed
+     - outline_release_1_2.rst
+   * - a3
+     - 256884c, scratch tree: o11's heights, spine 155.9 um
+     - placement and trial global routes at 3.697 mm2
+     - -11.344 (ss, placed)
+     - -226.0
+     - +0.061 (ff, placed)
+     - 109,318 stock, 105,852 flow basis
+     -
+     - 0.402 placed
+     - outline_release_1_2.rst
+   * - s777a
+     - 256884c with o11's sizes and feed points, scratch clone
+     - routed, GDS, whole sign-off at 3.777 mm2 (SIGNOFF FAIL: slack, record; goal die area open)
+     - -0.240 (func ss, one endpoint)
+     - -0.24
+     - +0.073 (ff, func and shift)
+     - 8,024 first, 2,132 after repairs (flow)
+     - 0 (router, KLayout)
+     - 0.428
+     - outline_release_1_2.rst
+   * - s777b
+     - 6cf5e01 with the outline of 43d0381, scratch clone
+     - routed, GDS, whole sign-off and own checks at 3.777 mm2 (SIGNOFF FAIL on the record alone; goal die area open;
+       own clock check failed: core_clk skew 0.630 ns)
+     - +0.085 (func ss)
+     - 0
+     - +0.073 (ff, func and shift)
+     - 8,024 first, 2,132 after repairs (flow)
+     - 0 (router, KLayout)
+     - 0.428
+     - outline_release_1_2.rst
