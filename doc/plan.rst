@@ -560,8 +560,9 @@ Floorplan
 The specification asks for a rectangle of about 1.5:1 at 45% utilization of the area left by the macros, their halos
 and the keep-out, which for this block is a die of at most 3.7 mm2. The banks form two columns of four round a
 central spine, and the index stands at the north-west corner. At 3.7 mm2 the spine and the channels overflowed
-global routing by 23,000 tracks and more in every run (``runs/floorplan_outline.rst``), so the outline is the
-least one that had routed when it was fixed, with the sizes below. The macros alone take 2.47 mm2.
+global routing by 23,000 tracks and more in every run of release 1.1 (``runs/floorplan_outline.rst``) and by 44,000
+and more in the three attempts of release 1.2 (``runs/outline_release_1_2.rst``), so the outline is the least one
+that has passed every check, with the sizes below. The macros alone take 2.47 mm2.
 
 .. list-table:: Regions, south to north
    :header-rows: 1
@@ -698,10 +699,11 @@ against about 128 nets at a mouth (the selected requests of two ports, about 58,
 70).
 
 Both counts lie at or above the capacity at 3.7 mm2, and the runs confirmed it. The spine of 205 um and the
-channels of 52 um of release 1.1 come from the runs (``runs/floorplan_outline.rst``): overflow fell by about a third
-for each 0.1 mm2 of die. Release 1.2 takes the spine to 190 um and the margins to 14 um, a die of 3.777 mm2, the least
-that routed; the three attempts at 3.7 mm2 (``runs/outline_release_1_2.rst``) each overflowed two to six times as much
-as that outline.
+channels of 52 um come from the runs (``runs/floorplan_outline.rst``): overflow fell by about a third for each
+0.1 mm2 of die. A spine of 190 um with margins of 14 um and channels of 48 um (3.777 mm2) routed and passed the
+sign-off, but its core_clk registers lay 0.630 ns apart, over the 0.5 ns that the clock section holds, so releases 1.1
+and 1.2 keep 3.830 mm2. The three attempts at 3.7 mm2 of release 1.2 (``runs/outline_release_1_2.rst``) overflowed two
+to six times as much as the 3.777 mm2 outline.
 
 Judging an outline
 ~~~~~~~~~~~~~~~~~~
