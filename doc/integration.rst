@@ -6,8 +6,9 @@ notes give chip integration what it needs to place, power, clock and time the bl
 specified in the Pune-HRE interface description, and clocking and resets in the design plan.
 
 Every figure below comes from ``make handoff`` and ``make handoff-check`` on the routed layout and the extracted
-parasitics of run signoff-13 (commit d617488, release 1.1), built and checked in run release-2, unless the row
-names another run. Release 1.0's figures (4.666 mm2, signoff-9 and release-1) are in its own commit 0e8ca31.
+parasitics of run signoff-15 (release 1.2, commit 83112df), built and checked in run release-3, unless the row names
+another run. Release 1.2 keeps release 1.1's outline and pins; its layout differs by the routed repair only. Release
+1.0's figures (4.666 mm2, signoff-9 and release-1) are in its own commit 0e8ca31.
 
 Views
 -----
@@ -94,19 +95,19 @@ clock pins and clock gates left out).
      - tt
      - ff
    * - core_clk
-     - 3.379 / 3.735
-     - 1.860 / 2.056
-     - 1.245 / 1.376
+     - 3.374 / 3.730
+     - 1.857 / 2.053
+     - 1.243 / 1.374
    * - axi_clk
-     - 3.265 / 3.608
+     - 3.264 / 3.608
      - 1.760 / 1.945
-     - 1.166 / 1.288
+     - 1.165 / 1.288
    * - acq_clk
      - 1.861 / 2.057
      - 1.014 / 1.121
      - 0.677 / 0.748
 
-core_clk's registers spread from 3.162 ns (early) to 4.116 ns (late) at ss.
+core_clk's registers spread from 3.157 ns (early) to 4.110 ns (late) at ss.
 min and max clock tree paths at each clock port.
 
 Resets
@@ -228,8 +229,8 @@ leaves it open outside the keep-out, so a parent route on met5 must keep its spa
 
 The sign-off's drop analysis feeds each rail only at the ends of the met5 straps on the west and east edges (159
 points on VDD, 160 on VSS, listed in ``signoff/pune_hre.sources.toml``), where the parent's grid joins. Each SRAM
-draws its Liberty power plus 5 mW. The static drop of the block is then 0.304% (5.47 mV) on VSS and 0.283% on VDD
-(signoff-13), worst beside the keep-out, where the met5 straps are fed from the west end only.
+draws its Liberty power plus 5 mW. The static drop of the block is then 0.304% (5.47 mV) on VSS and 0.283% (5.09 mV)
+on VDD (signoff-15), worst beside the keep-out, where the met5 straps are fed from the west end only.
 Of the 3% drop that the specification allows to each rail, the block takes a share of 0.5% and the parent keeps
 2.5%.
 
@@ -259,7 +260,7 @@ was seen to fail on an edited copy of its view.
    * - Check
      - Compares
      - Tolerance
-     - Result (release-2)
+     - Result (release-3)
    * - Timing model, each corner
      - Worst setup and hold slack at each input and clock-to-output slack at each output, of the model in a wrapper
        against the routed netlist with the corner's SPEF in OpenSTA, under the same port constraints
@@ -285,4 +286,4 @@ Open items
   cross the square's edge, is to be agreed with chip integration.
 - The Liberty models are written for func only. The shift mode is timed with the shift SDC on the netlist and SPEF.
 - The block is not signed off: its die of 3.830 mm2 misses the goal of 3.7 mm2, and its utilization of 38.2% the
-  target of 45% (README).
+  target of 45% (README). The outline is closed as a listed miss in release 1.2.

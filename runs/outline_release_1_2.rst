@@ -264,7 +264,10 @@ mean). Three repairs were tried on copies of the layout and none was kept:
   to 2.3 ns once the whole chain moved);
 - buffers at most 400 um apart in the tree: estimated spread 0.644 ns against 0.732 ns, at 1.5 ns more latency.
 
-A tighter skew bound for the tree builder (0.3 ns) built the same tree. The 3.777 mm2 outline is therefore not
+The router's own tree repair for routed layouts (``repair_clock_tree -max_skew 0.4`` on s777b's routed database, with
+the approved cell list) changed 519 clock cells in one round and brought core_clk's skew by its own measure from
+670 to 531 ps, but left axi_clk behind (1.18 ns between the two trees, whose paths join), setup +0.111 ns and hold
++0.016 ns, and undid the round. A tighter skew bound for the tree builder (0.3 ns) built the same tree. The 3.777 mm2 outline is therefore not
 released: it passes every check of the sign-off, but not the project's own skew limit.
 
 5. Release 1.2
