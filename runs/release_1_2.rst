@@ -33,8 +33,8 @@ Runs
      - record: SIGNOFF OPEN, 27 passed, open goal; release: see below
    * - signoff-16
      - 5191454 (the record of release-3) in a clean clone
-     - clean ``make signoff``
-     - see below
+     - clean ``make signoff``, 8 threads, 31 minutes in all
+     - SIGNOFF OPEN, 28 passed, open goal die area; record passed; every own check passed
 
 signoff-15
 ----------
@@ -118,3 +118,22 @@ release-3
 
 The release bars fail only on the goal die area, as in release 1.1's release-2. Insertion delays at ss (early / late
 mean): core_clk 3.374 / 3.730 ns, axi_clk 3.264 / 3.608 ns, acq_clk 1.861 / 2.057 ns (``doc/integration.rst``).
+
+signoff-16
+----------
+
+A clean ``make signoff`` of commit 5191454, which holds release-3's record, rebuilt the same layout with the same
+figures (setup WNS +0.470 ns at ss, hold +0.063 ns at ff, core_clk skew 0.460 ns)::
+
+    OPEN  goals        2 of 3 items passed, 0 s
+    PASS  record       36 of 36 items passed, 0 s
+    SIGNOFF OPEN pune_hre (not signed off): 28 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults
+    check_layout: 0 misses
+    PASS skew core_clk slow: 0.460 ns (limit 0.5 ns)
+    scan_shift: PASS (placed and routed netlists)
+    4 core cycles with unknown outputs before the checks, 516 checked, 0 failures (synthesized and routed netlists)
+    random start: 24 of 24 seeds pass on pune_hre.v
+    random start: 24 of 24 seeds pass on 6_final.v
+
+The open goal is ``die_area_um2`` (3,830,204 um2 against 3,700,000), listed in ``signoff/pending`` with the
+utilization of 38.2%; both are closed as listed misses (``runs/outline_release_1_2.rst``).

@@ -506,3 +506,33 @@ Runs
      - 0 (router, KLayout)
      - 0.428
      - outline_release_1_2.rst
+   * - signoff-15
+     - f626e24 (scripts of 6cf5e01, outline of release 1.1), clean clone
+     - routed, GDS, whole sign-off and own checks (SIGNOFF OPEN: die-area goal; record passed against release 1.1's)
+     - +0.470 (func ss)
+     - 0
+     - +0.063 (ff, func and shift)
+     - 2,426 first, 75 after repairs (flow); placed trial 5,197 stock, 4,236 flow basis
+     - 0 (router, KLayout)
+     - 0.418
+     - release_1_2.rst
+   * - release-3
+     - signoff-15's layout, clone at 83112df
+     - record run, release run, hand-off views and their checks (release bars fail on the goal alone)
+     - +0.470 (func ss)
+     - 0
+     - +0.063 (ff, func and shift)
+     - 2,426
+     - 0 (router, KLayout)
+     - 0.418
+     - release_1_2.rst
+   * - signoff-16
+     - 5191454
+     - routed, GDS, whole sign-off and own checks (SIGNOFF OPEN: die-area goal)
+     - +0.470 (func ss)
+     - 0
+     - +0.063 (ff, func and shift)
+     - 2,426
+     - 0 (router, KLayout)
+     - 0.418
+     - release_1_2.rst
