@@ -110,13 +110,13 @@ antenna repair's buffers and diodes, but they are not the cause:
   test_mode for the whole repair (so that the test_mode tree's own slew is seen), which also freed the reset bypass
   muxes: the raw reset ports and test_mode reached the acquisition domain's recovery checks through them (-6.3 ns each,
   -11.7 ns worst, -3,984 ns in total), paths that the func mode holds off. Each round that mended slew lost a little of
-  that false total and was undone as a loss ("pins at or over limits" 50 at the start, 50 at the end).
+  that false total and was undone as a loss (50 pins over the repair's limits at the start and 50 at the end).
 
 Fix (commit 04b672f, ``tools/route_repair.tcl``): the case is moved from the port to the 23 pins that the test_mode
 tree controls, through its buffers and inverters. The tree's 24 nets are no longer constant, so their slew is
 repaired, and every path past them is timed as the sign-off's func mode times it. On o12's outline the repair then
-starts at the real figures (setup +0.467 ns, 50 pins at or over the repair's limits), keeps three rounds and ends with
-no pin at or over its limits (setup +0.068 ns against the repair's 0.05 ns margin, hold +0.058 ns).
+starts at the real figures (setup +0.467 ns, 50 pins over the repair's limits), keeps three rounds and ends with no
+pin over them (setup +0.068 ns against the repair's 0.05 ns margin, hold +0.058 ns).
 
 The clean sign-off of that outline with the fix is run s777 (``runs/runs.rst``).
 
@@ -264,11 +264,13 @@ mean). Three repairs were tried on copies of the layout and none was kept:
   to 2.3 ns once the whole chain moved);
 - buffers at most 400 um apart in the tree: estimated spread 0.644 ns against 0.732 ns, at 1.5 ns more latency.
 
-The router's own tree repair for routed layouts (``repair_clock_tree -max_skew 0.4`` on s777b's routed database, with
-the approved cell list) changed 519 clock cells in one round and brought core_clk's skew by its own measure from
+The router's own repair of a routed clock tree (bounded at 0.4 ns of skew, on s777b's routed database, with the
+approved cell list) changed 519 clock cells in one round and brought core_clk's skew by its own measure from
 670 to 531 ps, but left axi_clk behind (1.18 ns between the two trees, whose paths join), setup +0.111 ns and hold
-+0.016 ns, and undid the round. A tighter skew bound for the tree builder (0.3 ns) built the same tree. The 3.777 mm2 outline is therefore not
-released: it passes every check of the sign-off, but not the project's own skew limit.
++0.016 ns, and undid the round. The same repair on the database after global routing, on its estimate, brought
+core_clk from 732 to 690 ps but axi_clk's own skew from 192 to 539 ps, and undid that round too. A tighter skew bound
+for the tree builder (0.3 ns) built the same tree. The 3.777 mm2 outline is therefore not released: it passes every
+check of the sign-off, but not the project's own skew limit.
 
 5. Release 1.2
 --------------

@@ -97,7 +97,7 @@ Report lines::
      - 111.5
      - 111.5
 
-The routed repair started at +0.320 ns of setup and 5 pins at or over its limits, kept one round, and ended at
+The routed repair started at +0.320 ns of setup and 5 pins over its limits, kept one round, and ended at
 +0.364 ns with none; with the moved case it starts from the func mode's real figures.
 
 release-3
