@@ -1,4 +1,4 @@
-// Start values of the reset synchronisers and the FIFO's drop count in a flat netlist, read before the first clock edge.
+// Start values of the reset synchronisers, the drop count and two SRAM bytes in a flat netlist, before the first edge.
 `timescale 1ns / 1ps
 
 module random_start_probe;
@@ -7,7 +7,7 @@ module random_start_probe;
     // Cell outputs settle 1 ns after time 0, and a synchronised reset that starts low clears its flops at 2 ns.
     initial begin
         #1.5;
-        $display("START %b%b%b %b%b%b %b%b%b %b%b %b%b%b%b%b%b%b%b",
+        $display("START %b%b%b %b%b%b %b%b%b %b%b %b%b%b%b%b%b%b%b %b %b",
                  pune_hre_tb.dut.\u_core_reset.stage[2]$_DFF_P_ .Q,
                  pune_hre_tb.dut.\u_core_reset.stage[1]$_DFF_P_ .Q,
                  pune_hre_tb.dut.\u_core_reset.stage[0]$_DFF_P_ .Q,
@@ -26,7 +26,9 @@ module random_start_probe;
                  pune_hre_tb.dut.\u_fifo.drop_gray[3]$_DFF_PP0_ .Q,
                  pune_hre_tb.dut.\u_fifo.drop_gray[2]$_DFF_PP0_ .Q,
                  pune_hre_tb.dut.\u_fifo.drop_gray[1]$_DFF_PP0_ .Q,
-                 pune_hre_tb.dut.\u_fifo.drop_gray[0]$_DFF_PP0_ .Q);
+                 pune_hre_tb.dut.\u_fifo.drop_gray[0]$_DFF_PP0_ .Q,
+                 pune_hre_tb.dut.\u_bank0.u_macro .memory[0][7:0],
+                 pune_hre_tb.dut.\u_index.u_macro .memory[255][7:0]);
     end
 
 endmodule
