@@ -19,7 +19,8 @@ SRAM_MODELS = $(PROJECT_DIR)/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
 PLACED_NETLIST = $(CHECKS_DIR)/netlists/3_place.v
 ROUTED_NETLIST = $(CHECKS_DIR)/netlists/6_final.v
 
-.PHONY: equivalence scan-shift scan-shift-routed four-state four-state-routed random-start-synth random-start-routed
+.PHONY: equivalence scan-shift scan-shift-routed four-state four-state-routed random-start-synth random-start-routed \
+    random-start-fault random-start-no-reset
 
 # NETLISTS OF SAVED STAGES
 $(CHECKS_DIR)/netlists/%.v: $(FLOW_RESULTS)/%.odb $(TOOLS_DIR)/netlist.tcl
@@ -81,14 +82,15 @@ four-state-routed: $(ROUTED_NETLIST) $(FOUR_STATE_BENCH)
 
 # RANDOM START ON NETLISTS
 # The bench's reset test on the synthesized and the routed netlist from RESET_SEEDS start states. The cells keep their
-# state in sequential tables, which -initreg fills at random for every flop and latch, while the two-state options
-# leave them at 0. The nets still start at X, so an asynchronous clear acts on the reset level it finds at time 0, as
-# in silicon, where the RTL run needs a falling edge.
+# state in sequential tables, which -initreg fills at random for every flop and latch, and the SRAM models fill their
+# arrays and port registers from the same seed (RANDOM_START). The run stays in four states: the monitor fails it on
+# any unknown or floating bit at the outputs, and on AXI read data, once the first reset has acted, since the bench
+# reads two-state values in which an unknown bit reads as 0.
 # The first seed builds the simulation into the cache, and the others run four at a time. The probe's start values
 # must hold no X and must differ between seeds.
-RANDOM_START_PROBE = $(PROJECT_DIR)/checks/random_start_probe.v
-RANDOM_START_ARGS = --top pune_hre_tb --top random_start_probe -nospecify -DUNIT_DELAY=\#1 -DFUNCTIONAL --threads 1 \
-    $(CELL_MODELS) $(SRAM_MODELS)
+RANDOM_START_PROBE = $(PROJECT_DIR)/checks/random_start_probe.v $(PROJECT_DIR)/checks/unknown_bit_monitor.v
+RANDOM_START_ARGS = --top pune_hre_tb --top random_start_probe --top unknown_bit_monitor -nospecify -DUNIT_DELAY=\#1 \
+    -DFUNCTIONAL -DRANDOM_START --threads 1 $(CELL_MODELS) $(SRAM_MODELS)
 RANDOM_START_TIMEOUT_S = 300
 
 define random_start
@@ -97,20 +99,23 @@ define random_start
 	cd $(PROJECT_DIR) || exit 1; \
 	timeout $(RANDOM_START_TIMEOUT_S) $(POPPY) sim $(RANDOM_START_ARGS) --build-threads $(CHECK_THREADS) \
 	    --cache $(2)/cache --seed 1 -initreg random:1 $(1) tb/pune_hre_tb.sv $(RANDOM_START_PROBE) +test=resets \
-	    > $(2)/seed1.log 2>&1; echo $$? > $(2)/seed1.status; \
+	    +start_seed=1 > $(2)/seed1.log 2>&1; echo $$? > $(2)/seed1.status; \
 	if ! grep -q "^BENCH" $(2)/seed1.log; then \
 	    tail -20 $(2)/seed1.log; echo "random start: the simulation of $(notdir $(1)) did not build or run"; exit 1; \
 	fi; \
 	seq 2 $(RESET_SEEDS) | xargs -P $(CHECK_THREADS) -I SEED sh -c 'timeout $(RANDOM_START_TIMEOUT_S) $(POPPY) sim \
 	    $(RANDOM_START_ARGS) --build-threads 1 --cache $(2)/cache --seed SEED -initreg random:SEED $(1) \
-	    tb/pune_hre_tb.sv $(RANDOM_START_PROBE) +test=resets > $(2)/seedSEED.log 2>&1; echo $$? > $(2)/seedSEED.status'; \
+	    tb/pune_hre_tb.sv $(RANDOM_START_PROBE) +test=resets +start_seed=SEED > $(2)/seedSEED.log 2>&1; \
+	    echo $$? > $(2)/seedSEED.status'; \
 	passed=0; \
 	for seed in $$(seq 1 $(RESET_SEEDS)); do \
 	    log=$(2)/seed$$seed.log; status=$$(cat $(2)/seed$$seed.status); \
-	    if [ "$$status" = 0 ] && [ "$$(grep "^BENCH" $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "^BENCH FAIL" $$log; then \
+	    if [ "$$status" = 0 ] && [ "$$(grep "^BENCH" $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "^BENCH FAIL" $$log \
+	        && grep -q -x "SEED $$seed" $$log \
+	        && grep -q -E "^UNKNOWN BITS 0 after reset, [1-9][0-9]* core edges checked" $$log; then \
 	        passed=$$((passed + 1)); \
 	    else \
-	        echo "random start: seed $$seed fails (exit $$status): $$(grep -m 1 "^BENCH FAIL" $$log)"; \
+	        echo "random start: seed $$seed fails (exit $$status): $$(grep -m 1 -E "^BENCH FAIL|^UNKNOWN BITS" $$log)"; \
 	    fi; \
 	done; \
 	starts=$$(grep -h -x -E "START [01 ]+" $(2)/seed*.log | wc -l); \
@@ -125,3 +130,21 @@ random-start-synth: $(SYNTH_NETLIST)
 
 random-start-routed: $(ROUTED_NETLIST)
 	$(call random_start,$(ROUTED_NETLIST),$(CHECKS_DIR)/random_start/routed)
+
+# The same test on a copy of the synthesized netlist whose drop count has lost the clear of one bit must fail in some
+# seed, after every seed has run.
+NO_RESET_FLOP = u_fifo.drop_gray[0]$$_DFF_PP0_
+NO_RESET_NETLIST = $(CHECKS_DIR)/netlists/no_reset.v
+
+random-start-fault: $(SYNTH_NETLIST)
+	mkdir -p $(dir $(NO_RESET_NETLIST)) $(CHECKS_DIR)/random_start
+	python3 $(PROJECT_DIR)/checks/remove_reset.py --netlist $< --flop '$(NO_RESET_FLOP)' -o $(NO_RESET_NETLIST)
+	log=$(CHECKS_DIR)/random_start/no_reset.log; \
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) random-start-no-reset > $$log 2>&1; then \
+	    echo 'random start: all seeds pass on a netlist without the clear of $(NO_RESET_FLOP)'; exit 1; \
+	fi; \
+	grep "^random start" $$log; \
+	grep -q -E "^random start: [0-9]+ of $(RESET_SEEDS) seeds pass on no_reset.v" $$log
+
+random-start-no-reset:
+	$(call random_start,$(NO_RESET_NETLIST),$(CHECKS_DIR)/random_start/no_reset)
