@@ -131,6 +131,7 @@ signoff:
 	    $(MAKE) --no-print-directory -C $(PROJECT_DIR) four-state-routed || status=1; \
 	    $(MAKE) --no-print-directory -C $(PROJECT_DIR) random-start-synth || status=1; \
 	    $(MAKE) --no-print-directory -C $(PROJECT_DIR) random-start-routed || status=1; \
+	    $(MAKE) --no-print-directory -C $(PROJECT_DIR) random-start-fault || status=1; \
 	else \
 	    echo "FAIL scan-shift, four-state, random-start: tools/checks.mk is missing"; status=1; \
 	fi; \
