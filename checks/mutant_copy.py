@@ -1,0 +1,132 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import json
+import pathlib
+import shutil
+import subprocess
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import bench_runs
+
+PROJECT = bench_runs.PROJECT
+
+
+def copy_rtl(work, patch):
+    source = work / "source"
+    shutil.copytree(PROJECT / "rtl", source / "rtl")
+    if not patch:
+        return source
+    command = ["patch", "-p1", "--batch", "--forward", "--fuzz=0", "--no-backup-if-mismatch", "-d", str(source),
+               "-i", str(patch)]
+    result = subprocess.run(command, capture_output=True, text=True)
+    (work / "patch.log").write_text(result.stdout + result.stderr)
+    return source if result.returncode == 0 else None
+
+
+def copy_design(design, work, source, without_assertions):
+    files = []
+    for name in design["files"]:
+        if not name.startswith("rtl/"):
+            raise SystemExit("mutant copy: design file %s lies outside rtl/" % name)
+        files.append(str(source / name))
+
+    # Modules that a patch adds for one instance
+    files += sorted(str(path) for path in (source / "rtl").glob("*.v") if str(path) not in files)
+
+    # The sign-off reads the RTL as synthesis does, and every assertion stands behind ifndef SYNTHESIS
+    if without_assertions:
+        header = work / "without_assertions.vh"
+        header.write_text("`define SYNTHESIS\n")
+        files.insert(0, str(header))
+    copied = dict(design)
+    copied["files"] = files
+    return copied
+
+
+def outcome(work, name, reason):
+    log_path = work / ("%s.seed1.log" % name)
+    if not log_path.is_file():
+        return None, "no log"
+    lines = log_path.read_text(errors="replace").splitlines()
+    failures = [line for line in lines if line.startswith("BENCH FAIL") or line.startswith("%Error")
+                or "Assertion failed" in line]
+    if reason is None:
+        return "PASS", ""
+    if reason.startswith("time-out"):
+        return "FAIL", reason
+    if failures:
+        return "FAIL", "%s: %s" % (reason, failures[0])
+    return None, reason
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--patch", help="unified diff against rtl/, applied with patch -p1")
+    parser.add_argument("--expect", choices=["caught", "survives"], default="survives")
+    parser.add_argument("--runs", nargs="*", help="plusargs of the runs; the bench's own runs when left out")
+    parser.add_argument("--without-assertions", action="store_true",
+                        help="leave out the RTL's assertions, as the sign-off's mutants do")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=300)
+    args = parser.parse_args()
+    if not args.patch and args.expect != "survives":
+        parser.error("the frozen RTL must pass every run, so --expect caught needs --patch")
+
+    label = pathlib.Path(args.patch).stem if args.patch else "frozen RTL"
+    design = json.loads((PROJECT / "design.json").read_text())
+    work = pathlib.Path(args.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    for stale in ["source", "obj"]:
+        shutil.rmtree(work / stale, ignore_errors=True)
+    for stale in work.glob("*.log"):
+        stale.unlink()
+
+    patch = pathlib.Path(args.patch).resolve() if args.patch else None
+    if patch and not patch.is_file():
+        print("mutant copy %s: no patch file %s" % (label, patch))
+        return 2
+    source = copy_rtl(work, patch)
+    if source is None:
+        print("mutant copy %s: the patch does not apply, see %s" % (label, work / "patch.log"))
+        return 2
+    if not bench_runs.build(copy_design(design, work, source, args.without_assertions), work, None, args.threads, None):
+        print("mutant copy %s: build failed, see %s" % (label, work))
+        return 2
+
+    runs = args.runs if args.runs else design["bench"]["plusargs"]
+    period = design["clocks"][0]["period_ns"]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
+        jobs = [pool.submit(bench_runs.run, work, plusargs.replace("+", "").replace(" ", ","), plusargs, 1, period,
+                            args.timeout, False, None) for plusargs in runs]
+    results = [job.result() for job in jobs]
+
+    failed = 0
+    unread = 0
+    for name, _, reason in results:
+        verdict, detail = outcome(work, name, reason)
+        if verdict is None:
+            unread += 1
+            print("mutant copy %s %s: log not understood (%s)" % (label, name, detail))
+            continue
+        failed += verdict == "FAIL"
+        print("mutant copy %s %s: %s%s" % (label, name, verdict, " (%s)" % detail if detail else ""))
+    if unread or not results:
+        print("mutant copy %s: %d of %d run logs not understood" % (label, unread, len(results)))
+        return 2
+
+    caught = failed > 0
+    as_expected = caught == (args.expect == "caught")
+    if patch:
+        found = "the mutant %s; expected %s" % ("is caught" if caught else "survives", args.expect)
+    else:
+        found = "expected none"
+    print("mutant copy %s: %d of %d runs fail, %s: %s" % (label, failed, len(results), found,
+                                                          "as expected" if as_expected else "NOT as expected"))
+    return 0 if as_expected else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
