@@ -1,0 +1,81 @@
+# FORMAL PROOFS
+# Each proof runs SBY in $(FORMAL_DIR)/NAME and passes only when every task of its .sby file ends in PASS.
+FORMAL_DIR ?= $(PROJECT_DIR)/build/formal
+MUTANT_PATCHES ?= $(PROJECT_DIR)/tests/cases/mutants
+SBY ?= sby
+
+# Two solvers at a time for each proof, so that two proofs run in parallel keep to four threads
+FORMAL_JOBS ?= 2
+
+.PHONY: formal formal-scheduler formal-replay
+
+formal: formal-scheduler formal-replay formal-fifo
+
+# MUTATED MODULE
+# $(call formal_mutant,NUMBER,INSTANCE,MODULE,DIR) applies NUMBER.patch to a copy of rtl/ in DIR/rtl and writes the
+# module that pune_hre instantiates as INSTANCE, renamed MODULE, to DIR/MODULE.v. The patch may name its files from
+# the project or from rtl/. A patch that leaves that module as it was fails, since the proof would then show nothing.
+define formal_mutant
+	test -f $(MUTANT_PATCHES)/$(1).patch || { echo "formal: $(MUTANT_PATCHES)/$(1).patch is missing"; exit 1; }
+	rm -rf $(4)
+	mkdir -p $(4)
+	cp -r $(PROJECT_DIR)/rtl $(4)/rtl
+	if patch -p1 -f -s --dry-run -d $(4) < $(MUTANT_PATCHES)/$(1).patch > /dev/null 2>&1; then \
+	    patch -p1 -f -s -d $(4) < $(MUTANT_PATCHES)/$(1).patch; \
+	else \
+	    patch -p1 -f -s -d $(4)/rtl < $(MUTANT_PATCHES)/$(1).patch; \
+	fi
+	extract() { \
+	    module=$$(sed 's://.*$$::' $$1/pune_hre.v | tr '\n' ' ' \
+	        | grep -o "[A-Za-z_][A-Za-z0-9_]*[[:space:]]*\(#[[:space:]]*([^;]*)\)\{0,1\}[[:space:]]*$(2)[[:space:]]*(" \
+	        | sed 's/^\([A-Za-z0-9_]*\).*/\1/'); \
+	    test $$(echo $$module | wc -w) -eq 1 || { echo "formal: no single module for $(2) in $$1/pune_hre.v" >&2; exit 1; }; \
+	    source=$$(grep -l "^[[:space:]]*module[[:space:]]\+$$module\b" $$1/*.v); \
+	    test $$(echo $$source | wc -w) -eq 1 || { echo "formal: no single file in $$1 defines $$module" >&2; exit 1; }; \
+	    echo "formal: $(2) is $$module from $$source" >&2; \
+	    awk -v name=$$module -v rename=$(3) '$$1 == "module" && index($$2, name) == 1 && $$2 !~ ("^" name "[A-Za-z0-9_]") \
+	        { found = 1; sub(name, rename) } found { print } found && $$1 == "endmodule" { exit }' $$source; \
+	}; \
+	extract $(4)/rtl > $(4)/$(3).v; \
+	extract $(PROJECT_DIR)/rtl > $(4)/frozen.v; \
+	test -s $(4)/$(3).v || { echo "formal: the patched module is empty"; exit 1; }; \
+	! cmp -s $(4)/$(3).v $(4)/frozen.v || { echo "formal: patch $(1) leaves the module of $(2) unchanged"; exit 1; }
+endef
+
+# SBY RUN
+# $(call formal_run,NAME,MUTANT_DIR) runs formal/NAME.sby in $(FORMAL_DIR)/NAME with the mutated module in MUTANT_DIR.
+define formal_run
+	mkdir -p $(FORMAL_DIR)/$(1)
+	cd $(FORMAL_DIR)/$(1) && start=$$(date +%s); \
+	PROJECT_DIR=$(PROJECT_DIR) FORMAL_MUTANT=$(2) $(SBY) -f -j $(FORMAL_JOBS) --prefix run $(PROJECT_DIR)/formal/$(1).sby \
+	    > sby.log 2>&1; status=$$?; \
+	grep -E "summary: +(engine|successful|reached|failed|counterexample)|DONE" sby.log; \
+	echo "formal: $(1) took $$(( $$(date +%s) - start )) s, sby exit $$status"; \
+	test $$status -eq 0 || exit 1; \
+	tasks=$$($(SBY) --dumptasks $(PROJECT_DIR)/formal/$(1).sby); \
+	test -n "$$tasks" || exit 1; \
+	for task in $$tasks; do \
+	    read verdict rest < run_$$task/status || exit 1; \
+	    test "$$verdict" = PASS || { echo "formal: $(1) task $$task ended $$verdict"; exit 1; }; \
+	done
+endef
+
+# BANK SCHEDULER BOUNDS
+# The frozen scheduler and the scheduler of mutant 19
+formal-scheduler:
+	$(call formal_mutant,19,u_scheduler,hre_scheduler,$(FORMAL_DIR)/scheduler_bound/mutant19)
+	$(call formal_run,scheduler_bound,$(FORMAL_DIR)/scheduler_bound/mutant19)
+
+# MULTIPLY COUNT RESET
+# Miter of the frozen replay controller and the main instance's copy of mutant 27
+formal-replay:
+	$(call formal_mutant,27,u_replay_main,hre_replay_mutant,$(FORMAL_DIR)/replay_reset/mutant27)
+	$(call formal_run,replay_reset,$(FORMAL_DIR)/replay_reset/mutant27)
+
+# PACKER POP AT THE CORE RESET
+# Miter of the write path from the acquisition port to the macros, frozen and with mutant 31
+.PHONY: formal-fifo
+
+formal-fifo:
+	$(call formal_mutant,31,u_packer,hre_write_packer_mutant,$(FORMAL_DIR)/fifo_reset/mutant31)
+	$(call formal_run,fifo_reset,$(FORMAL_DIR)/fifo_reset/mutant31)
