@@ -6,6 +6,8 @@ all: ci
 include $(PROJECT_DIR)/flow/flow.mk
 include $(PROJECT_DIR)/flow/handoff.mk
 include $(PROJECT_DIR)/tools/checks.mk
+include $(PROJECT_DIR)/formal/formal.mk
+include $(PROJECT_DIR)/checks/mutant_copy.mk
 
 .PHONY: all ci cases model-test model function bench signoff-early clean
 

@@ -135,6 +135,7 @@ signoff:
 	else \
 	    echo "FAIL scan-shift, four-state, random-start: tools/checks.mk is missing"; status=1; \
 	fi; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) formal || status=1; \
 	exit $$status
 
 # RELEASE
