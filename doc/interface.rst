@@ -186,6 +186,13 @@ the first columns of the two windows are ready in the same cycle, and the port c
 zoom's, and then one column of each window in turn to the end. Where these conditions do not hold, the order between
 the two windows is free, and only the order within each window is specified.
 
+The cycle in which a word is read from its bank, and so the cycle in which a column leaves, is free within the bounds
+of the read pipeline (design plan, Bank scheduling and the read pipeline). When a stream's oldest read finds both ports
+of its bank taken, the scheduler may grant the stream's second read in that cycle or grant the stream nothing. Either
+choice delays a word by one cycle at most and changes no data. The bounds hold in both cases: a read passed by its
+second read is granted in the next cycle, an oldest read that is not granted waits at most one cycle for main and two
+for zoom, and every granted read reaches the resampler's input register within six cycles.
+
 AXI4-Lite port
 --------------
 

@@ -259,6 +259,14 @@ younger one of its stream by more than one cycle. The parked write always drains
 the park buffer holds one write and the packer pops a word every cycle in which the FIFO has one. Both bounds are
 checked by the pipeline model and asserted in the RTL.
 
+An oldest read that is blocked and not skipped waits too. Main's is granted in the next cycle, because a block on main
+needs zoom's skipped read, and zoom cannot be skipped in two cycles running. Zoom's can be blocked twice in a row,
+when the parked write and the next new write both stand on its bank while main holds port 1 there (a segment that
+closes at an offset that is a multiple of eight, followed by the next segment's base in bank 0), and it is then
+granted in the third cycle. Rule 4 is a freedom: a scheduler that never granted a second read would meet the same
+bounds, one cycle later for the blocked stream's next word. The SBY proof ``formal/scheduler_bound.sby`` shows these
+bounds on the scheduler alone, with its inputs free apart from what the replay controllers and the packer guarantee.
+
 Protocol models
 ~~~~~~~~~~~~~~~
 
