@@ -73,6 +73,100 @@ The request buses and return chains of release 1.1 add mutants to the draw, so t
   as a survivor. ``hre_replay.v`` is unchanged, and Yosys proved the new RTL equal to the previous commit's at every
   register and output (SRAMs and clock gates as black boxes, assertions left out). It has no test yet.
 
+Release 1.3: cases and proofs for the survivors
+-----------------------------------------------
+
+Release 1.3 adds the case that each survivor's description calls for, runs it on a copy of the RTL with that
+mutant's one change (``tests/cases/mutants``, ``make mutant-copies``), and proves with SBY, where a mutant changes
+nothing at the ports, what the specification does fix (``formal/``, ``make formal``, which ``make signoff`` runs).
+The RTL and the draw are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Case
+     - Run on its copy
+     - Proof
+     - Outcome
+   * - 19, main's second read never granted
+     - ``test=races``, second-read sweep: 16 trials of one long main window and two short zoom windows clamped on a
+       pair of bank-0 writes. A probe bound in during development counted main's second read granted 16 times (never
+       before) and zoom's 46 times
+     - all 11 runs pass without the RTL's assertions, as the sign-off runs them. With them, ``test=races`` fails on
+       the scheduler's assertion "main second read left waiting on a free port"
+     - ``scheduler_bound.sby``, task ``mutant19``: every bound of the frozen scheduler holds (k-induction, depth 6,
+       z3)
+     - survives. It uses the freedom of rule 4, now named in the interface description (Raster port)
+   * - 111, zoom's second read looks lost
+     - the same sweep
+     - all 11 runs pass, with and without assertions (the assertion exempts a lost read)
+     - the scheduler proof leaves the second read's lost flag free, so it covers this mutant, and the replay
+       controller reads ``rd1_lost`` only through ``gnt1 & rd1_lost``, which the proof shows is never granted
+     - survives, for the same freedom
+   * - 27, main's ``multiply_count`` never reset
+     - ``test=resets``, a minimum-length core reset 1 to 16 cycles after a START to both streams (the count stood
+       at 12 down to 1 when the reset fell), then a START accepted at the fifth axi_clk edge after the release and
+       the windows checked
+     - all 11 runs pass. The leftover count (up to 15) is reloaded by every START before it is used
+     - ``replay_reset.sby``: a miter of the frozen controller and the mutant proves every output equal in every cycle
+       after a reset of at least the minimum length (k-induction with invariants, z3, 160 s with its cover task)
+     - survives. It changes no output of the controller; the sign-off's own proof reached its time limit
+   * - 31, the FIFO pops in the blocked cycle of the core reset
+     - ``test=resets``, a minimum-length core reset at 16 phases of core_clk with words on every acq_clk edge; a probe
+       saw a word in the FIFO in the blocked cycle in all 16. DROPS, WORD_COUNT, FIFO_PEAK, EVENTS, STATUS and irq
+       are checked after each reset, then a record is made and replayed
+     - all 11 runs pass
+     - ``fifo_reset.sby``: a miter of the write path in both forms (the four reset synchronisers, input register,
+       FIFO, packer, register file, scheduler, bank slices, index port and index RAM; 2,462 state bits a form)
+       proves the AXI outputs, irq, every counter, every grant, every bank macro pin and every index write equal
+       (k-induction, depth 3, z3, 163 s). The packer's ``wr_data`` and ``idx_wdata``, which have no reset, differ
+       for one cycle after the clearing edge while ``wr_valid`` and ``idx_req`` are low, and the scheduler's parked
+       word and the index macro's ``din0`` in the cycle after, while nothing is written
+     - survives. It changes only unqualified data registers during the core reset
+
+``make function`` on commit b11c011's bench: 27 of 30 mutants caught over all modules (90%, bar 85%) and 19 of 20 in
+control logic (95%, bar 70%), with 19, 27, 31 and 111 surviving as above. Line coverage stays at 99.2% (965 of 973);
+branch coverage rises from 97.7% to 98.1% (421 of 429), since main's second read now reaches the then-arms of
+``main_row`` and ``main_seq``. The branches still unreached:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Reason
+   * - ``hre_replay.v:496``, then-arm (a second read granted while slot 2 holds a read)
+     - needs the stream's credit count at seven in one cycle and six in the next with its oldest read blocked in both;
+       no case reaches it
+   * - ``hre_reset_sync.v:20`` and ``:21``, then-arms
+     - test_mode is 0 in every functional run; the scan shift simulation covers the bypass on the netlists
+   * - ``hre_return_path.v:80`` and ``:162``, ``hre_return_stage.v:55``, ``hre_scheduler.v:204``, else-arms
+     - assertion bookkeeping, reached only if the synchronised reset rises before three low edges
+   * - ``hre_write_packer.v:212``, then-arm (a trigger on a segment's first word with POST 0)
+     - the bench's packer model closes such a segment on its trigger word, where the plan closes it one word later,
+       so no run uses it until the model has that rule
+
+The sweep changed one line of the bench's pull task: a choice between two queues' ``pop_front`` popped both under
+Verilator, so a column waiting on the other window was dropped without a check. The pull now reads and deletes the
+front of one queue. The earlier runs' figures are unchanged.
+
+Weaknesses that stay:
+
+- Nothing in the bench checks that the sweep still reaches rule 4. Only coverage of the ``main_row`` and ``main_seq``
+  then-arms shows it, and the sweep's timing rests on the word's five cycles from capture to the scheduler and 21
+  cycles from START to the first read.
+- The bench's packer model does not clear word 0 of a segment abandoned by RUN 0 after it took words. The new reset
+  case stops recording on the closing word to stay clear of it.
+- The proof of 31 applies the asynchronous clear in the step of the clock edge. In silicon the read pointer is
+  clocked at the clearing edge and cleared after the reset tree's delay, and in that time the acquisition side's
+  pointer synchroniser could sample the advanced ``rd_gray``. By reasoning only, that lets one word in instead of
+  dropping it before the write side is cleared, while the core stays in reset; the frozen design's own clear of
+  ``rd_gray`` is the same kind of transient. Read data, the replay controllers, the column path and the raster port
+  are outside that miter, with their inputs from it proven equal.
+- The scheduler proof found that zoom's oldest read can be blocked in two cycles running, when the parked write and
+  the next new write both stand on its bank. The design plan now states it (Bank scheduling and the read pipeline);
+  no read waits longer, and the pipeline's six-cycle bound counts from the grant.
+
 Resets from random register values
 ----------------------------------
 
