@@ -536,3 +536,23 @@ Runs
      - 0 (router, KLayout)
      - 0.418
      - release_1_2.rst
+   * - signoff-17
+     - 2b1049d, clean clone
+     - routed, GDS, whole sign-off and own checks with the new netlist reset test (SIGNOFF OPEN: die-area goal)
+     - +0.470 (func ss)
+     - 0
+     - +0.063 (ff, func and shift)
+     - 2,426
+     - 0 (router, KLayout)
+     - 0.418
+     - netlist_random_start.rst
+   * - signoff-18
+     - 792e77d (release 1.3), clean clone
+     - routed, GDS, whole sign-off and own checks with the new bench and proofs (SIGNOFF OPEN: die-area goal)
+     - +0.470 (func ss)
+     - 0
+     - +0.063 (ff, func and shift)
+     - 2,426
+     - 0 (router, KLayout)
+     - 0.418
+     - release_1_3.rst
