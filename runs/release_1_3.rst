@@ -42,9 +42,9 @@ Runs
      - clean ``make signoff``, 8 threads, 39 minutes in all
      - SIGNOFF OPEN, 28 passed, open goal die area; record passed against release 1.2's; every own check passed
    * - release-4
-     - signoff-18's layout
-     - ``make record``, then ``make release``
-     - see below
+     - signoff-18's layout, clone at 792e77d
+     - ``make record`` (15 minutes), then ``make release`` (16 minutes)
+     - record: SIGNOFF OPEN, 27 passed, open goal; release bars fail on the goal alone; hand-off checks pass
 
 signoff-18
 ----------
@@ -98,3 +98,24 @@ The eleven runs took 4.9 s of simulation together (limit 40 s).
 
 ``make signoff`` now takes about 39 minutes on 8 threads, 7 more than in release 1.2, for the new netlist run and the
 three proofs.
+
+release-4
+---------
+
+``make record`` on signoff-18's layout rewrote ``runs/signoff.csv`` with the same content, since no recorded figure
+changed (the coverage and mutant figures are not among the recorded ones)::
+
+    SIGNOFF OPEN pune_hre (not signed off): 27 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``make release`` then ran the release bars, which allow nothing open, and the hand-off views with their checks. It
+exits 2 on the release bars, which fail on the die-area goal alone, as release-3 did::
+
+    SIGNOFF FAIL pune_hre (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, rebuilt, levels, faults
+    check_timing_model: pune_hre_ss_100C_1v60.lib: 438 port checks compared, 22 untimed in both, model against block from -30.0 ps (axi_wstrb[2] hold) to +1.0 ps (axi_rdata[3] clock-to-output max), allowed -50 to +5 ps, 0 misses
+    check_timing_model: pune_hre_tt_025C_1v80.lib: ... from -15.2 ps (axi_wstrb[3] hold) to +3.7 ps (axi_rdata[5] clock-to-output max) ...
+    check_timing_model: pune_hre_ff_n40C_1v95.lib: ... from -8.9 ps (axi_wstrb[3] hold) to +0.6 ps (axi_rdata[3] clock-to-output max) ...
+    check_abstract: size 1633.6 by 2344.64 um, 233 signal pins, 6 routing blockages covered, 1 obstructions on met5
+    check_abstract: 0 misses
+
+The hand-off views equal release-3's, as the layout is the same, so the insertion delays in ``doc/integration.rst``
+stand.
