@@ -360,7 +360,9 @@ Where requests meet
    * - SEG_CONFIG written while recording
      - Takes effect at the next start (RUN from 0 to 1). Replay uses the active configuration.
    * - RUN written 0 while recording
-     - Recording stops at once, the open segment is abandoned without an index write.
+     - Recording stops at once, and the open segment is abandoned without closing. If it has taken any word, word 0 of
+       its entry is cleared (read as not valid), since part of an older record there may be overwritten. Word 1 is
+       kept.
    * - RUN written 1 while recording
      - No effect.
    * - Both windows with a column ready
