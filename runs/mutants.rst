@@ -143,8 +143,19 @@ branch coverage rises from 97.7% to 98.1% (421 of 429), since main's second read
    * - ``hre_return_path.v:80`` and ``:162``, ``hre_return_stage.v:55``, ``hre_scheduler.v:204``, else-arms
      - assertion bookkeeping, reached only if the synchronised reset rises before three low edges
    * - ``hre_write_packer.v:212``, then-arm (a trigger on a segment's first word with POST 0)
-     - the bench's packer model closes such a segment on its trigger word, where the plan closes it one word later,
-       so no run uses it until the model has that rule
+     - the bench's packer model closed such a segment on its trigger word, where the plan closes it one word later,
+       so no run used it; reached since commit eb79fa0 (below)
+
+Commit eb79fa0 closed two gaps in the bench's packer model, both of which the plan states (Recording) and the
+interface description now states too: a trigger on a segment's first word with POST 0 closes the segment one word
+later, and RUN written 0 clears word 0 of the open segment's entry once it has taken a word (the interface's row had
+said that no index write follows). ``test=records`` gains ``post_zero_case``, eight segments with POST 0 and first-word
+triggers on five of them, every entry and a replay of each checked, then RUN 0 after the reopened segment took five
+words, with word 0 read cleared and word 1 kept through the index window and a replay of that segment lost; and
+``idle_stop_case``, RUN 0 before the reopened segment takes a word, which leaves its entry as it was. Three altered
+copies of the packer, built only for this (no clear on RUN 0, the old POST 0 close, a clear with no word taken), each
+failed ``test=records``. No check failed on the frozen RTL. Coverage rose to 99.4% of lines (967 of 973) and 98.4% of
+branches (422 of 429); the mutant figures stay at 27 of 30 and 19 of 20 (ci-9 and signoff-19).
 
 The sweep changed one line of the bench's pull task: a choice between two queues' ``pop_front`` popped both under
 Verilator, so a column waiting on the other window was dropped without a check. The pull now reads and deletes the
@@ -155,8 +166,9 @@ Weaknesses that stay:
 - Nothing in the bench checks that the sweep still reaches rule 4. Only coverage of the ``main_row`` and ``main_seq``
   then-arms shows it, and the sweep's timing rests on the word's five cycles from capture to the scheduler and 21
   cycles from START to the first read.
-- The bench's packer model does not clear word 0 of a segment abandoned by RUN 0 after it took words. The new reset
-  case stops recording on the closing word to stay clear of it.
+- The bench's packer model compares word 1 of an entry only while the entry is valid; the kept word 1 after RUN 0
+  is checked in the two new records cases alone. The model counts a word when the bench presents it, so a check of
+  an abandoned segment's entry needs every word sent to have been popped before RUN 0.
 - The proof of 31 applies the asynchronous clear in the step of the clock edge. In silicon the read pointer is
   clocked at the clearing edge and cleared after the reset tree's delay, and in that time the acquisition side's
   pointer synchroniser could sample the advanced ``rd_gray``. By reasoning only, that lets one word in instead of

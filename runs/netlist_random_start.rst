@@ -63,3 +63,5 @@ unknown and checks that no control output is unknown after reset, is unchanged.
 
 signoff-17, a clean ``make signoff`` of commit 2b1049d in a clone, repeated all three on its own netlists: 24 of 24 on
 each netlist and 0 of 24 on the faulty copy.
+signoff-18 and signoff-19, the clean sign-offs of release 1.3 with its new reset cases, did the same with 0 unknown
+bits over 95,696 core edges in every seed.

@@ -547,7 +547,7 @@ Runs
      - 0.418
      - netlist_random_start.rst
    * - signoff-18
-     - 792e77d (release 1.3), clean clone
+     - 792e77d (candidate of release 1.3), clean clone
      - routed, GDS, whole sign-off and own checks with the new bench and proofs (SIGNOFF OPEN: die-area goal)
      - +0.470 (func ss)
      - 0
@@ -559,6 +559,16 @@ Runs
    * - release-4
      - signoff-18's layout, clone at 792e77d
      - record run, release run, hand-off views and their checks (release bars fail on the goal alone)
+     - +0.470 (func ss)
+     - 0
+     - +0.063 (ff, func and shift)
+     - 2,426
+     - 0 (router, KLayout)
+     - 0.418
+     - release_1_3.rst
+   * - signoff-19
+     - eb79fa0 (release 1.3), clean clone
+     - routed, GDS, whole sign-off and own checks (SIGNOFF OPEN: die-area goal)
      - +0.470 (func ss)
      - 0
      - +0.063 (ff, func and shift)
