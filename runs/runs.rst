@@ -576,3 +576,13 @@ Runs
      - 0 (router, KLayout)
      - 0.418
      - release_1_3.rst
+   * - release-5
+     - signoff-19's layout, clone at eb79fa0
+     - record run, release run, hand-off views and their checks (release bars fail on the goal alone)
+     - +0.470 (func ss)
+     - 0
+     - +0.063 (ff, func and shift)
+     - 2,426
+     - 0 (router, KLayout)
+     - 0.418
+     - release_1_3.rst
