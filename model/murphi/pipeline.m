@@ -38,6 +38,7 @@ type
     write: boolean;
     stream: stream_t;
     tag: tag_t;
+    first: boolean;     -- a write's address, first word of a segment or not
   end;
 
   zero_stage_t: record
@@ -45,18 +46,34 @@ type
     tag: tag_t;
   end;
 
-  -- one bus from the scheduler to every bank
+  -- one read bus from the scheduler to every bank
   bus_t: record
     valid: boolean;
     bank: bank_t;
     tag: tag_t;
   end;
 
+  -- new-write bus; bank and first stand for the row and data
+  write_bus_t: record
+    valid: boolean;
+    bank: bank_t;
+    first: boolean;
+  end;
+
+  -- a bank's copy of a parked write; loaded is kept by the model only
+  park_register_t: record
+    loaded: boolean;
+    bank: bank_t;
+    first: boolean;
+  end;
+
   -- scheduler outputs of one cycle, with its own record of each port (owner)
   grants_t: record
     granted: array [stream_t] of boolean;
     owner: array [bank_t] of array [port_t] of stage_t;
-    bus: array [source_t] of bus_t;
+    bus: array [stream_t] of bus_t;
+    new_write: write_bus_t;
+    park_load: boolean;   -- park strobe, new_write.bank is the bank select
     port0: array [bank_t] of array [source_t] of boolean;
     port1: array [bank_t] of array [stream_t] of boolean;
   end;
@@ -95,6 +112,8 @@ var
   segment_start: boolean;
   park_valid: boolean;
   park_bank: bank_t;
+  park_first: boolean;
+  park_register: array [bank_t] of park_register_t;
   request: array [bank_t] of array [port_t] of stage_t;
   macro: array [bank_t] of array [port_t] of stage_t;
   capture: array [bank_t] of array [port_t] of stage_t;
@@ -123,6 +142,12 @@ procedure clear_bus(var bus: bus_t);
 begin
   undefine bus;
   bus.valid := false;
+end;
+
+procedure clear_park_register(var register: park_register_t);
+begin
+  undefine register;
+  register.loaded := false;
 end;
 
 procedure clear_link(var link: link_t);
@@ -290,7 +315,8 @@ begin
 end;
 
 -- GRANT ORDER
--- The banks see only the buses and their grant bits, never owner.
+-- The banks see only the buses, the park strobe, their grant bits and their
+-- own park registers, never owner.
 procedure grant_read(s: stream_t; slot: slot_t; p: port_t; var grants: grants_t);
 var
   r: read_t;
@@ -328,13 +354,14 @@ begin
   stream[s].fill := stream[s].fill - 1;
 end;
 
-procedure grant_write(b: bank_t; source: source_t; var grants: grants_t);
+procedure grant_write(b: bank_t; source: source_t; first: boolean; var grants: grants_t);
 begin
   if grants.owner[b][0].valid then
     error "two grants on one bank port";
   end;
   grants.owner[b][0].valid := true;
   grants.owner[b][0].write := true;
+  grants.owner[b][0].first := first;
   grants.port0[b][source] := true;
 end;
 
@@ -355,9 +382,12 @@ begin
       grants.port1[x][s] := false;
     end;
   end;
-  for source: source_t do
-    clear_bus(grants.bus[source]);
+  for s: stream_t do
+    clear_bus(grants.bus[s]);
   end;
+  undefine grants.new_write;
+  grants.new_write.valid := false;
+  grants.park_load := false;
   for s: stream_t do
     grants.granted[s] := false;
     blocked[s] := false;
@@ -366,11 +396,10 @@ begin
 
   -- 1 parked write
   if park_valid then
-    grants.bus[PARK].valid := true;
-    grants.bus[PARK].bank := park_bank;
-    grant_write(park_bank, PARK, grants);
+    grant_write(park_bank, PARK, park_first, grants);
     park_valid := false;
     undefine park_bank;
+    undefine park_first;
   end;
 
   -- 2 skipped reads
@@ -425,16 +454,19 @@ begin
     b := write_bank;
     write_bank := (write_bank + 1) % BANKS;
     segment_start := write = 2;
-    grants.bus[NEW].valid := true;
-    grants.bus[NEW].bank := b;
+    grants.new_write.valid := true;
+    grants.new_write.bank := b;
+    grants.new_write.first := write = 2;
     if !grants.owner[b][0].valid then
-      grant_write(b, NEW, grants);
+      grant_write(b, NEW, write = 2, grants);
     else
       if park_valid then
         error "park buffer holds two writes";
       end;
       park_valid := true;
       park_bank := b;
+      park_first := write = 2;
+      grants.park_load := true;
     end;
   end;
 
@@ -449,23 +481,67 @@ end;
 -- BANK PORTS
 -- A port takes a bus only through its grant bits, and must end up with
 -- exactly the request the scheduler gave it.
-procedure take_bus(b: bank_t; p: port_t; source: source_t; var grants: grants_t; var sources: 0..2);
+procedure count_source(var sources: 0..2);
 begin
   sources := sources + 1;
   if sources > 1 then
     error "bank port granted two sources";
   end;
-  if !grants.bus[source].valid then
+end;
+
+procedure take_read(b: bank_t; p: port_t; s: stream_t; var grants: grants_t; var sources: 0..2);
+begin
+  count_source(sources);
+  if !grants.bus[s].valid then
     error "bank port granted an empty bus";
   end;
-  if grants.bus[source].bank != b then
+  if grants.bus[s].bank != b then
     error "bank port takes a request other than its grant";
   end;
   request[b][p].valid := true;
-  request[b][p].write := source >= PARK;
-  if source < PARK then
-    request[b][p].stream := source;
-    request[b][p].tag := grants.bus[source].tag;
+  request[b][p].write := false;
+  request[b][p].stream := s;
+  request[b][p].tag := grants.bus[s].tag;
+end;
+
+-- Port 0's write source is the bank's choice between the new-write bus and
+-- its own park register, made by the grant bits.
+procedure take_write(b: bank_t; source: source_t; var grants: grants_t; var sources: 0..2);
+begin
+  count_source(sources);
+  request[b][0].valid := true;
+  request[b][0].write := true;
+  if source = PARK then
+    if !park_register[b].loaded then
+      error "bank writes a park register it was not loaded with";
+    end;
+    if park_register[b].bank != b then
+      error "bank writes a parked write of another bank";
+    end;
+    request[b][0].first := park_register[b].first;
+    clear_park_register(park_register[b]);
+  else
+    if !grants.new_write.valid then
+      error "bank port granted an empty bus";
+    end;
+    if grants.new_write.bank != b then
+      error "bank port takes a request other than its grant";
+    end;
+    request[b][0].first := grants.new_write.first;
+  end;
+end;
+
+-- A bank loads its park register from the new-write bus when the park strobe
+-- and the bank select name it.
+procedure load_park_register(b: bank_t; var grants: grants_t);
+begin
+  if park_register[b].loaded then
+    error "parked write not written in the next cycle";
+  end;
+  if grants.park_load & grants.new_write.bank = b then
+    park_register[b].loaded := true;
+    park_register[b].bank := grants.new_write.bank;
+    park_register[b].first := grants.new_write.first;
   end;
 end;
 
@@ -475,19 +551,28 @@ var
 begin
   for b: bank_t do
     sources := 0;
-    for source: source_t do
-      if grants.port0[b][source] then
-        take_bus(b, 0, source, grants, sources);
+    for s: stream_t do
+      if grants.port0[b][s] then
+        take_read(b, 0, s, grants, sources);
       end;
     end;
+    for source: PARK..NEW do
+      if grants.port0[b][source] then
+        take_write(b, source, grants, sources);
+      end;
+    end;
+    load_park_register(b, grants);
 
     sources := 0;
     for s: stream_t do
       if grants.port1[b][s] then
-        take_bus(b, 1, s, grants, sources);
+        take_read(b, 1, s, grants, sources);
       end;
     end;
 
+    if grants.port0[b][PARK] & request[b][0] != grants.owner[b][0] then
+      error "write under a park grant is not the write that was parked";
+    end;
     for p: port_t do
       if request[b][p] != grants.owner[b][p] then
         error "bank port takes a request other than its grant";
@@ -502,7 +587,9 @@ startstate "reset"
   segment_start := false;
   park_valid := false;
   undefine park_bank;
+  undefine park_first;
   for b: bank_t do
+    clear_park_register(park_register[b]);
     for p: port_t do
       clear_stage(request[b][p]);
       clear_stage(macro[b][p]);
@@ -640,3 +727,14 @@ invariant "skipped read is the oldest"
 
 invariant "at most one write parked"
   park_valid -> !isundefined(park_bank);
+
+invariant "park register loaded only at the parked write's bank"
+  forall b: bank_t do
+    park_register[b].loaded -> park_valid & park_bank = b
+  end;
+
+invariant "parked write held at its bank"
+  park_valid ->
+    park_register[park_bank].loaded &
+    park_register[park_bank].bank = park_bank &
+    park_register[park_bank].first = park_first;
