@@ -20,6 +20,8 @@
     "rtl/hre_raster.v",
     "rtl/hre_column_path.v",
     "rtl/hre_regfile.v",
+    "rtl/hre_stream_config.v",
+    "rtl/hre_record_config.v",
     "rtl/pune_hre.v"
   ],
   "inc": [],

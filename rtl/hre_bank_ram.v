@@ -1,7 +1,10 @@
 // One history bank with its request registers, capture registers and read tag pipeline.
-module hre_bank_ram (
+module hre_bank_ram #(
+    parameter BANK = 0
+) (
     input          clk,
     input          test_mode,
+    input          test_enable,
     input          block_n,
 
     // GRANTS FROM THE SCHEDULER
@@ -11,8 +14,8 @@ module hre_bank_ram (
     input  [1:0]   zoom_seq,
     input  [3:0]   p0_grant,      // main, zoom, parked write, new write
     input  [1:0]   p1_grant,      // main, zoom
-    input  [8:0]   park_row,
-    input  [31:0]  park_data,
+    input          park_load,
+    input  [2:0]   new_bank,
     input  [8:0]   new_row,
     input  [31:0]  new_data,
 
@@ -24,6 +27,24 @@ module hre_bank_ram (
     output [2:0]   p1_ret_tag,
     output [31:0]  p1_ret_data
 );
+
+    // PARKED WRITE
+    // Loaded only when the scheduler parks a write on this bank, and read only under its parked-write grant in the next cycle.
+    wire       park_clk;
+    reg [8:0]  park_row;
+    reg [31:0] park_data;
+
+    hre_clock_gate u_park_gate (
+        .clk         (clk),
+        .enable      (park_load & (new_bank == BANK)),
+        .test_enable (test_enable),
+        .gated_clk   (park_clk)
+    );
+
+    always @(posedge park_clk) begin
+        park_row <= new_row;
+        park_data <= new_data;
+    end
 
     // REQUEST SELECTION
     wire        p0_any = |p0_grant;

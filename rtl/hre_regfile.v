@@ -28,19 +28,13 @@ module hre_regfile #(
     input         axi_rready,
     output reg    irq,
 
-    // CONFIGURATION
-    output reg        cfg_run,
-    output reg        cfg_single,
-    output reg [2:0]  cfg_seg_log2,
-    output reg [11:0] cfg_post,
-    output reg [6:0]  main_segment,
-    output reg [15:0] main_offset,
-    output reg [11:0] main_columns,
-    output reg [11:0] main_step,
-    output reg [6:0]  zoom_segment,
-    output reg [15:0] zoom_offset,
-    output reg [11:0] zoom_columns,
-    output reg [11:0] zoom_step,
+    // REGISTER WRITE BUS TO THE CONFIGURATION COPIES
+    output        cfg_write,
+    output [3:0]  cfg_word,
+    output [3:0]  cfg_strobe,
+    output [27:0] cfg_data,
+
+    // COMMANDS
     output        start_main,
     output        start_zoom,
 
@@ -71,6 +65,21 @@ module hre_regfile #(
     input         idx_valid,
     input  [31:0] idx_data
 );
+
+    // CONFIGURATION
+    // The users read copies of these, and every AXI read is answered from here.
+    reg        cfg_run;
+    reg        cfg_single;
+    reg [2:0]  cfg_seg_log2;
+    reg [11:0] cfg_post;
+    reg [6:0]  main_segment;
+    reg [15:0] main_offset;
+    reg [11:0] main_columns;
+    reg [11:0] main_step;
+    reg [6:0]  zoom_segment;
+    reg [15:0] zoom_offset;
+    reg [11:0] zoom_columns;
+    reg [11:0] zoom_step;
 
     // AXI DOMAIN STATE
     reg        write_ready;
@@ -146,6 +155,13 @@ module hre_regfile #(
                     | write_main_segment | write_main_offset | write_main_columns | write_main_step
                     | write_zoom_segment | write_zoom_offset | write_zoom_columns | write_zoom_step
                     | write_peak | write_stalls;
+
+    // REGISTER WRITE BUS
+    // Words 0 to 15 hold every copied register, and each copy decodes the word itself.
+    assign cfg_write = write_fire & (write_word[9:4] == 6'd0);
+    assign cfg_word = write_word[3:0];
+    assign cfg_strobe = axi_wstrb;
+    assign cfg_data = axi_wdata[27:0];
 
     // WRITE CHANNEL
     always @(posedge axi_clk or negedge axi_reset_n) begin

@@ -40,8 +40,8 @@ module hre_scheduler (
     output [1:0]   zoom_seq,
     output [31:0]  p0_grant,
     output [15:0]  p1_grant,
-    output [8:0]   park_row,
-    output [31:0]  park_data,
+    output         park_load,     // the new write is parked at its bank
+    output [2:0]   new_bank,
     output [8:0]   new_row,
     output [31:0]  new_data,
 
@@ -57,13 +57,12 @@ module hre_scheduler (
     // STATE
     reg         park_valid;
     reg  [11:0] park_addr;
-    reg  [31:0] park_word;
     reg         main_skipped;
     reg         zoom_skipped;
 
     // REQUESTS
     wire [2:0] park_bank = park_addr[2:0];
-    wire [2:0] new_bank = wr_addr[2:0];
+    wire [2:0] write_bank = wr_addr[2:0];
     wire [2:0] main_bank0 = main_rd0_addr[2:0];
     wire [2:0] main_bank1 = main_rd1_addr[2:0];
     wire [2:0] zoom_bank0 = zoom_rd0_addr[2:0];
@@ -84,11 +83,11 @@ module hre_scheduler (
     wire main1_park = main_bank1 == park_bank;
     wire zoom1_main0 = zoom_bank1 == main_bank0;
     wire zoom1_park = zoom_bank1 == park_bank;
-    wire new_park = new_bank == park_bank;
-    wire new_main0 = new_bank == main_bank0;
-    wire new_main1 = new_bank == main_bank1;
-    wire new_zoom0 = new_bank == zoom_bank0;
-    wire new_zoom1 = new_bank == zoom_bank1;
+    wire new_park = write_bank == park_bank;
+    wire new_main0 = write_bank == main_bank0;
+    wire new_main1 = write_bank == main_bank1;
+    wire new_zoom0 = write_bank == zoom_bank0;
+    wire new_zoom1 = write_bank == zoom_bank1;
 
     // SKIPPED OLDEST READS
     wire main_retry = main_read0 & main_skipped;
@@ -154,20 +153,21 @@ module hre_scheduler (
             assign p0_grant[4*bank] = (main0_port0 & (main_bank0 == bank)) | (main1_port0 & (main_bank1 == bank));
             assign p0_grant[4*bank+1] = (zoom0_port0 & (zoom_bank0 == bank)) | (zoom1_port0 & (zoom_bank1 == bank));
             assign p0_grant[4*bank+2] = park_request & (park_bank == bank);
-            assign p0_grant[4*bank+3] = new_port0 & (new_bank == bank);
+            assign p0_grant[4*bank+3] = new_port0 & (write_bank == bank);
             assign p1_grant[2*bank] = (main0_port1 & (main_bank0 == bank)) | (main1_port1 & (main_bank1 == bank));
             assign p1_grant[2*bank+1] = (zoom0_port1 & (zoom_bank0 == bank)) | (zoom1_port1 & (zoom_bank1 == bank));
         end
     endgenerate
 
-    // WRITE ROWS AND DATA
-    assign park_row = park_addr[11:3];
-    assign park_data = park_word;
+    // NEW WRITE AND PARK STROBE
+    // Each bank keeps its own copy of a parked write's row and data, so only the strobe and the bank leave here.
+    assign new_bank = write_bank;
     assign new_row = wr_addr[11:3];
     assign new_data = wr_data;
+    assign park_load = new_parked;
 
-    // PARK BUFFER
-    // The parked write always drains in the next cycle, so the buffer takes the new write every cycle and only its valid bit says whether it holds one.
+    // PARK STATE
+    // The parked write always drains in the next cycle, so the address takes the new write every cycle and only the valid bit says whether one is parked.
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             park_valid <= 1'b0;
@@ -178,7 +178,6 @@ module hre_scheduler (
 
     always @(posedge clk) begin
         park_addr <= wr_addr;
-        park_word <= wr_data;
     end
 
     // SKIP FLAGS
@@ -238,7 +237,7 @@ module hre_scheduler (
         reg   [8:0] write_row;
         reg   [8:0] read_row;
         begin
-            write_row = p0_grant[4*index+3] ? new_row : park_row;
+            write_row = p0_grant[4*index+3] ? new_row : park_addr[11:3];
             read_row = ({9{p1_grant[2*index]}} & main_row) | ({9{p1_grant[2*index+1]}} & zoom_row);
             row_collision = (p0_grant[4*index+2] | p0_grant[4*index+3]) & (|p1_grant[2*index +: 2]) & (write_row == read_row);
         end
@@ -272,7 +271,7 @@ module hre_scheduler (
             assert (!(block_n && zoom_rd0_valid && !zoom_rd0_lost && !zoom_gnt0 && !bank_full(zoom_bank0))) else $error("zoom oldest read left waiting on a free port");
             assert (!(block_n && main_rd0_valid && !main_rd0_lost && !main_gnt0 && main_rd1_valid && !main_rd1_lost && !main_gnt1 && !bank_full(main_bank1))) else $error("main second read left waiting on a free port");
             assert (!(block_n && zoom_rd0_valid && !zoom_rd0_lost && !zoom_gnt0 && zoom_rd1_valid && !zoom_rd1_lost && !zoom_gnt1 && !bank_full(zoom_bank1))) else $error("zoom second read left waiting on a free port");
-            assert (!(block_n && wr_valid && !p0_grant[4*new_bank+3] && !(|p0_grant[4*new_bank +: 3]))) else $error("new write parked on a free port 0");
+            assert (!(block_n && wr_valid && !p0_grant[4*write_bank+3] && !(|p0_grant[4*write_bank +: 3]))) else $error("new write parked on a free port 0");
             assert (!(park_valid && block_n && !p0_grant[4*park_bank+2])) else $error("parked write not drained");
             assert (!(park_valid && new_parked && !park_request)) else $error("park buffer overflow");
             assert (!(main_skipped && block_n && !main_gnt0)) else $error("skipped main read not granted");

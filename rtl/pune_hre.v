@@ -125,7 +125,15 @@ module pune_hre #(
         .drop_count  (drop_count)
     );
 
-    // CONFIGURATION FROM THE REGISTER FILE
+    // REGISTER WRITE BUS AND CONFIGURATION COPIES
+    wire        cfg_write;
+    wire [3:0]  cfg_word;
+    wire [3:0]  cfg_strobe;
+    wire [27:0] cfg_data;
+    wire [11:0] column_main_columns;
+    wire [11:0] column_main_step;
+    wire [11:0] column_zoom_columns;
+    wire [11:0] column_zoom_step;
     wire        cfg_run;
     wire        cfg_single;
     wire [2:0]  cfg_seg_log2;
@@ -140,6 +148,88 @@ module pune_hre #(
     wire [11:0] zoom_step;
     wire        start_main;
     wire        start_zoom;
+
+    hre_record_config u_record_config (
+        .axi_clk     (axi_clk),
+        .axi_reset_n (axi_reset_n),
+        .test_enable (scan_en),
+        .cfg_write   (cfg_write),
+        .cfg_word    (cfg_word),
+        .cfg_strobe  (cfg_strobe),
+        .cfg_data    (cfg_data),
+        .run         (cfg_run),
+        .single      (cfg_single),
+        .seg_log2    (cfg_seg_log2),
+        .post        (cfg_post)
+    );
+
+    hre_stream_config #(
+        .BASE     (8),
+        .POSITION (1)
+    ) u_main_config (
+        .axi_clk     (axi_clk),
+        .axi_reset_n (axi_reset_n),
+        .test_enable (scan_en),
+        .cfg_write   (cfg_write),
+        .cfg_word    (cfg_word),
+        .cfg_strobe  (cfg_strobe),
+        .cfg_data    (cfg_data),
+        .segment     (main_segment),
+        .offset      (main_offset),
+        .columns     (main_columns),
+        .step        (main_step)
+    );
+
+    hre_stream_config #(
+        .BASE     (12),
+        .POSITION (1)
+    ) u_zoom_config (
+        .axi_clk     (axi_clk),
+        .axi_reset_n (axi_reset_n),
+        .test_enable (scan_en),
+        .cfg_write   (cfg_write),
+        .cfg_word    (cfg_word),
+        .cfg_strobe  (cfg_strobe),
+        .cfg_data    (cfg_data),
+        .segment     (zoom_segment),
+        .offset      (zoom_offset),
+        .columns     (zoom_columns),
+        .step        (zoom_step)
+    );
+
+    hre_stream_config #(
+        .BASE     (8),
+        .POSITION (0)
+    ) u_columns_main_config (
+        .axi_clk     (axi_clk),
+        .axi_reset_n (axi_reset_n),
+        .test_enable (scan_en),
+        .cfg_write   (cfg_write),
+        .cfg_word    (cfg_word),
+        .cfg_strobe  (cfg_strobe),
+        .cfg_data    (cfg_data),
+        .segment     (),
+        .offset      (),
+        .columns     (column_main_columns),
+        .step        (column_main_step)
+    );
+
+    hre_stream_config #(
+        .BASE     (12),
+        .POSITION (0)
+    ) u_columns_zoom_config (
+        .axi_clk     (axi_clk),
+        .axi_reset_n (axi_reset_n),
+        .test_enable (scan_en),
+        .cfg_write   (cfg_write),
+        .cfg_word    (cfg_word),
+        .cfg_strobe  (cfg_strobe),
+        .cfg_data    (cfg_data),
+        .segment     (),
+        .offset      (),
+        .columns     (column_zoom_columns),
+        .step        (column_zoom_step)
+    );
 
     // WRITE PACKER
     wire        wr_valid;
@@ -361,8 +451,8 @@ module pune_hre #(
     wire [1:0]   zoom_seq;
     wire [31:0]  bank_p0_grant;
     wire [15:0]  bank_p1_grant;
-    wire [8:0]   park_row;
-    wire [31:0]  park_data;
+    wire         park_load;
+    wire [2:0]   new_bank;
     wire [8:0]   new_row;
     wire [31:0]  new_data;
     wire [1:0]   lost_grant;
@@ -403,8 +493,8 @@ module pune_hre #(
         .zoom_seq       (zoom_seq),
         .p0_grant       (bank_p0_grant),
         .p1_grant       (bank_p1_grant),
-        .park_row       (park_row),
-        .park_data      (park_data),
+        .park_load      (park_load),
+        .new_bank       (new_bank),
         .new_row        (new_row),
         .new_data       (new_data),
         .lost_grant     (lost_grant),
@@ -418,9 +508,12 @@ module pune_hre #(
     wire [47:0]  ret_tag;
     wire [511:0] ret_data;
 
-    hre_bank_ram u_bank0 (
+    hre_bank_ram #(
+        .BANK (0)
+    ) u_bank0 (
         .clk          (core_clk),
         .test_mode    (test_mode),
+        .test_enable  (scan_en),
         .block_n      (core_block_n),
         .main_row     (main_row),
         .main_seq     (main_seq),
@@ -428,8 +521,8 @@ module pune_hre #(
         .zoom_seq     (zoom_seq),
         .p0_grant     (bank_p0_grant[3:0]),
         .p1_grant     (bank_p1_grant[1:0]),
-        .park_row     (park_row),
-        .park_data    (park_data),
+        .park_load    (park_load),
+        .new_bank     (new_bank),
         .new_row      (new_row),
         .new_data     (new_data),
         .p0_ret_valid (ret_valid[0]),
@@ -440,9 +533,12 @@ module pune_hre #(
         .p1_ret_data  (ret_data[63:32])
     );
 
-    hre_bank_ram u_bank1 (
+    hre_bank_ram #(
+        .BANK (1)
+    ) u_bank1 (
         .clk          (core_clk),
         .test_mode    (test_mode),
+        .test_enable  (scan_en),
         .block_n      (core_block_n),
         .main_row     (main_row),
         .main_seq     (main_seq),
@@ -450,8 +546,8 @@ module pune_hre #(
         .zoom_seq     (zoom_seq),
         .p0_grant     (bank_p0_grant[7:4]),
         .p1_grant     (bank_p1_grant[3:2]),
-        .park_row     (park_row),
-        .park_data    (park_data),
+        .park_load    (park_load),
+        .new_bank     (new_bank),
         .new_row      (new_row),
         .new_data     (new_data),
         .p0_ret_valid (ret_valid[2]),
@@ -462,9 +558,12 @@ module pune_hre #(
         .p1_ret_data  (ret_data[127:96])
     );
 
-    hre_bank_ram u_bank2 (
+    hre_bank_ram #(
+        .BANK (2)
+    ) u_bank2 (
         .clk          (core_clk),
         .test_mode    (test_mode),
+        .test_enable  (scan_en),
         .block_n      (core_block_n),
         .main_row     (main_row),
         .main_seq     (main_seq),
@@ -472,8 +571,8 @@ module pune_hre #(
         .zoom_seq     (zoom_seq),
         .p0_grant     (bank_p0_grant[11:8]),
         .p1_grant     (bank_p1_grant[5:4]),
-        .park_row     (park_row),
-        .park_data    (park_data),
+        .park_load    (park_load),
+        .new_bank     (new_bank),
         .new_row      (new_row),
         .new_data     (new_data),
         .p0_ret_valid (ret_valid[4]),
@@ -484,9 +583,12 @@ module pune_hre #(
         .p1_ret_data  (ret_data[191:160])
     );
 
-    hre_bank_ram u_bank3 (
+    hre_bank_ram #(
+        .BANK (3)
+    ) u_bank3 (
         .clk          (core_clk),
         .test_mode    (test_mode),
+        .test_enable  (scan_en),
         .block_n      (core_block_n),
         .main_row     (main_row),
         .main_seq     (main_seq),
@@ -494,8 +596,8 @@ module pune_hre #(
         .zoom_seq     (zoom_seq),
         .p0_grant     (bank_p0_grant[15:12]),
         .p1_grant     (bank_p1_grant[7:6]),
-        .park_row     (park_row),
-        .park_data    (park_data),
+        .park_load    (park_load),
+        .new_bank     (new_bank),
         .new_row      (new_row),
         .new_data     (new_data),
         .p0_ret_valid (ret_valid[6]),
@@ -506,9 +608,12 @@ module pune_hre #(
         .p1_ret_data  (ret_data[255:224])
     );
 
-    hre_bank_ram u_bank4 (
+    hre_bank_ram #(
+        .BANK (4)
+    ) u_bank4 (
         .clk          (core_clk),
         .test_mode    (test_mode),
+        .test_enable  (scan_en),
         .block_n      (core_block_n),
         .main_row     (main_row),
         .main_seq     (main_seq),
@@ -516,8 +621,8 @@ module pune_hre #(
         .zoom_seq     (zoom_seq),
         .p0_grant     (bank_p0_grant[19:16]),
         .p1_grant     (bank_p1_grant[9:8]),
-        .park_row     (park_row),
-        .park_data    (park_data),
+        .park_load    (park_load),
+        .new_bank     (new_bank),
         .new_row      (new_row),
         .new_data     (new_data),
         .p0_ret_valid (ret_valid[8]),
@@ -528,9 +633,12 @@ module pune_hre #(
         .p1_ret_data  (ret_data[319:288])
     );
 
-    hre_bank_ram u_bank5 (
+    hre_bank_ram #(
+        .BANK (5)
+    ) u_bank5 (
         .clk          (core_clk),
         .test_mode    (test_mode),
+        .test_enable  (scan_en),
         .block_n      (core_block_n),
         .main_row     (main_row),
         .main_seq     (main_seq),
@@ -538,8 +646,8 @@ module pune_hre #(
         .zoom_seq     (zoom_seq),
         .p0_grant     (bank_p0_grant[23:20]),
         .p1_grant     (bank_p1_grant[11:10]),
-        .park_row     (park_row),
-        .park_data    (park_data),
+        .park_load    (park_load),
+        .new_bank     (new_bank),
         .new_row      (new_row),
         .new_data     (new_data),
         .p0_ret_valid (ret_valid[10]),
@@ -550,9 +658,12 @@ module pune_hre #(
         .p1_ret_data  (ret_data[383:352])
     );
 
-    hre_bank_ram u_bank6 (
+    hre_bank_ram #(
+        .BANK (6)
+    ) u_bank6 (
         .clk          (core_clk),
         .test_mode    (test_mode),
+        .test_enable  (scan_en),
         .block_n      (core_block_n),
         .main_row     (main_row),
         .main_seq     (main_seq),
@@ -560,8 +671,8 @@ module pune_hre #(
         .zoom_seq     (zoom_seq),
         .p0_grant     (bank_p0_grant[27:24]),
         .p1_grant     (bank_p1_grant[13:12]),
-        .park_row     (park_row),
-        .park_data    (park_data),
+        .park_load    (park_load),
+        .new_bank     (new_bank),
         .new_row      (new_row),
         .new_data     (new_data),
         .p0_ret_valid (ret_valid[12]),
@@ -572,9 +683,12 @@ module pune_hre #(
         .p1_ret_data  (ret_data[447:416])
     );
 
-    hre_bank_ram u_bank7 (
+    hre_bank_ram #(
+        .BANK (7)
+    ) u_bank7 (
         .clk          (core_clk),
         .test_mode    (test_mode),
+        .test_enable  (scan_en),
         .block_n      (core_block_n),
         .main_row     (main_row),
         .main_seq     (main_seq),
@@ -582,8 +696,8 @@ module pune_hre #(
         .zoom_seq     (zoom_seq),
         .p0_grant     (bank_p0_grant[31:28]),
         .p1_grant     (bank_p1_grant[15:14]),
-        .park_row     (park_row),
-        .park_data    (park_data),
+        .park_load    (park_load),
+        .new_bank     (new_bank),
         .new_row      (new_row),
         .new_data     (new_data),
         .p0_ret_valid (ret_valid[14]),
@@ -880,11 +994,11 @@ module pune_hre #(
         .reset_n      (core_reset_n),
         .test_enable  (scan_en),
         .start_main   (started_main),
-        .main_columns (main_columns),
-        .main_step    (main_step),
+        .main_columns (column_main_columns),
+        .main_step    (column_main_step),
         .start_zoom   (started_zoom),
-        .zoom_columns (zoom_columns),
-        .zoom_step    (zoom_step),
+        .zoom_columns (column_zoom_columns),
+        .zoom_step    (column_zoom_step),
         .in_valid_main(ret_valid_main),
         .in_data_main (ret_data_main),
         .in_valid_zoom(ret_valid_zoom),
@@ -927,18 +1041,10 @@ module pune_hre #(
         .axi_rvalid    (axi_rvalid),
         .axi_rready    (axi_rready),
         .irq           (irq),
-        .cfg_run       (cfg_run),
-        .cfg_single    (cfg_single),
-        .cfg_seg_log2  (cfg_seg_log2),
-        .cfg_post      (cfg_post),
-        .main_segment  (main_segment),
-        .main_offset   (main_offset),
-        .main_columns  (main_columns),
-        .main_step     (main_step),
-        .zoom_segment  (zoom_segment),
-        .zoom_offset   (zoom_offset),
-        .zoom_columns  (zoom_columns),
-        .zoom_step     (zoom_step),
+        .cfg_write     (cfg_write),
+        .cfg_word      (cfg_word),
+        .cfg_strobe    (cfg_strobe),
+        .cfg_data      (cfg_data),
         .start_main    (start_main),
         .start_zoom    (start_zoom),
         .recording     (recording),
@@ -963,5 +1069,32 @@ module pune_hre #(
         .idx_valid     (idx_valid_axi),
         .idx_data      (idx_rdata)
     );
+
+`ifndef SYNTHESIS
+    // COPY CHECKS
+    // Checked between axi_clk edges, once the register file's reset has been seen, since both start from any value.
+    reg copies_reset = 1'b0;
+
+    always @(negedge axi_reset_n) begin
+        copies_reset <= 1'b1;
+    end
+
+    always @(negedge axi_clk) begin
+        if (copies_reset) begin
+            assert ({u_record_config.run, u_record_config.single, u_record_config.seg_log2, u_record_config.post}
+                    == {u_regfile.cfg_run, u_regfile.cfg_single, u_regfile.cfg_seg_log2, u_regfile.cfg_post})
+                else $error("record configuration copy differs from the register file");
+            assert ({main_segment, main_offset, main_columns, main_step}
+                    == {u_regfile.main_segment, u_regfile.main_offset, u_regfile.main_columns, u_regfile.main_step})
+                else $error("main configuration copy differs from the register file");
+            assert ({zoom_segment, zoom_offset, zoom_columns, zoom_step}
+                    == {u_regfile.zoom_segment, u_regfile.zoom_offset, u_regfile.zoom_columns, u_regfile.zoom_step})
+                else $error("zoom configuration copy differs from the register file");
+            assert ({column_main_columns, column_main_step, column_zoom_columns, column_zoom_step}
+                    == {u_regfile.main_columns, u_regfile.main_step, u_regfile.zoom_columns, u_regfile.zoom_step})
+                else $error("column path configuration copy differs from the register file");
+        end
+    end
+`endif
 
 endmodule
