@@ -76,12 +76,6 @@ module fifo_reset_form #(
     input  [31:0] acq_data,
     input         acq_trig,
 
-    // PACKER CONFIGURATION
-    input         cfg_run,
-    input         cfg_single,
-    input  [2:0]  cfg_seg_log2,
-    input  [11:0] cfg_post,
-
     // AXI4-LITE
     input  [11:0] axi_awaddr,
     input         axi_awvalid,
@@ -151,8 +145,9 @@ module fifo_reset_form #(
     output        ev_seg_closed,
     output        ev_seq_done,
     output [41:0] axi_outputs,
-    output [121:0] core_commands,
+    output [206:0] core_commands,
     output [15:0] read_grants,
+    output        park_load,
     output [5:0]  lookup_grants
 );
 
@@ -220,6 +215,111 @@ module fifo_reset_form #(
         .head_data   (head_data),
         .level       (fifo_level),
         .drop_count  (drop_count)
+    );
+
+    // CONFIGURATION COPIES
+    // The register file drives the write bus, and the packer takes the record copy as in pune_hre.
+    wire        cfg_write;
+    wire [3:0]  cfg_word;
+    wire [3:0]  cfg_strobe;
+    wire [27:0] cfg_data;
+    wire        cfg_run;
+    wire        cfg_single;
+    wire [2:0]  cfg_seg_log2;
+    wire [11:0] cfg_post;
+    wire [6:0]  main_segment;
+    wire [15:0] main_offset;
+    wire [11:0] main_columns;
+    wire [11:0] main_step;
+    wire [6:0]  zoom_segment;
+    wire [15:0] zoom_offset;
+    wire [11:0] zoom_columns;
+    wire [11:0] zoom_step;
+    wire [11:0] column_main_columns;
+    wire [11:0] column_main_step;
+    wire [11:0] column_zoom_columns;
+    wire [11:0] column_zoom_step;
+
+    hre_record_config u_record_config (
+        .axi_clk     (axi_clk),
+        .axi_reset_n (axi_reset_n),
+        .test_enable (scan_en),
+        .cfg_write   (cfg_write),
+        .cfg_word    (cfg_word),
+        .cfg_strobe  (cfg_strobe),
+        .cfg_data    (cfg_data),
+        .run         (cfg_run),
+        .single      (cfg_single),
+        .seg_log2    (cfg_seg_log2),
+        .post        (cfg_post)
+    );
+
+    hre_stream_config #(
+        .BASE     (8),
+        .POSITION (1)
+    ) u_main_config (
+        .axi_clk     (axi_clk),
+        .axi_reset_n (axi_reset_n),
+        .test_enable (scan_en),
+        .cfg_write   (cfg_write),
+        .cfg_word    (cfg_word),
+        .cfg_strobe  (cfg_strobe),
+        .cfg_data    (cfg_data),
+        .segment     (main_segment),
+        .offset      (main_offset),
+        .columns     (main_columns),
+        .step        (main_step)
+    );
+
+    hre_stream_config #(
+        .BASE     (12),
+        .POSITION (1)
+    ) u_zoom_config (
+        .axi_clk     (axi_clk),
+        .axi_reset_n (axi_reset_n),
+        .test_enable (scan_en),
+        .cfg_write   (cfg_write),
+        .cfg_word    (cfg_word),
+        .cfg_strobe  (cfg_strobe),
+        .cfg_data    (cfg_data),
+        .segment     (zoom_segment),
+        .offset      (zoom_offset),
+        .columns     (zoom_columns),
+        .step        (zoom_step)
+    );
+
+    hre_stream_config #(
+        .BASE     (8),
+        .POSITION (0)
+    ) u_columns_main_config (
+        .axi_clk     (axi_clk),
+        .axi_reset_n (axi_reset_n),
+        .test_enable (scan_en),
+        .cfg_write   (cfg_write),
+        .cfg_word    (cfg_word),
+        .cfg_strobe  (cfg_strobe),
+        .cfg_data    (cfg_data),
+        .segment     (),
+        .offset      (),
+        .columns     (column_main_columns),
+        .step        (column_main_step)
+    );
+
+    hre_stream_config #(
+        .BASE     (12),
+        .POSITION (0)
+    ) u_columns_zoom_config (
+        .axi_clk     (axi_clk),
+        .axi_reset_n (axi_reset_n),
+        .test_enable (scan_en),
+        .cfg_write   (cfg_write),
+        .cfg_word    (cfg_word),
+        .cfg_strobe  (cfg_strobe),
+        .cfg_data    (cfg_data),
+        .segment     (),
+        .offset      (),
+        .columns     (column_zoom_columns),
+        .step        (column_zoom_step)
     );
 
     // WRITE PACKER
@@ -291,8 +391,6 @@ module fifo_reset_form #(
     endgenerate
 
     // REGISTER FILE
-    // The packer takes its configuration from free inputs rather than from here, which covers every sequence that
-    // the register file can produce. The register file's own configuration outputs are compared.
     wire        axi_awready;
     wire        axi_wready;
     wire [1:0]  axi_bresp;
@@ -302,18 +400,6 @@ module fifo_reset_form #(
     wire [1:0]  axi_rresp;
     wire        axi_rvalid;
     wire        irq;
-    wire        regfile_run;
-    wire        regfile_single;
-    wire [2:0]  regfile_seg_log2;
-    wire [11:0] regfile_post;
-    wire [6:0]  main_segment;
-    wire [15:0] main_offset;
-    wire [11:0] main_columns;
-    wire [11:0] main_step;
-    wire [6:0]  zoom_segment;
-    wire [15:0] zoom_offset;
-    wire [11:0] zoom_columns;
-    wire [11:0] zoom_step;
     wire        start_main;
     wire        start_zoom;
     wire        axi_idx_req;
@@ -343,18 +429,10 @@ module fifo_reset_form #(
         .axi_rvalid    (axi_rvalid),
         .axi_rready    (axi_rready),
         .irq           (irq),
-        .cfg_run       (regfile_run),
-        .cfg_single    (regfile_single),
-        .cfg_seg_log2  (regfile_seg_log2),
-        .cfg_post      (regfile_post),
-        .main_segment  (main_segment),
-        .main_offset   (main_offset),
-        .main_columns  (main_columns),
-        .main_step     (main_step),
-        .zoom_segment  (zoom_segment),
-        .zoom_offset   (zoom_offset),
-        .zoom_columns  (zoom_columns),
-        .zoom_step     (zoom_step),
+        .cfg_write     (cfg_write),
+        .cfg_word      (cfg_word),
+        .cfg_strobe    (cfg_strobe),
+        .cfg_data      (cfg_data),
         .start_main    (start_main),
         .start_zoom    (start_zoom),
         .recording     (recording),
@@ -382,9 +460,10 @@ module fifo_reset_form #(
 
     assign axi_outputs = {axi_awready, axi_wready, axi_bresp, axi_bvalid, axi_arready, axi_rdata, axi_rresp, axi_rvalid,
                           irq};
-    assign core_commands = {regfile_run, regfile_single, regfile_seg_log2, regfile_post, main_segment, main_offset,
-                            main_columns, main_step, zoom_segment, zoom_offset, zoom_columns, zoom_step, start_main,
-                            start_zoom, axi_idx_req, axi_idx_addr};
+    assign core_commands = {cfg_write, cfg_word, cfg_strobe, cfg_data, cfg_run, cfg_single, cfg_seg_log2, cfg_post,
+                            main_segment, main_offset, main_columns, main_step, zoom_segment, zoom_offset, zoom_columns,
+                            zoom_step, column_main_columns, column_main_step, column_zoom_columns, column_zoom_step,
+                            start_main, start_zoom, axi_idx_req, axi_idx_addr};
 
     // BANK SCHEDULER AND BANKS
     // Read requests come from free inputs in place of the replay controllers
@@ -398,8 +477,7 @@ module fifo_reset_form #(
     wire [1:0]  zoom_seq;
     wire [31:0] bank_p0_grant;
     wire [15:0] bank_p1_grant;
-    wire [8:0]  park_row;
-    wire [31:0] park_data;
+    wire [2:0]  new_bank;
     wire [8:0]  new_row;
     wire [31:0] new_data;
     wire [1:0]  lost_grant;
@@ -440,8 +518,8 @@ module fifo_reset_form #(
         .zoom_seq       (zoom_seq),
         .p0_grant       (bank_p0_grant),
         .p1_grant       (bank_p1_grant),
-        .park_row       (park_row),
-        .park_data      (park_data),
+        .park_load      (park_load),
+        .new_bank       (new_bank),
         .new_row        (new_row),
         .new_data       (new_data),
         .lost_grant     (lost_grant),
@@ -453,9 +531,12 @@ module fifo_reset_form #(
     genvar bank;
     generate
         for (bank = 0; bank < 8; bank = bank + 1) begin : g_bank
-            hre_bank_ram u_bank (
+            hre_bank_ram #(
+                .BANK (bank)
+            ) u_bank (
                 .clk          (core_clk),
                 .test_mode    (test_mode),
+                .test_enable  (scan_en),
                 .block_n      (core_block_n),
                 .main_row     (main_row),
                 .main_seq     (main_seq),
@@ -463,8 +544,8 @@ module fifo_reset_form #(
                 .zoom_seq     (zoom_seq),
                 .p0_grant     (bank_p0_grant[4*bank +: 4]),
                 .p1_grant     (bank_p1_grant[2*bank +: 2]),
-                .park_row     (park_row),
-                .park_data    (park_data),
+                .park_load    (park_load),
+                .new_bank     (new_bank),
                 .new_row      (new_row),
                 .new_data     (new_data),
                 .p0_ret_valid (),
@@ -548,12 +629,6 @@ module fifo_reset_miter (
     input  [31:0] acq_data,
     input         acq_trig,
 
-    // PACKER CONFIGURATION
-    input         cfg_run,
-    input         cfg_single,
-    input  [2:0]  cfg_seg_log2,
-    input  [11:0] cfg_post,
-
     // AXI4-LITE
     input  [11:0] axi_awaddr,
     input         axi_awvalid,
@@ -624,8 +699,9 @@ module fifo_reset_miter (
     wire         frozen_ev_seg_closed, mutant_ev_seg_closed;
     wire         frozen_ev_seq_done,   mutant_ev_seq_done;
     wire [41:0]  frozen_axi_outputs,   mutant_axi_outputs;
-    wire [121:0] frozen_core_commands, mutant_core_commands;
+    wire [206:0] frozen_core_commands, mutant_core_commands;
     wire [15:0]  frozen_read_grants,   mutant_read_grants;
+    wire         frozen_park_load,     mutant_park_load;
     wire [5:0]   frozen_lookup_grants, mutant_lookup_grants;
 
     fifo_reset_form #(.MUTANT(0)) frozen (
@@ -657,6 +733,7 @@ module fifo_reset_miter (
         .axi_outputs   (frozen_axi_outputs),
         .core_commands (frozen_core_commands),
         .read_grants   (frozen_read_grants),
+        .park_load     (frozen_park_load),
         .lookup_grants (frozen_lookup_grants)
     );
 
@@ -689,6 +766,7 @@ module fifo_reset_miter (
         .axi_outputs   (mutant_axi_outputs),
         .core_commands (mutant_core_commands),
         .read_grants   (mutant_read_grants),
+        .park_load     (mutant_park_load),
         .lookup_grants (mutant_lookup_grants)
     );
 
@@ -705,9 +783,12 @@ module fifo_reset_miter (
     wire [63:0]   frozen_packer_data,    mutant_packer_data;
     wire [271:0]  frozen_regfile,        mutant_regfile;
     wire [12:0]   frozen_regfile_gates,  mutant_regfile_gates;
+    wire [158:0]  frozen_copies,         mutant_copies;
+    wire [12:0]   frozen_copy_gates,     mutant_copy_gates;
     wire          frozen_park_valid,     mutant_park_valid;
     wire [13:0]   frozen_scheduler,      mutant_scheduler;
-    wire [31:0]   frozen_park_word,      mutant_park_word;
+    wire [327:0]  frozen_bank_park,      mutant_bank_park;
+    wire [7:0]    frozen_bank_park_gates, mutant_bank_park_gates;
     wire [1111:0] frozen_banks,          mutant_banks;
     wire [50:0]   frozen_index,          mutant_index;
     wire [31:0]   frozen_index_wdata,    mutant_index_wdata;
@@ -752,9 +833,12 @@ module fifo_reset_miter (
             m_same_packer_data: assume (frozen_packer_data == mutant_packer_data);
             m_same_regfile: assume (frozen_regfile == mutant_regfile);
             m_same_regfile_gates: assume (frozen_regfile_gates == mutant_regfile_gates);
+            m_same_copies: assume (frozen_copies == mutant_copies);
+            m_same_copy_gates: assume (frozen_copy_gates == mutant_copy_gates);
             m_same_park_valid: assume (frozen_park_valid == mutant_park_valid);
             m_same_scheduler: assume (frozen_scheduler == mutant_scheduler);
-            m_same_park_word: assume (frozen_park_word == mutant_park_word);
+            m_same_bank_park: assume (frozen_bank_park == mutant_bank_park);
+            m_same_bank_park_gates: assume (frozen_bank_park_gates == mutant_bank_park_gates);
             m_same_banks: assume (frozen_banks == mutant_banks);
             m_same_index: assume (frozen_index == mutant_index);
             m_same_index_wdata: assume (frozen_index_wdata == mutant_index_wdata);
@@ -787,6 +871,7 @@ module fifo_reset_miter (
         a_axi_outputs: assert (frozen_axi_outputs == mutant_axi_outputs);
         a_core_commands: assert (frozen_core_commands == mutant_core_commands);
         a_read_grants: assert (frozen_read_grants == mutant_read_grants);
+        a_park_load: assert (frozen_park_load == mutant_park_load);
         a_lookup_grants: assert (frozen_lookup_grants == mutant_lookup_grants);
         a_bank_pins: assert (frozen_bank_pins == mutant_bank_pins);
         a_index_pins: assert (frozen_index_pins == mutant_index_pins);
@@ -795,9 +880,10 @@ module fifo_reset_miter (
 
     // EXCEPTIONS
     // The mutant pops only while requests are blocked, and its packer loads its two data registers without a reset
-    // at the clearing edge. They differ in the cleared cycle, in which neither form offers a write. The park buffer
-    // and the index request take them at the next edge and hold them through the settled cycle, with the park buffer
-    // empty and the index macro's write enable inactive.
+    // at the clearing edge. They differ in the cleared cycle, in which neither form offers a write. The index request
+    // takes them at the next edge and holds them through the settled cycle, with the index macro's write enable
+    // inactive. No bank loads its parked write in the cleared cycle, because park_load needs a write, so the banks'
+    // park registers never differ.
     always @* begin
         a_pop: assert (blocking || frozen_pop == mutant_pop);
         a_wr_data: assert (cleared || frozen_wr_data == mutant_wr_data);
@@ -809,7 +895,6 @@ module fifo_reset_miter (
             a_cleared_no_index: assert (!frozen_idx_req && !mutant_idx_req);
         end
         if (settled) begin
-            a_settled_park_empty: assert (!frozen_park_valid && !mutant_park_valid);
             a_settled_no_index_write: assert (frozen_index_web && mutant_index_web);
         end
     end
@@ -825,9 +910,12 @@ module fifo_reset_miter (
         a_packer_data_state: assert (cleared || frozen_packer_data == mutant_packer_data);
         a_regfile_state: assert (frozen_regfile == mutant_regfile);
         a_regfile_gates: assert (frozen_regfile_gates == mutant_regfile_gates);
+        a_copies_state: assert (frozen_copies == mutant_copies);
+        a_copy_gates: assert (frozen_copy_gates == mutant_copy_gates);
         a_park_valid_state: assert (frozen_park_valid == mutant_park_valid);
         a_scheduler_state: assert (frozen_scheduler == mutant_scheduler);
-        a_park_word_state: assert (settled || frozen_park_word == mutant_park_word);
+        a_bank_park_state: assert (frozen_bank_park == mutant_bank_park);
+        a_bank_park_gates: assert (frozen_bank_park_gates == mutant_bank_park_gates);
         a_bank_state: assert (frozen_banks == mutant_banks);
         a_index_state: assert (frozen_index == mutant_index);
         a_index_wdata_state: assert (settled || frozen_index_wdata == mutant_index_wdata);
@@ -845,8 +933,12 @@ module fifo_reset_miter (
         c_packer_gates: cover (frozen_packer_gates != mutant_packer_gates);
         c_wr_data: cover (frozen_wr_data != mutant_wr_data);
         c_idx_wdata: cover (frozen_idx_wdata != mutant_idx_wdata);
-        c_park_word: cover (frozen_park_word != mutant_park_word);
         c_index_din: cover (frozen_index_din != mutant_index_din);
+    end
+
+    // A bank loads a parked write, so the bank park taps are seen to change
+    always @(posedge core_clk) begin
+        c_park_load: cover (frozen_park_load && frozen_bank_park != $past(frozen_bank_park));
     end
 `endif
 

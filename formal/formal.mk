@@ -9,7 +9,7 @@ FORMAL_JOBS ?= 2
 
 .PHONY: formal formal-scheduler formal-replay
 
-formal: formal-scheduler formal-replay formal-fifo
+formal: formal-scheduler formal-replay formal-fifo formal-copies formal-copies-fault formal-request formal-request-fault
 
 # MUTATED MODULE
 # $(call formal_mutant,NUMBER,INSTANCE,MODULE,DIR) applies NUMBER.patch to a copy of rtl/ in DIR/rtl and writes the
@@ -79,3 +79,71 @@ formal-replay:
 formal-fifo:
 	$(call formal_mutant,31,u_packer,hre_write_packer_mutant,$(FORMAL_DIR)/fifo_reset/mutant31)
 	$(call formal_run,fifo_reset,$(FORMAL_DIR)/fifo_reset/mutant31)
+
+# NAMED TASKS
+# $(call formal_tasks,NAME,TASKS) runs the listed tasks of formal/NAME.sby in $(FORMAL_DIR)/NAME and passes only when
+# each of them ends in PASS.
+define formal_tasks
+	mkdir -p $(FORMAL_DIR)/$(1)
+	cd $(FORMAL_DIR)/$(1) && start=$$(date +%s); \
+	PROJECT_DIR=$(PROJECT_DIR) $(SBY) -f -j $(FORMAL_JOBS) --prefix run $(PROJECT_DIR)/formal/$(1).sby $(2) \
+	    > sby.log 2>&1; status=$$?; \
+	grep -E "summary: +(engine|successful|reached|failed|counterexample)|DONE" sby.log; \
+	echo "formal: $(1) took $$(( $$(date +%s) - start )) s, sby exit $$status"; \
+	test $$status -eq 0 || exit 1; \
+	for task in $(2); do \
+	    read verdict rest < run_$$task/status || exit 1; \
+	    test "$$verdict" = PASS || { echo "formal: $(1) task $$task ended $$verdict"; exit 1; }; \
+	done
+endef
+
+# BAD INPUT
+# $(call formal_fault,NAME,TASK,INPUT_DIR,ASSERTIONS) runs TASK of formal/NAME.sby in $(FORMAL_DIR)/NAME_TASK on the
+# files in INPUT_DIR. It passes only when the task ends in FAIL with a trace and one of the failed assertions matches
+# the pattern ASSERTIONS, so an error, a time-out or a pass all fail the target.
+define formal_fault
+	mkdir -p $(FORMAL_DIR)/$(1)_$(2)
+	cd $(FORMAL_DIR)/$(1)_$(2) && start=$$(date +%s); \
+	PROJECT_DIR=$(PROJECT_DIR) FORMAL_MUTANT=$(3) $(SBY) -f -j $(FORMAL_JOBS) --prefix run \
+	    $(PROJECT_DIR)/formal/$(1).sby $(2) > sby.log 2>&1; status=$$?; \
+	grep -E "summary: +(engine|failed|counterexample)|DONE" sby.log; \
+	echo "formal: $(1) task $(2) took $$(( $$(date +%s) - start )) s, sby exit $$status"; \
+	read verdict rest < run_$(2)/status || exit 1; \
+	test "$$verdict" = FAIL || { echo "formal: $(1) task $(2) ended $$verdict on the bad input, which must fail"; exit 1; }; \
+	test -s run_$(2)/engine_0/trace.vcd || { echo "formal: $(1) task $(2) left no counterexample trace"; exit 1; }; \
+	grep -Eq "summary: +failed assertion $(1)\.($(4)) at " sby.log \
+	    || { echo "formal: $(1) task $(2) failed, but on none of $(4)"; exit 1; }; \
+	echo "formal: $(1) task $(2) fails on the bad input, as it must"
+endef
+
+# CONFIGURATION COPIES
+# The register file and the five copies inside the block with every other unit cut away, and a stream copy that
+# never loads step[11:8] as the bad input
+.PHONY: formal-copies formal-copies-fault
+
+formal-copies:
+	$(call formal_tasks,config_copy,proof writes)
+
+formal-copies-fault:
+	mkdir -p $(FORMAL_DIR)/config_copy_fault/input
+	sed '/step\[11:8\] <= cfg_data\[11:8\];/d' $(PROJECT_DIR)/rtl/hre_stream_config.v \
+	    > $(FORMAL_DIR)/config_copy_fault/input/hre_stream_config.v
+	! cmp -s $(PROJECT_DIR)/rtl/hre_stream_config.v $(FORMAL_DIR)/config_copy_fault/input/hre_stream_config.v \
+	    || { echo "formal: no step[11:8] load found in rtl/hre_stream_config.v"; exit 1; }
+	$(call formal_fault,config_copy,fault,$(FORMAL_DIR)/config_copy_fault/input,a_main|a_zoom|a_columns_main|a_columns_zoom)
+
+# REQUEST PATH
+# Miter of the release 1.3 and current schedulers with their eight banks, and a bank whose park copy loads for the
+# next bank's writes as the bad input. formal/release_1_3.sh writes the release 1.3 modules.
+.PHONY: formal-request formal-request-fault
+
+formal-request:
+	$(call formal_tasks,request_path,proof reach)
+
+formal-request-fault:
+	mkdir -p $(FORMAL_DIR)/request_path_fault/input
+	sed 's/(new_bank == BANK)/(new_bank == BANK + 1)/' $(PROJECT_DIR)/rtl/hre_bank_ram.v \
+	    > $(FORMAL_DIR)/request_path_fault/input/hre_bank_ram.v
+	! cmp -s $(PROJECT_DIR)/rtl/hre_bank_ram.v $(FORMAL_DIR)/request_path_fault/input/hre_bank_ram.v \
+	    || { echo "formal: no park gate enable found in rtl/hre_bank_ram.v"; exit 1; }
+	$(call formal_fault,request_path,fault,$(FORMAL_DIR)/request_path_fault/input,a_pins)

@@ -49,8 +49,8 @@ module scheduler_bound (
     wire [1:0]  zoom_seq;
     wire [31:0] p0_grant;
     wire [15:0] p1_grant;
-    wire [8:0]  park_row;
-    wire [31:0] park_data;
+    wire        park_load;
+    wire [2:0]  new_bank;
     wire [8:0]  new_row;
     wire [31:0] new_data;
     wire [1:0]  lost_grant;
@@ -91,8 +91,8 @@ module scheduler_bound (
         .zoom_seq       (zoom_seq),
         .p0_grant       (p0_grant),
         .p1_grant       (p1_grant),
-        .park_row       (park_row),
-        .park_data      (park_data),
+        .park_load      (park_load),
+        .new_bank       (new_bank),
         .new_row        (new_row),
         .new_data       (new_data),
         .lost_grant     (lost_grant),
@@ -120,7 +120,7 @@ module scheduler_bound (
     wire [2:0] main_bank1 = main_rd1_addr[2:0];
     wire [2:0] zoom_bank0 = zoom_rd0_addr[2:0];
     wire [2:0] zoom_bank1 = zoom_rd1_addr[2:0];
-    wire [2:0] new_bank = wr_addr[2:0];
+    wire [2:0] write_bank = wr_addr[2:0];
 
     wire main_offered = block_n & main_rd0_valid;
     wire zoom_offered = block_n & zoom_rd0_valid;
@@ -128,7 +128,7 @@ module scheduler_bound (
     wire zoom_waiting = zoom_offered & ~zoom_gnt0;
 
     // The parked and the new write both stand on zoom's bank
-    wire zoom_bank_writes = p0_grant[4*zoom_bank0+2] & wr_valid & (new_bank == zoom_bank0);
+    wire zoom_bank_writes = p0_grant[4*zoom_bank0+2] & wr_valid & (write_bank == zoom_bank0);
 
     reg [3:0] main_ports;
     reg [3:0] zoom_ports;
@@ -173,8 +173,8 @@ module scheduler_bound (
 `ifdef PACKER_ORDER
         // Packer writes in a row go up one bank or to the next segment's base in bank 0, which never closes its segment
         if (past_valid && $past(wr_valid) && wr_valid) begin
-            packer_bank_order: assume (new_bank == $past(new_bank) + 3'd1 || new_bank == 3'd0);
-            packer_one_base: assume (!(new_bank == 3'd0 && $past(new_bank) == 3'd0 && $past(wr_valid, 2) && $past(new_bank, 2) == 3'd0));
+            packer_bank_order: assume (write_bank == $past(write_bank) + 3'd1 || write_bank == 3'd0);
+            packer_one_base: assume (!(write_bank == 3'd0 && $past(write_bank) == 3'd0 && $past(wr_valid, 2) && $past(write_bank, 2) == 3'd0));
         end
 `endif
     end
@@ -210,7 +210,7 @@ module scheduler_bound (
                                                    & ~(main_gnt1 & (main_bank1 == port_bank));
             port1_zoom_stray[port_bank] = port1[1] & ~(zoom_gnt0 & ~zoom_rd0_lost & (zoom_bank0 == port_bank))
                                                    & ~(zoom_gnt1 & (zoom_bank1 == port_bank));
-            new_write_stray[port_bank] = port0[3] & ~(block_n & wr_valid & (new_bank == port_bank));
+            new_write_stray[port_bank] = port0[3] & ~(block_n & wr_valid & (write_bank == port_bank));
         end
     end
 
@@ -224,10 +224,30 @@ module scheduler_bound (
         end
     end
 
-    // A write displaced from port 0 drains on port 0 in the next cycle
+    // PARKED WRITES
+    // The bank named by new_bank loads new_row and new_data under park_load and writes them under its parked-write
+    // grant in the next cycle. Any other parked-write grant would write that bank's stale copy.
+    wire       displaced = block_n & wr_valid & ~p0_grant[4*write_bank+3];
+    wire [7:0] parked_grants;
+
+    genvar grant_bank;
+    generate
+        for (grant_bank = 0; grant_bank < 8; grant_bank = grant_bank + 1) begin : g_parked
+            assign parked_grants[grant_bank] = p0_grant[4*grant_bank+2];
+        end
+    endgenerate
+
     always @(posedge clk) begin
-        if (checking && past_valid && block_n && $past(checking && block_n && wr_valid && !p0_grant[4*new_bank+3])) begin
-            write_drained: assert (p0_grant[4*$past(new_bank)+2] && park_row == $past(wr_addr[11:3]) && park_data == $past(wr_data));
+        if (checking) begin
+            park_load_displaced: assert (park_load == displaced);
+        end
+        if (checking && past_valid && block_n && $past(checking && displaced)) begin
+            write_drained: assert (p0_grant[4*$past(write_bank)+2] && $past(park_load) && $past(new_bank) == $past(write_bank)
+                                   && $past(new_row) == $past(wr_addr[11:3]) && $past(new_data) == $past(wr_data));
+        end
+        if (checking && past_valid) begin
+            parked_write_origin: assert (parked_grants == 8'd0 || (block_n && $past(displaced)
+                                                                  && parked_grants == 8'd1 << $past(write_bank)));
         end
     end
 
@@ -285,7 +305,7 @@ module scheduler_bound (
             main_wait_seen: cover ($past(checking && main_waiting) && main_gnt0);
             zoom_wait_seen: cover ($past(checking && zoom_waiting) && zoom_gnt0);
             zoom_wait_twice: cover ($past(checking && zoom_waiting) && zoom_waiting);
-            write_parked_seen: cover ($past(checking && wr_valid && !p0_grant[4*new_bank+3]) && block_n);
+            write_parked_seen: cover ($past(checking && wr_valid && !p0_grant[4*write_bank+3]) && block_n);
             lost_seen: cover (lost_grant == 2'b11);
         end
     end
