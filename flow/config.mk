@@ -53,7 +53,13 @@ export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 # PLACEMENT
-export PLACE_DENSITY ?= 0.50
+# The plan holds every region to 60% of cell density, and at 45% utilization of the free core the placer needs that
+# room in the spine and the band; at 0.50 it spread the spine's logic into the channels and margins.
+export PLACE_DENSITY ?= 0.60
+# Timing-driven placement only weights nets and leaves the netlist alone. Buffers that it inserted before the cells
+# had spread were put where there was room, in the margins 700 um from their loads, and their wires overflowed the
+# channels (31,964 tracks at 3.777 mm2 against 5,876 without them).
+export GPL_KEEP_OVERFLOW = 0
 # Ports are buffered by the hook ahead of global placement, which puts each buffer into its logic's region
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_pre.tcl

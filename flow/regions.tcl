@@ -59,6 +59,20 @@ foreach inst [$block getInsts] {
         dict lappend mouths mouth${strip}_$column $inst
     }
 }
+# Each bank's copy of a parked write feeds only its port-0 selection, so it joins that port's mouth
+set parked 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_bank([0-7])\.(park_|u_park_gate)} [$inst getName] -> bank]} {
+        set column [expr {$bank % 2 ? "east" : "west"}]
+        dict lappend mouths mouth[expr {$bank / 2}]_$column $inst
+        dict set taken [$inst getName] 1
+        incr parked
+    }
+}
+if {$parked < 8 * 41} {
+    error "regions: only $parked cells of the banks' parked writes found"
+}
+puts "regions: $parked cells of the banks' parked writes join the mouths of their port-0 strips"
 set selection 0
 foreach inst [$block getInsts] {
     set found [port_of [$inst getName]]
@@ -227,13 +241,26 @@ proc unit_region {name boxes patterns} {
 
 set halo $::plan(macro_halo)
 lassign [plan_keepout] keepout_lx keepout_ly keepout_ux keepout_uy
-# The band starts above the top strip, and takes the spine's north end beside bank row 3 as well, above the mouth of
-# strip 3. The last return stage of each column takes port 1 of row 3 and stands in the band with the return path.
+# The band starts above the top strip. The last return stage of each column takes port 1 of row 3 and stands in the
+# band with the return path. Up to release 1.3 the band also took the spine's north end beside bank row 3; at a
+# spine of 150 um that put 20,000 um2 of the column path into the spine, and the replay controllers take it instead.
 set band_low [expr {[plan_north_band_bottom] + $::plan(top_strip)}]
-set row3_bottom [lindex [dict get $places bank6] 1]
 unit_region band_units [list \
     [list $side_ux $band_low $keepout_lx $core_uy] \
     [list $index_ux $side_uy $side_ux $core_uy] \
-    [list $keepout_lx $band_low $core_ux $keepout_ly] \
-    [list [expr {$spine_lx + $halo}] [expr {$row3_bottom + $::plan(mouth_reach)}] [expr {$spine_ux - $halo}] $band_low]] \
-    {u_columns.* u_return.* u_return_west4.* u_return_east4.*}
+    [list $keepout_lx $band_low $core_ux $keepout_ly]] \
+    {u_columns.* u_return.* u_return_west4.* u_return_east4.* u_columns_main_config.* u_columns_zoom_config.*}
+
+# REPLAY REGION
+# The replay controllers and their configuration copies are held to the spine's north half, from the mouth of strip
+# 2 to the band, clear of the mouths of strip 3, beside the index and the column path that they talk to. The clock
+# tree is then built for their final places: on the 3.777 mm2 outline they spread along the spine's middle, and their
+# registers came 0.25 to 0.44 ns late on routed wires. A region lower in the spine crowded it between bank row 1 and
+# strip 2 (1,420 nets against 1,200 tracks after the tree), and one that overlapped a mouth region broke placement.
+lassign [lindex $strips 2] strip2_low strip2_high
+lassign [lindex $strips 3] strip3_low strip3_high
+set reach $::plan(mouth_reach)
+unit_region replay_units [list \
+    [list [expr {$spine_lx + $halo}] [expr {$strip2_high + $reach}] [expr {$spine_ux - $halo}] [expr {$strip3_low - $reach}]] \
+    [list [expr {$spine_lx + $halo}] [expr {$strip3_high + $reach}] [expr {$spine_ux - $halo}] $band_low]] \
+    {u_replay_main.* u_replay_zoom.* u_main_config.* u_zoom_config.*}
