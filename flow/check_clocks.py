@@ -12,6 +12,10 @@ CLOCKS = ["core_clk", "axi_clk", "acq_clk"]
 CORNERS = ["slow", "fast"]
 SKEW_LIMIT = 0.5
 INSERTION_MATCH = 0.2
+# The configuration copies run on axi_clk beside the core_clk registers that they feed, so the two trees' arrivals
+# there are a local skew, held to the core's own limit
+COPIES = ["u_record_config", "u_main_config", "u_zoom_config", "u_columns_main_config", "u_columns_zoom_config"]
+COPY_SKEW_LIMIT = 0.5
 
 
 def fail(message):
@@ -40,16 +44,18 @@ def main():
     here = os.path.dirname(os.path.abspath(__file__))
     parser = argparse.ArgumentParser(description="Clock skew and insertion delay of the final layout")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--spef", required=True)
+    parser.add_argument("--slow-spef", required=True, help="the sign-off's extraction at the slow corner")
+    parser.add_argument("--fast-spef", required=True, help="the sign-off's extraction at the fast corner")
     parser.add_argument("--report", required=True)
     parser.add_argument("--reuse", action="store_true", help="judge an existing report without a new timing session")
     arguments = parser.parse_args()
 
     if not arguments.reuse:
-        for path in (arguments.def_file, arguments.spef):
+        for path in (arguments.def_file, arguments.slow_spef, arguments.fast_spef):
             if not os.path.isfile(path):
                 fail(f"no input {path}")
-        environment = dict(os.environ, DEF_FILE=arguments.def_file, SPEF_FILE=arguments.spef,
+        environment = dict(os.environ, DEF_FILE=arguments.def_file, SLOW_SPEF_FILE=arguments.slow_spef,
+                           FAST_SPEF_FILE=arguments.fast_spef,
                            REPORT_FILE=arguments.report, SDC_FILE=os.path.join(here, "..", "constraints", "pune_hre.sdc"))
         for name in ("MACRO_LEFS", "SLOW_LIB_FILES", "FAST_LIB_FILES", "FLOW_HOME"):
             if not environment.get(name):
@@ -99,6 +105,18 @@ def main():
             print(f"{'PASS' if passed else 'FAIL'} SRAM {macro} {corner}: clock pins {own[1]:.3f} to {own[3]:.3f} ns, "
                   f"{registers[0]} registers at its pins {registers[1]:.3f} to {registers[3]:.3f} ns, mean against mean "
                   f"{difference:+.3f} ns (limit {INSERTION_MATCH} ns)")
+        for copy in COPIES:
+            launch = rows.get((f"copy:{copy}", corner))
+            capture = rows.get((f"load:{copy}", corner))
+            pairs = rows.get((f"pair:{copy}", corner))
+            if launch is None or capture is None or pairs is None:
+                fail(f"{copy} has no axi_clk register, no core_clk load or no pair at the {corner} corner")
+            worst = max(abs(pairs[1]), abs(pairs[3]))
+            passed = worst <= COPY_SKEW_LIMIT
+            misses += not passed
+            print(f"{'PASS' if passed else 'FAIL'} copy {copy} {corner}: axi_clk at {launch[0]} registers {launch[1]:.3f} "
+                  f"to {launch[3]:.3f} ns, core_clk at {capture[0]} loads {capture[1]:.3f} to {capture[3]:.3f} ns, "
+                  f"load less copy over {pairs[0]} pairs {pairs[1]:+.3f} to {pairs[3]:+.3f} ns (limit {COPY_SKEW_LIMIT} ns)")
     print(f"check_clocks: {misses} misses")
     sys.exit(1 if misses else 0)
 

@@ -71,6 +71,145 @@ if {[llength $added]} {
 puts [format "cts_post: %d clock buffers ahead of the axi_clk tree, core minus axi latency %.3f ns at the slow corner" \
     [llength $added] [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]]
 
+# COPY LEAVES
+# The configuration copies run on axi_clk beside the core_clk registers that they feed, in the spine's middle, where
+# core_clk arrives later than its mean. Their clock pins are moved behind clock buffers until axi_clk there comes
+# within half a buffer of the core_clk arrival at their loads, so that the two trees meet there without hold buffers.
+proc clock_pin_latency {pin clock} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+        return {}
+    }
+    expr {($early + $late) / 2 * 1e-9}
+}
+
+# Clock pins of a copy on the axi_clk tree: its clock gates and the registers that no gate feeds
+proc copy_clock_pins {copy} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match "$copy.*" [$inst getName]] || !([string match *sdlclkp* $master] || [regexp {__s?e?df} $master])} {
+            continue
+        }
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        set gated 0
+        foreach driver [[$pin getNet] getITerms] {
+            if {[$driver isOutputSignal] && [string match *sdlclkp* [[[$driver getInst] getMaster] getName]]} {
+                set gated 1
+            }
+        }
+        if {!$gated} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc copy_load_mean {copy} {
+    set total 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match "$copy.*" [$inst getName]] || ![regexp {__s?e?df} [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach sink [get_fanout -from [get_pins [$inst getName]/[[$iterm getMTerm] getName]] -endpoints_only] {
+                set load [get_cells -of_objects $sink]
+                set clock_pin [get_pins -quiet [get_full_name $load]/CLK]
+                if {![llength $clock_pin] || [string match "$copy.*" [get_full_name $load]]} {
+                    continue
+                }
+                set latency [clock_pin_latency $clock_pin core_clk]
+                if {$latency ne ""} {
+                    set total [expr {$total + $latency}]
+                    incr count
+                }
+            }
+        }
+    }
+    if {!$count} {
+        error "cts_post: no core_clk load of $copy"
+    }
+    expr {$total / $count}
+}
+
+proc copy_launch {copy} {
+    set total 0.0
+    set pins [copy_clock_pins $copy]
+    if {![llength $pins]} {
+        error "cts_post: no clock pin of $copy on a clock net"
+    }
+    foreach pin $pins {
+        set latency [clock_pin_latency [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] axi_clk]
+        if {$latency eq ""} {
+            error "cts_post: no axi_clk arrival at [[$pin getInst] getName]"
+        }
+        set total [expr {$total + $latency}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+# Each round puts one clock buffer on each leaf net that feeds the copy, in front of the copy's pins alone. A round
+# that leaves the copy further from the target than before is taken back.
+set copy_buffers 0
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach copy {u_record_config u_main_config u_zoom_config u_columns_main_config u_columns_zoom_config} {
+    set target [copy_load_mean $copy]
+    set launch [copy_launch $copy]
+    puts [format "cts_post: %s axi_clk %.3f ns, core_clk at its loads %.3f ns at the slow corner, before" $copy \
+        [expr {$launch * 1e9}] [expr {$target * 1e9}]]
+    for {set round 0} {$round < 6 && $target - $launch > 0.1e-9} {incr round} {
+        set by_net [dict create]
+        foreach pin [copy_clock_pins $copy] {
+            dict lappend by_net [[$pin getNet] getName] $pin
+        }
+        set added {}
+        dict for {net net_pins} $by_net {
+            set x 0.0
+            set y 0.0
+            set names {}
+            foreach pin $net_pins {
+                lassign [[$pin getInst] getLocation] px py
+                set x [expr {$x + double($px) / $unit}]
+                set y [expr {$y + double($py) / $unit}]
+                lappend names "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+            }
+            set count [llength $net_pins]
+            set name ${copy}_clock_delay_${round}_[llength $added]
+            insert_buffer -net $net -load_pins [get_pins $names] -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+                -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name $name -net_name $name
+            lappend added $name
+        }
+        estimate_parasitics -placement
+        set next [copy_launch $copy]
+        puts [format "cts_post: %s round %d, %d buffers, axi_clk %.3f ns" $copy $round [llength $added] [expr {$next * 1e9}]]
+        if {$next - $target > $target - $launch} {
+            set names [lmap cell [get_cells -quiet ${copy}_clock_delay_${round}_*] {get_full_name $cell}]
+            if {![llength $names]} {
+                error "cts_post: the buffers of round $round of $copy are not found"
+            }
+            remove_buffers {*}$names
+            estimate_parasitics -placement
+            set launch [copy_launch $copy]
+            puts [format "cts_post: %s round %d taken back, axi_clk %.3f ns" $copy $round [expr {$launch * 1e9}]]
+            break
+        }
+        set launch $next
+        incr copy_buffers [llength $added]
+    }
+    puts [format "cts_post: %s axi_clk %.3f ns, core_clk at its loads %.3f ns at the slow corner, after" $copy \
+        [expr {$launch * 1e9}] [expr {$target * 1e9}]]
+}
+puts "cts_post: $copy_buffers clock buffers ahead of the configuration copies"
+
 # The port budgets are read again against the balanced trees
 read_sdc $::env(PUNE_HRE_SDC)
 set_propagated_clock [all_clocks]

@@ -18,3 +18,10 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 puts "cts_pre: $released registers released from the strip regions"
+
+# CLOCK WIRE MODEL
+# The tree is balanced on estimates from the sign-off's own extraction rules at the slow corner. With the platform's
+# layer values the estimate of the 3.777 mm2 layout put the replay controllers' registers at the mean, and its
+# extraction put them 0.25 to 0.44 ns late; its clock wires came to 1.87 ohm and 0.193 fF a micron against the 0.157
+# ohm of the met3 value that the platform estimates clock wires with.
+set_extraction_rules_file -flow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre

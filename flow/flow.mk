@@ -122,7 +122,8 @@ signoff:
 	python3 flow/check_cells.py --netlist $(FLOW_RESULTS)/6_final.v --dont-use $(DONT_USE_LIST) || status=1; \
 	python3 flow/check_layout.py --def $(FLOW_RESULTS)/6_final_layout.def || status=1; \
 	MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
-	    python3 flow/check_clocks.py --def $(FINAL_DEF) --spef $(FLOW_RESULTS)/6_final.spef \
+	    python3 flow/check_clocks.py --def $(FINAL_DEF) --slow-spef build/signoff/full/parasitics/ss_100C_1v60.spef \
+	    --fast-spef build/signoff/full/parasitics/ff_n40C_1v95.spef \
 	    --report $(CHECK_DIR)/clock_latency.txt || status=1; \
 	if [ -f tools/checks.mk ]; then \
 	    $(MAKE) --no-print-directory -C $(PROJECT_DIR) scan-shift || status=1; \
