@@ -9,7 +9,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Setup keeps 0.35 ns in hand for the sign-off's extraction: on the 3.777 mm2 outline the repair ended at +0.068 ns
 # and the sign-off read -0.240 ns on the return chain's path from bank 0 to the column path (run s777), 0.47 ns later
 # at the launch clock, 0.36 ns at the capture clock and 0.13 ns in the data; 50 ps had been enough on the larger die.
-set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -exact]
+# The rules are the kit's slow-corner set, which the sign-off's extraction uses at ss. With the platform's rules a
+# detoured net of 1,741 um read 0.194 pF and 1,660 ohm here and 0.238 pF and 2,297 ohm in the sign-off, and seven
+# pins that the repair had left under 0.6 ns came to 0.76 to 0.89 ns (trial t21).
+set extraction [list -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre -exact]
 set route_args [list -droute_end_iter 64 -or_seed 1]
 # Case analysis holds test_mode constant, and repair sees no slew on a constant net, though the sign-off measures it:
 # the test_mode net to every SRAM chip select, sent round a channel, reached 0.864 ns at ss. Lifting the case for the
