@@ -80,7 +80,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Sign-off allows 150 ps on clock pins at the typical corner, so the tree aims at 190 ps at the slow one (at 200 ps
 # two register file pins reached 150.2 ps). Its default skew bound is a tenth of the period, which left 0.97 ns
 # between core registers at the slow corner.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 0.19 -max_skew 0.4
+# The trunks (the upper half of the levels) get a non-default rule with wider spacing, which reserves tracks for
+# them in the spine.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 0.19 -max_skew 0.4 -apply_ndr half
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 
