@@ -4,8 +4,8 @@ Pune-HRE design review
 The plan was read against the requirements by reviewers who had no part in it, and each fault below was shown with a
 concrete case before the plan was changed. The first table holds the review of the architecture plan. The second holds
 a later review of the plan, whose cases led to the record and reset rules of the current specification. The protocol
-models add two more, a further table holds the review of the floorplan, and the last the review of release 1.1's
-request and return buses, grid and outline. The last column names the test or run that covers each finding, and
+models add two more, a further table holds the review of the floorplan, another the review of release 1.1's
+request and return buses, grid and outline, and the last the review of release 2.0's narrower spine. The last column names the test or run that covers each finding, and
 the run records say where it stands.
 
 Architecture plan
@@ -336,3 +336,57 @@ sections of the plan, with the macro and technology views and the ss Liberty, an
      - low
      - The plan lists port 1's pin edges and the seven nets a bank that run through the margin.
      - Sign-off electrical with ``[[timing.macro_pin]]``.
+
+Release 2.0: a narrower spine
+-----------------------------
+
+Release 2.0 keeps a parked write at its bank and copies the configuration beside its users, so that fewer nets cross
+the spine. A reviewer who had no part in the change read the requirements and the whole plan with the new section.
+The per-bank park held: consecutive ring addresses fall on different banks, a bank's copy drains and refills on one
+edge as the scheduler's register did, and it is used only under the scheduler's valid bit, which core_rst_n clears.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R38
+     - Copies on core_clk, loaded by the write strobe, also load on the core edge in the middle of the axi_clk cycle,
+       with data from AXI ports that arrive 12.5 ns into it (12.1 ns required before any decode or the 2.7 mm of
+       wire). A registered bus would make a copy change one core cycle before the register file's.
+     - high
+     - The copies are axi_clk registers, reset from the register file's synchroniser, in scan chain 1, loaded on the
+       register file's edge. The bus is an ordinary single-cycle axi_clk path.
+     - Sign-off setup and hold in func and shift at every corner; the locked bench's replay checks after
+       configuration writes.
+   * - R39
+     - The 300 replay-controller registers that came 0.25 to 0.44 ns late in a 190 um spine are packed closer, and
+       axi_clk copies now feed core_clk registers a few tens of microns away, so the skew between the two trees there
+       is a local hold figure.
+     - high
+     - The replay controllers and their copies stand in a fixed region before the tree, the tree is balanced on the
+       sign-off's extraction rules, the trunks keep the tree builder's non-default rule, and the axi_clk leaves at the
+       copies are delayed to the core_clk arrival at their loads.
+     - The own clock check on the sign-off's extraction: core_clk skew (0.5 ns) and axi_clk at each copy against
+       core_clk at its loads (0.5 ns); sign-off hold.
+   * - R40
+     - A field that the register file changes by itself (a self-clearing start, an arm bit cleared by the core) would
+       read back one value while its user acts on another, and a mutant of the register file's own register would then
+       change only the read-back.
+     - medium
+     - Only fields whose sole writer is an AXI write are copied. START, EVENTS and the counters' clear commands keep
+       their wires.
+     - RTL assertion that every copy equals the register file's register; ``formal/config_copy.sby`` with its failing
+       copy; the mutant rerun.
+   * - R41
+     - With the park registers and about 120 copies the cells come to about 0.43 mm2, 46.3% of the free core at
+       3.66 mm2, and the park strobe and bank select add 4 nets at the cut (327, not 323).
+     - low
+     - The outline is sized for 45% from the placed netlist's cell area, and hold buffers and tree cells are watched
+       from the first trial.
+     - The layout check's utilization and the sign-off's die area on every trial and on the release run.
+

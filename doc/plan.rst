@@ -275,9 +275,10 @@ the packer, the index port, the scheduler, the banks with a lap number for each 
 resampler input once a cycle, on two banks and a ring of two segments of two words (and of one segment of four).
 A message that a unit does not expect is an error. It checks that a read and a write of one address are never granted
 together, that a read that is not lost returns the word of its own lap, and that every window completes. The pipeline
-model holds the window tables, skip flags, park buffer, request buses, request, macro and capture stages, return
-chain, reorder buffer and input register of two banks, and checks port ownership, order, the lag bound, the six-cycle
-bound, the park depth and deadlock.
+model holds the window tables, skip flags, the scheduler's park state with each bank's copy of a parked write,
+request buses, request, macro and capture stages, return chain, reorder buffer and input register of two banks, and
+checks port ownership, order, the lag bound, the six-cycle bound, the park depth and deadlock. The message model keeps
+one park buffer, since where the parked word is held does not change a message.
 
 Both found a fault in the first form of these rules, and the rules above include the fixes:
 
@@ -294,7 +295,16 @@ from the buses through its own grant bits alone. The model stops with an error w
 
 - a stream is granted twice in one cycle,
 - a port has two grant bits, or a grant bit for an empty bus,
-- a port takes a request other than the read or write that the scheduler granted it (bank, stream and tag).
+- a port takes a request other than the read or write that the scheduler granted it (bank, stream and tag),
+- a bank writes a copy of a parked write that it was not loaded with, or another bank's parked write,
+- a parked write is not written in the cycle after it was parked, or a park grant writes another write than the
+  parked one.
+
+Two invariants hold the per-bank park to the scheduler's state: a bank's copy is loaded only at the parked write's
+bank, and the scheduler's valid bit implies that bank's copy. The model stands for a write by its bank and whether it
+is a segment's first word, not by its row and data, and leaves out block_n, core_rst_n in mid-traffic and the copy's
+clock gate. The reset rule rests on the RTL and the bench's reset runs instead, and the equality of every macro pin
+with the central park of release 1.3 on ``formal/request_path.sby``.
 
 On the return side each bank ANDs its two capture registers with their stream hit and ORs them into the word from the
 bank before it, in bank order. Two words of one stream in one cycle are an error, counted at the chain ends and the
@@ -343,8 +353,8 @@ The scheduler drives one set of buses past all eight bank slices, and each slice
    * - Bus
      - Nets
      - Read by
-   * - Parked write (row and word)
-     - 41
+   * - Park strobe and the new write's bank
+     - 4
      - port 0 of every bank
    * - New write (row and word)
      - 41
@@ -359,9 +369,18 @@ The scheduler drives one set of buses past all eight bank slices, and each slice
      - 6 for each bank, 48
      - that bank
 
-These are 152 nets, against 206 when every slice received all four candidate reads with their selects. A stream
-takes at most one grant a cycle, so the scheduler puts the granted read, oldest or second, on the stream's bus.
-Writes are always whole words, so there is no mask.
+These are 115 nets, against 152 when the scheduler held the parked write and drove it past every slice, and 206 when
+every slice received all four candidate reads with their selects. A stream takes at most one grant a cycle, so the
+scheduler puts the granted read, oldest or second, on the stream's bus. Writes are always whole words, so there is no
+mask.
+
+A displaced write is kept at its bank. When the scheduler parks the new write, it raises the park strobe, and the
+slice that the bank select names loads the new write's row and word into its own copy through a clock gate. In the
+next cycle the parked-write grant bit makes the slice's port 0 take that copy, which is the choice between the new
+write and the parked one that the grant bits already make. The scheduler keeps only the parked write's valid bit and
+its ring address, which it needs for the port-0 order and the same-address rule. A copy is read only under the grant
+bit, which follows the valid bit that core_rst_n clears, so a reset in mid-traffic loses the parked write as the
+specification says, and the copy itself needs no reset.
 
 On the return side the words are combined along each bank column in the order of its pin rows. Port 0's data pins
 lie on a bank's south edge and port 1's on its north edge, so each channel holds the port-1 capture registers of the
@@ -473,7 +492,7 @@ Clocks
    * - axi_clk
      - 25 ns
      - port, core_clk divided by 2 outside the block, rising edges aligned
-     - the register file
+     - the register file and the configuration copies
    * - acq_clk
      - 13.0208 ns
      - port, asynchronous
@@ -487,8 +506,18 @@ of clock buffers after the axi_clk port brings its mean register latency to core
 clock pins hang on the register tree. The tree aims at 0.2 ns of slew at the slow corner, since the sign-off allows
 150 ps on clock pins at the typical one. The chain stops with axi_clk about 0.1 ns early, for the latency that
 repair and routing add to its tree. After global routing, each core_clk leaf more than 0.15 ns ahead of the
-registers' mean gets a copy of its driver in front of its registers (``runs/clock_skew.rst``). We hold the routed
-trees to these figures at both corners:
+registers' mean gets a copy of its driver in front of its registers (``runs/clock_skew.rst``).
+
+The tree is built while the kit's slow-corner extraction rules set the wire estimates, which are the sign-off's
+rules at ss. The 3.777 mm2 layout's clock wires came to 1.87 ohm and 0.193 fF a micron in its extraction, against the
+0.157 ohm of the met3 value that the platform estimates clock wires with, and the tree builder had balanced the
+crowded middle of the spine on the lighter figure. The trunks, the upper half of the tree's levels, get the tree
+builder's non-default rule (default width, two to three times the spacing), which reserves the tracks beside them
+(55 of 1,160 clock nets in trial t21); the global router drops it only on a net that cannot route with it.
+The replay controllers and the configuration copies have fixed regions before the tree is built. After the axi_clk
+port buffers, each copy's clock pins are moved behind a clock buffer while they stand more than 0.1 ns ahead of the
+core_clk arrival at the registers that the copy feeds, and a buffer that overshoots by more is taken back. We hold
+the routed trees to these figures at both corners, on the sign-off's extraction of each corner:
 
 .. list-table::
    :header-rows: 1
@@ -501,6 +530,8 @@ trees to these figures at both corners:
      - within 0.2 ns
    * - Mean latency of each SRAM's clock pins against the registers at its pins
      - within 0.2 ns
+   * - axi_clk at each configuration copy's registers against core_clk at each register that it feeds
+     - within 0.5 ns
 
 acq_clk is asynchronous to the others. The crossings are the FIFO's Gray pointers and its drop count (each a
 two-stage synchroniser), the FIFO's storage (read under the synchronised write pointer) and the reset synchronisers.
@@ -509,6 +540,44 @@ Each crossing is bounded by a maximum delay of one core period with the hold che
 Events from the core domain are held until the register file has taken them, so a one-cycle event can never fall
 between two axi_clk edges. Commands from the register file to the core are toggles, which the core compares with its
 own copy.
+
+Configuration copies
+~~~~~~~~~~~~~~~~~~~~
+
+The register file keeps every configuration register and answers every AXI read from it. Its write decode also
+drives a register write bus of 37 nets: the write (a write of one of words 0 to 15 that is accepted), the word number
+(4), the byte strobes (4) and data bits 27 to 0. Copies of the fields that only an AXI write changes stand beside
+their users and load from the bus on the same axi_clk edge, under the same strobes and with the same reset value as
+the register file's own registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Fields
+     - Beside
+   * - ``u_record_config``
+     - CTRL (run, single), SEG_CONFIG (segment size, post-trigger count)
+     - the write packer
+   * - ``u_main_config``, ``u_zoom_config``
+     - the stream's segment, offset, columns and step
+     - the stream's replay controller
+   * - ``u_columns_main_config``, ``u_columns_zoom_config``
+     - the stream's columns and step
+     - the resampler control
+
+The copies are axi_clk registers, reset by the register file's synchroniser and stitched into scan chain 1. Each user
+therefore sees the values that it saw from the register file, in the same cycles. The bus starts at the AXI input
+ports and ends at a copy's clock gate or register, an ordinary axi_clk path with 12.5 ns after the input budget, and
+needs no exception. A core_clk copy would be timed against the core edge in the middle of the axi_clk cycle or load a
+cycle early, so none is used. START stays a toggle on its own wire, and EVENTS, IRQ_ENABLE and the counters' clear
+commands stay in the register file. An RTL assertion compares every copy with the register file's register between
+axi_clk edges, and ``formal/config_copy.sby`` proves that they are equal after every edge from the first reset on.
+
+Neither the copies nor the per-bank park is visible at the ports. Release 2.0 leaves the interface description as it
+was: every port, register, latency and order is unchanged, and so is the reference model, which models the ports
+alone. ``formal/request_path.sby`` proves that every SRAM pin is driven as in release 1.3 in every cycle after a
+reset.
 
 Resets
 ------
@@ -567,10 +636,10 @@ Floorplan
 
 The specification asks for a rectangle of about 1.5:1 at 45% utilization of the area left by the macros, their halos
 and the keep-out, which for this block is a die of at most 3.7 mm2. The banks form two columns of four round a
-central spine, and the index stands at the north-west corner. At 3.7 mm2 the spine and the channels overflowed
-global routing by 23,000 tracks and more in every run of release 1.1 (``runs/floorplan_outline.rst``) and by 44,000
-and more in the three attempts of release 1.2 (``runs/outline_release_1_2.rst``), so the outline is the least one
-that has passed every check, with the sizes below. The macros alone take 2.47 mm2.
+central spine, and the index stands at the north-west corner. The macros alone take 2.47 mm2. Up to release 1.3 the
+outline was 3.830 mm2, since every layout at 3.7 mm2 overflowed global routing (``runs/floorplan_outline.rst``,
+``runs/outline_release_1_2.rst``). Release 2.0 takes nets off the spine in the RTL and reaches 3.696 mm2 with the
+sizes below (``runs/release_2_0.rst``).
 
 .. list-table:: Regions, south to north
    :header-rows: 1
@@ -579,15 +648,15 @@ that has passed every check, with the sizes below. The macros alone take 2.47 mm
      - Height (um)
      - Holds
    * - South strip
-     - 47
+     - 49.85
      - port-0 registers of bank row 0, the acquisition bus from the west edge, AXI and scan pin access
    * - Four bank rows and three channels
-     - 4 x 416.54 plus 3 x 52 (59.56 after alignment)
+     - 4 x 416.54 plus 3 x 45.76
      - port-1 registers of the row below and port-0 registers of the row above
    * - North band
-     - 448
-     - index macro with its registers, port-1 registers of row 3, resamplers, resampler control, coefficient table,
-       return path, last return stages, raster formatter
+     - 428.79
+     - index macro with its registers, port-1 registers of row 3, resamplers, resampler control and its
+       configuration copies, coefficient table, return path, last return stages, raster formatter
 
 .. list-table:: Columns, west to east
    :header-rows: 1
@@ -596,25 +665,26 @@ that has passed every check, with the sizes below. The macros alone take 2.47 mm
      - Width (um)
      - Holds
    * - West margin
-     - 16
+     - 18.1
      - port-1 address wires round the west banks, west grid straps
    * - West bank column (banks 0, 2, 4, 6, mirrored)
      - 683.1
      -
    * - Spine
-     - 205
-     - return stages and port selection at each strip's mouth, scheduler, replay controllers, index port, write
-       packer, FIFO, register file, request buses and return chains
+     - 183.54
+     - return stages, port selection and parked-write copies at each strip's mouth, scheduler, replay controllers
+       and their configuration copies (north half), index port, write packer, FIFO, register file, request buses,
+       return chains and the register write bus
    * - East bank column (banks 1, 3, 5, 7)
      - 683.1
      -
    * - East margin
-     - 16
+     - 14.1
      - port-1 address wires round the east banks, east grid straps
 
 With the die edge of 10.88 um and the alignment of the macro edges to the routing grid, these give a core of
-1,611.84 by 2,322.88 um (aspect 1.44) and a die of 1,633.60 by 2,344.64 um, 3.830 mm2. The free core is 1.089 mm2,
-so the routed cells fill about 38% of it.
+1,581.94 by 2,282.08 um (aspect 1.44) and a die of 1,604.16 by 2,303.84 um, 3.696 mm2. The free core is 0.962 mm2,
+and the routed cells fill about 46% of it.
 
 - The west column is mirrored, so that both columns' port-0 address edges face the spine. Of port 1's pins, dout1,
   addr1[1:0] and clk1 lie on the bank's north edge, addr1[6:2] and csb1 on its outer edge, and addr1[8:7] on its
@@ -628,9 +698,13 @@ so the routed cells fill about 38% of it.
   the spine, reaching 30 um beyond the strip. The request buses and the chains then stay in the spine, and a
   channel's mouth carries only the selected requests and the captured words. The last stage of each column, which
   takes port 1 of row 3, stands in the band with the return path.
-- The column path and the return path are held to the north band east of the index and to the spine's north end
-  beside bank row 3. The index's registers are held to the rows below the index and to a column 40 um wide beside its
-  address edge. The other units follow their nets into the spine.
+- The column path, its configuration copies and the return path are held to the north band east of the index. The
+  replay controllers and their copies are held to the spine's north half, from the mouth of strip 2 to the band,
+  clear of the mouths of strip 3, which fixes their places before the clock tree is built. The index's registers are
+  held to the rows below the index and to a column 40 um wide beside its address edge. The other units follow their
+  nets into the spine.
+- Global placement aims at the 60% region density and weights nets by timing without inserting buffers. The repair
+  after placement buffers from the final places.
 - Each port's buffer joins the region of the logic that it serves, and repair buffers join the region they stand
   in before legalisation.
 - The acquisition pins stand on the west edge of the south strip and 100 um up beside bank 0, the raster pins on
@@ -680,38 +754,47 @@ Sizes from the net counts
 
 The macros block met1 to met3 and 97.8% of met4, so every signal runs in the spine, the channels, the margins and
 the band. North-south, met2 and met4 give 1.52 and 0.98 tracks per um after the global router's reserve (30% and
-10%). At the goal's spine of 180 um (170 um of rows, less two strap pairs) that is about 425 tracks. Counted at the
-cut just south of the scheduler, the spine carries:
+10%). Counted from the RTL at the cut just south of the scheduler, the spine carries:
 
 .. list-table::
    :header-rows: 1
 
    * - Nets across the cut
-     - Count
-   * - Request buses to bank rows 0 and 1 (writes 82, reads 22, grants 20)
-     - 124
+     - Release 1.3
+     - Release 2.0
+   * - Request buses to bank rows 0 and 1 (new write 41, parked write, reads 22, grants 20)
+     - 124 (parked write 41)
+     - 87 (park strobe and bank select 4)
    * - Both return chains
+     - 140
      - 140
    * - Configuration from the register file
      - about 120
+     - 37 (the register write bus)
    * - AXI window to the index port
+     - 40
      - 40
    * - Clocks, resets and scan chains
      - about 15
+     - about 15
    * - Total
      - about 439
+     - about 319
 
-North of the scheduler the request buses and the index port's 74 nets to the index give about 473. The spine's own
-units add their wires on top. East-west, a channel of 45 um gives about 134 tracks after the reserve and the rails,
-against about 128 nets at a mouth (the selected requests of two ports, about 58, and two captured words with tags,
-70).
+North of the scheduler release 1.3 carried about 473 with the index port's nets, and release 2.0 carries about 353.
+The placed netlist counts more, since a unit's own nets cross where it stands astride the cut. ``make place-report``
+counts every net with pins on both sides of each cut within the spine's width (``placed_spine.txt``): 669 south and
+633 north of the scheduler in trial t21, with 137,695 um2 of cells in the spine, 40.2% of it (the replay controllers
+42,000, FIFO 17,300, packer 14,000, register file 12,800, port selection and parked-write copies 14,400, and cells
+without a unit's name, repair and port buffers among them, 25,400 um2).
 
-Both counts lie at or above the capacity at 3.7 mm2, and the runs confirmed it. The spine of 205 um and the
-channels of 52 um come from the runs (``runs/floorplan_outline.rst``): overflow fell by about a third for each
-0.1 mm2 of die. A spine of 190 um with margins of 14 um and channels of 48 um (3.777 mm2) routed and passed the
-sign-off, but its core_clk registers lay 0.630 ns apart, over the 0.5 ns that the clock section holds, so releases 1.1
-and 1.2 keep 3.830 mm2. The three attempts at 3.7 mm2 of release 1.2 (``runs/outline_release_1_2.rst``) overflowed two
-to six times as much as the 3.777 mm2 outline.
+The counts bound the spine from below, and the cells bound it too. At 150 um the spine held 55% of its area in cells,
+and placement pushed them into the channels and margins or, at 60% density, the global route after the tree
+overflowed by 10,607 to 17,307 tracks between bank row 1 and strip 2, where 1,408 to 1,420 nets met about 1,200 tracks
+(``runs/release_2_0.rst``). The channels, at their count of about 128 nets at a mouth, and the band, at the index
+macro's height and the strips beside it, give up 41 um of height instead: channels of 45 um and a band of 428 um leave
+room for a spine of 180 um (183.54 after alignment) at 3.696 mm2. The utilization of 45% then comes from the cells of
+release 2.0 and the tree (0.440 mm2 routed in trial t21, 45.8% of 0.962 mm2).
 
 Judging an outline
 ~~~~~~~~~~~~~~~~~~
@@ -737,5 +820,7 @@ RTL freeze
 The RTL was first frozen at commit 624a149, and release 1.0 froze it at commit b22945d after the reset fixes of the
 clock gates and the assertions. Release 1.1 changes the request and return paths for the outline
 (``runs/floorplan_topologies.rst`` gives the reason), and the layout is rebuilt through the whole flow rather than
-by an ECO. The RTL of release 1.1 is frozen at commit 5ed8f2e; a later change to it is made as an ECO on the frozen
-layout. Coverage runs in CI from the freeze on.
+by an ECO. The RTL of release 1.1 is frozen at commit 5ed8f2e. Release 2.0 changes the RTL again for the outline
+(the parked write kept at its bank and the configuration copies, ``runs/outline_release_1_2.rst`` gives the reason),
+rebuilds the layout through the whole flow, and freezes the RTL at commit 51b060c; a later change to it is made as an
+ECO on the frozen layout. The outline of 3.696 mm2 is fixed with that freeze. Coverage runs in CI from the freeze on.

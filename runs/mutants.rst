@@ -179,6 +179,41 @@ Weaknesses that stay:
   the next new write both stand on its bank. The design plan now states it (Bank scheduling and the read pipeline);
   no read waits longer, and the pipeline's six-cycle bound counts from the grant.
 
+Release 2.0: the draw on the new RTL
+------------------------------------
+
+Release 2.0 changes the scheduler, the bank slices and the register file and adds the configuration copies, so the
+sign-off draws its mutants afresh (``make function`` on commit 51b060c, the bench locked as release 1.3 left it). It
+caught 28 of 30 mutants over all modules (93.3%, bar 85%) and 19 of 20 in control logic (95%, bar 70%); its proof
+replaced 2 and 2 as equivalent. Coverage was 99.4% of lines (1,020 of 1,026) and 98.5% of branches (455 of 462).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Reason it survives
+   * - 22
+     - ``block_n & main_rd0_valid`` inverted in the scheduler's ``main_read1``
+     - Main's second read is only ever granted while its oldest read is blocked, which needs ``main_read0`` and so
+       makes the inverted term 0. The mutant never grants main's second read, which is release 1.3's mutant 19 by
+       another change. Its case (the second-read sweep of ``test=races``) passes without the RTL's assertions, as the
+       sign-off runs them, because rule 4 is a freedom (the interface description, Raster port), and
+       ``scheduler_bound.sby`` task ``mutant19`` shows the bounds hold without the second read
+   * - 30
+     - ``u_replay_main.multiply_count`` never reset
+     - Release 1.3's mutant 27 in the new numbering. ``multiply_reset_case`` of ``test=resets`` passes on its copy
+       (``make mutant-copies``), and ``replay_reset.sby`` proves every output equal after a minimum-length reset
+   * - 111
+     - ``slot0_lost`` inverted in ``slot1_lost | slot0_lost`` of the zoom controller's ``rd1_lost``
+     - as in release 1.3: the second read's lost flag is free in ``scheduler_bound.sby``, and the copy run survives
+
+No new survivor touches the park copies or the configuration copies. Mutants 5 and 17 changed the copies' word
+decode and data and were caught by ``test=case +case=basic``. Since the bench is locked for this release, a new
+survivor would stay listed with its reason; none needed that. ``make mutant-copies`` on commit 4fdc131 gave the
+expected outcome for every copy: frozen RTL 0 of 11 runs fail, mutant 19 caught with the RTL's assertions and
+surviving without, mutants 27, 31 and 111 surviving.
+
 Resets from random register values
 ----------------------------------
 
