@@ -55,7 +55,7 @@ foreach item $controlled {
     lassign $item pin level
     set_case_analysis $level [get_pins $pin]
 }
-repair_routed_timing -rounds 4 -setup_margin 0.35 -hold_margin 0.05 -all_gains -extract_args $extraction \
+repair_routed_timing -rounds 6 -setup_margin 0.35 -hold_margin 0.05 -all_gains -extract_args $extraction \
     -route_args $route_args -design_args [list -slew_margin 20 -cap_margin 20]
 foreach item $controlled {
     lassign $item pin level
