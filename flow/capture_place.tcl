@@ -10,6 +10,8 @@ set block [ord::get_db_block]
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 set halo [expr {round($::plan(macro_halo) * $unit)}]
 set row [expr {round($::plan(site_y) * $unit)}]
+# The pins of an edge stand about a register's width apart, so alternate pins take the first and second row, or
+# legalisation pushed a run of the index's registers 120 um along its edge (trial t28), past the pin's load limit.
 set moved 0
 set joined 0
 set pins 0
@@ -18,21 +20,25 @@ foreach macro [$block getInsts] {
         continue
     }
     set outline [$macro getBBox]
+    set douts {}
     foreach iterm [$macro getITerms] {
-        if {![string match dout* [[$iterm getMTerm] getName]]} {
-            continue
+        if {[string match dout* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            set box [$iterm getBBox]
+            lappend douts [list [expr {([$box xMin] + [$box xMax]) / 2}] $iterm]
         }
+    }
+    set order 0
+    foreach item [lsort -integer -index 0 $douts] {
+        lassign $item x iterm
         set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            continue
-        }
         incr pins
         set box [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set step [expr {($order % 2) * $row}]
+        incr order
         if {[$box yMax] - [$outline yMin] < [$outline yMax] - [$box yMin]} {
-            set y [expr {[$outline yMin] - $halo - $row}]
+            set y [expr {[$outline yMin] - $halo - $row - $step}]
         } else {
-            set y [expr {[$outline yMax] + $halo}]
+            set y [expr {[$outline yMax] + $halo + $step}]
         }
         foreach sink [$net getITerms] {
             set inst [$sink getInst]

@@ -349,10 +349,19 @@ def check_floorplan(design, masters, settings, report):
     least_width = 2 * (banks[0][2] - banks[0][0]) + spine + 2 * PLAN["side_margin"]
     least_height = south + 4 * (banks[0][3] - banks[0][1]) + sum(channels) + PLAN["north_band"]
     at_least = (core[2] - core[0]) - least_width < 12.0 and (core[3] - core[1]) - least_height < 12.0
-    passed = PLAN["utilization"] - 0.03 <= utilization <= PLAN["utilization"] + 0.03
+    # The tree, hold buffers and the repairs after placement add about five points (trial t21: 40.6% placed, 45.8%
+    # routed), so a placed layout is held to the band's top alone, which later cells can only push it further over,
+    # and the routed layout to the whole band.
+    routed = any(net["layers"] for net in design["nets"].values())
+    if routed:
+        passed = PLAN["utilization"] - 0.03 <= utilization <= PLAN["utilization"] + 0.03
+        bound = f"band {100 * (PLAN['utilization'] - 0.03):.0f} to {100 * (PLAN['utilization'] + 0.03):.0f}%, routed"
+    else:
+        passed = utilization <= PLAN["utilization"] + 0.03
+        bound = f"at most {100 * (PLAN['utilization'] + 0.03):.0f}% while placed, the band's bottom is judged on the routed layout"
     report.check("utilization", passed,
-                 f"{100 * utilization:.1f}% of {(core_area - blocked) / 1e6:.3f} mm2 free, cells {cell_area / 1e6:.3f} mm2, "
-                 f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um" +
+                 f"{100 * utilization:.1f}% of {(core_area - blocked) / 1e6:.3f} mm2 free ({bound}), "
+                 f"cells {cell_area / 1e6:.3f} mm2, core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um" +
                  (" (the least core of the macro plan)" if at_least else ""))
     aspect = (core[3] - core[1]) / (core[2] - core[0])
     report.check("aspect", 1.4 <= aspect <= 1.6, f"{aspect:.3f}")

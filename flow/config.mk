@@ -81,8 +81,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # two register file pins reached 150.2 ps). Its default skew bound is a tenth of the period, which left 0.97 ns
 # between core registers at the slow corner.
 # The trunks (the upper half of the levels) get a non-default rule with wider spacing, which reserves tracks for
-# them in the spine.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 0.19 -max_skew 0.4 -apply_ndr half
+# them in the spine. A leaf spans at most 100 um: axi_clk has few sinks in the spine, and one leaf took the copies'
+# gates over 650 um of it, routed 3,476 um and gave them 1.28 ns of slew and 0.83 ns of port skew (trial t25).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 0.19 -max_skew 0.4 -apply_ndr half \
+    -sink_clustering_max_diameter 100
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 

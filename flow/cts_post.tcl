@@ -216,6 +216,24 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_tree_latency
 
+# PORT NETS
+# Every port keeps its buffer to the end: repair took out a buffer after acq_valid's port buffer and hung its loads
+# on the port net itself (trial t25). The nets between the ports and their buffers are held from here on, in the
+# database, through routing and the routed repair. Clock ports are left to the tree.
+set port_nets {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in {core_clk axi_clk acq_clk}} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $port]
+    if {[llength $net]} {
+        lappend port_nets $net
+    }
+}
+set_dont_touch $port_nets
+puts "cts_post: [llength $port_nets] port nets held from repair"
+
 # SETUP, THEN HOLD
 # Hold repair runs alone, so that the buffers that it adds can be listed for the hold-buffer check
 repair_timing_helper -setup

@@ -6,9 +6,9 @@ set ::plan(die_edge) 10.88
 set ::plan(macro_halo) 5.0
 set ::plan(side_margin) 14.0
 set ::plan(spine) 180.0
-set ::plan(south_strip) 47.0
+set ::plan(south_strip) 40.0
 set ::plan(channel) 45.0
-set ::plan(north_band) 428.0
+set ::plan(north_band) 435.0
 # Depth of the strip above the top bank row that holds its port-1 registers
 set ::plan(top_strip) 15.0
 # Column beside the index's address edge that holds the rest of its registers
