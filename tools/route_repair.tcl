@@ -55,6 +55,9 @@ foreach item $controlled {
     lassign $item pin level
     set_case_analysis $level [get_pins $pin]
 }
+# The repair aims under 0.55 ns on its own extraction, since a detoured net of 1,623 um that it left under its aim
+# read 0.774 ns in the sign-off (trial t31). The SDC's limit is set again after it.
+set_max_transition 0.55 [current_design]
 repair_routed_timing -rounds 6 -setup_margin 0.35 -hold_margin 0.05 -all_gains -extract_args $extraction \
     -route_args $route_args -design_args [list -slew_margin 20 -cap_margin 20]
 foreach item $controlled {
@@ -64,6 +67,7 @@ foreach item $controlled {
     }
 }
 set_case_analysis 0 [get_ports test_mode]
+set_max_transition 0.75 [current_design]
 extract_parasitics {*}$extraction
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
