@@ -648,13 +648,13 @@ sizes below (``runs/release_2_0.rst``).
      - Height (um)
      - Holds
    * - South strip
-     - 49.85
+     - 42.95
      - port-0 registers of bank row 0, the acquisition bus from the west edge, AXI and scan pin access
    * - Four bank rows and three channels
      - 4 x 416.54 plus 3 x 45.76
      - port-1 registers of the row below and port-0 registers of the row above
    * - North band
-     - 428.79
+     - 435.69
      - index macro with its registers, port-1 registers of row 3, resamplers, resampler control and its
        configuration copies, coefficient table, return path, last return stages, raster formatter
 
@@ -665,7 +665,7 @@ sizes below (``runs/release_2_0.rst``).
      - Width (um)
      - Holds
    * - West margin
-     - 18.1
+     - 17.94
      - port-1 address wires round the west banks, west grid straps
    * - West bank column (banks 0, 2, 4, 6, mirrored)
      - 683.1
@@ -679,12 +679,12 @@ sizes below (``runs/release_2_0.rst``).
      - 683.1
      -
    * - East margin
-     - 14.1
+     - 14.26
      - port-1 address wires round the east banks, east grid straps
 
 With the die edge of 10.88 um and the alignment of the macro edges to the routing grid, these give a core of
 1,581.94 by 2,282.08 um (aspect 1.44) and a die of 1,604.16 by 2,303.84 um, 3.696 mm2. The free core is 0.962 mm2,
-and the routed cells fill about 46% of it.
+and the routed cells fill about 45% of it.
 
 - The west column is mirrored, so that both columns' port-0 address edges face the spine. Of port 1's pins, dout1,
   addr1[1:0] and clk1 lie on the bank's north edge, addr1[6:2] and csb1 on its outer edge, and addr1[8:7] on its
@@ -783,18 +783,20 @@ the band. North-south, met2 and met4 give 1.52 and 0.98 tracks per um after the 
 
 North of the scheduler release 1.3 carried about 473 with the index port's nets, and release 2.0 carries about 353.
 The placed netlist counts more, since a unit's own nets cross where it stands astride the cut. ``make place-report``
-counts every net with pins on both sides of each cut within the spine's width (``placed_spine.txt``): 669 south and
-633 north of the scheduler in trial t21, with 137,695 um2 of cells in the spine, 40.2% of it (the replay controllers
-42,000, FIFO 17,300, packer 14,000, register file 12,800, port selection and parked-write copies 14,400, and cells
-without a unit's name, repair and port buffers among them, 25,400 um2).
+counts every net with pins on both sides of each cut within the spine's width (``placed_spine.txt``): 580 south and
+623 north of the scheduler in trial t25, with 135,895 um2 of cells in the spine, 39.9% of it (the replay controllers
+41,900, FIFO 17,300, packer 14,000, register file 12,800, port selection and parked-write copies 14,300, and cells
+without a unit's name, repair and port buffers among them, 23,700 um2).
 
 The counts bound the spine from below, and the cells bound it too. At 150 um the spine held 55% of its area in cells,
 and placement pushed them into the channels and margins or, at 60% density, the global route after the tree
 overflowed by 10,607 to 17,307 tracks between bank row 1 and strip 2, where 1,408 to 1,420 nets met about 1,200 tracks
-(``runs/release_2_0.rst``). The channels, at their count of about 128 nets at a mouth, and the band, at the index
-macro's height and the strips beside it, give up 41 um of height instead: channels of 45 um and a band of 428 um leave
-room for a spine of 180 um (183.54 after alignment) at 3.696 mm2. The utilization of 45% then comes from the cells of
-release 2.0 and the tree (0.440 mm2 routed in trial t21, 45.8% of 0.962 mm2).
+(``runs/release_2_0.rst``). The height gives the width instead. The channels go to their count of about 128 nets
+at a mouth (45.76 um against 52.7), and the south strip, whose cells fill 16% of it, gives one routing cell of 6.9 um
+(42.95 um against 49.85). The band keeps nearly its height (435.69 um against 448.9): at 428.79 um its cells came to
+60.5% of it after routing (trial t21), over the 60% limit. The 41 um of height leave room for a spine of 180 um
+(183.54 after alignment) at 3.696 mm2. The utilization of 45% then comes from the cells of release 2.0 and the tree
+(0.432 mm2 routed in trial t25, 44.9% of 0.962 mm2).
 
 Judging an outline
 ~~~~~~~~~~~~~~~~~~
