@@ -220,17 +220,19 @@ report_tree_latency
 # Every port keeps its buffer to the end: repair took out a buffer after acq_valid's port buffer and hung its loads
 # on the port net itself (trial t25). The nets between the ports and their buffers are held from here on, in the
 # database, through routing and the routed repair. Clock ports are left to the tree.
-set port_nets {}
-foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {$name in {core_clk axi_clk acq_clk}} {
-        continue
+# The supply ports are left out too, or no cell added later could join the supplies.
+proc signal_port_nets {} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk axi_clk acq_clk}} {
+            continue
+        }
+        lappend names [$net getName]
     }
-    set net [get_nets -quiet -of_objects $port]
-    if {[llength $net]} {
-        lappend port_nets $net
-    }
+    get_nets $names
 }
+set port_nets [signal_port_nets]
 set_dont_touch $port_nets
 puts "cts_post: [llength $port_nets] port nets held from repair"
 
