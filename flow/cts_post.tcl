@@ -217,9 +217,10 @@ estimate_parasitics -placement
 report_tree_latency
 
 # PORT NETS
-# Every port keeps its buffer to the end: repair took out a buffer after acq_valid's port buffer and hung its loads
-# on the port net itself (trial t25). The nets between the ports and their buffers are held from here on, in the
-# database, through routing and the routed repair. Clock ports are left to the tree.
+# Every port keeps its buffer: the repair after the tree took out a buffer after acq_valid's port buffer and hung its
+# loads on the port net itself (trial t25). The nets between the signal ports and their buffers are held through
+# the repairs of this step and freed at its end, since held through routing they got no antenna diodes and no slew
+# repair (signoff-21). Clock ports are left to the tree.
 # The supply ports are left out too, or no cell added later could join the supplies.
 proc signal_port_nets {} {
     set names {}
@@ -281,6 +282,7 @@ puts [format "cts_post: hold repair added %d cells, %.1f um2" $count $area]
 
 detailed_placement
 check_placement -verbose
+unset_dont_touch $port_nets
 estimate_parasitics -placement
 report_tree_latency
 report_worst_slack -max -digits 3

@@ -67,17 +67,6 @@ puts "route_post: [llength $early] early core_clk leaves"
 # ANTENNAS
 # The SRAM views state a gate area on each input, so nets into the macros are judged too. The margin keeps
 # repaired nets clear of the limit after detailed routing.
-# The port nets, held from repair since the tree, are freed for the antenna repair alone, since their long routes
-# from the pins need diodes (34 nets broke the rule when they stayed held).
-set port_nets {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getName] ni {core_clk axi_clk acq_clk}} {
-        lappend port_nets [$net getName]
-    }
-}
-unset_dont_touch [get_nets $port_nets]
 repair_antennas -iterations 5 -ratio_margin 30
-set_dont_touch [get_nets $port_nets]
 check_placement
 check_antennas
