@@ -198,6 +198,12 @@ sign-off's extraction.
        28.56 fF
      - all pass (utilization 44.7%, band 57.1%)
 
+   * - t31
+     - the committed scripts of the release (all fixes below), whole flow on 8 threads in 10.4 minutes
+     - placement, parasitics, slack, clocks and electrical pass (setup +0.309 ns at ss, hold +0.085 ns at ff; the
+       flow's global route after the tree 3,643 tracks, detailed routing 0 violations)
+     - all pass (utilization 45.1%, band 58.4%, spine 49.1%)
+
 Causes and fixes found on the way:
 
 - The routed repair extracted with the platform's rules, which read a detoured net of 1,741 um at 0.194 pF and 1,660
@@ -212,3 +218,132 @@ Causes and fixes found on the way:
   stand about a register's width apart, and their dout nets reached 28.6 fF. Alternate pins now take the first and
   second row beside the edge.
 - The routed repair ended with three pins over its limits when its fourth round was undone. It now has six rounds.
+- In t31 a detoured net of 1,623 um, which the repair had left under its aim, read 0.774 ns in the sign-off. A slew
+  margin of 30% in place of 20% changed nothing, so the repair's own extraction put the pin well under it. The
+  repair now aims under 0.55 ns and sets the SDC's 0.75 ns again after it; the sign-off's electrical group then
+  passes.
+
+Sign-off runs
+-------------
+
+signoff-20 (clean ``make signoff`` of 176d119 in a clone, 8 threads) failed two groups and was stopped after them:
+
+.. code-block:: text
+
+    FAIL  grid         6 of 7 items passed, 32 s
+            fail pins: 317512 supply pins are on no net of their kind (global_connect ties cells that were added late): FILLER_0_0/VGND, ...
+    FAIL  antenna      0 of 1 items passed, 74 s
+            fail nets: 34 nets break an antenna rule: acq_data[2] on met4 at input192/A (ratio 937.04, at most 400.00), axi_araddr[2] on met4 at input207/A (ratio 1293.58, at most 400.00), ...
+
+Both came from holding the port nets from repair. The ports that the hook held included VDD and VSS, so no cell
+added later (fillers among them) could be joined to the supplies, and the antenna repair could put no diode on a held
+net. Fix (2e866af): only signal ports are held, and their nets are freed for the antenna repair alone. Until it was
+stopped, signoff-20 had passed design, size, structure, placement, macros, bench, equiv, parasitics, electrical,
+corners, slack, crossings and coverage; the groups that ended in ERROR were cut off by the stop.
+
+signoff-21 (2e866af, clean clone, 8 threads): the grid group passed, and so did every other group but two, among
+them clocks, gatesim, ir, lvs, power, rtl and mutants. It still failed antenna (21 port nets, ratios up to 1,662)
+and electrical (nine pins over 0.75 ns at ss, up to 1.787 ns on a diode of a port net). The port nets had stayed held
+through routing, so neither the antenna repair after detailed routing nor the routed repair could touch them. Fix
+(289d4d7): the port nets are held through the repairs after the tree only, where the port buffer had been lost, and
+freed at the end of that step.
+
+signoff-22 (289d4d7, clean clone, 8 threads) passed every group of the sign-off but the record, the first run after
+the outline changed, whose figures therefore differ from release 1.3's (die 3.696 against 3.830 mm2, cell area,
+synthesized cells, endpoints, wire length):
+
+.. code-block:: text
+
+    PASS  antenna      1 of 1 items passed, 68 s
+    PASS  grid         7 of 7 items passed, 74 s
+    PASS  electrical   19 of 19 items passed, 282 s
+    PASS  clocks       22 of 22 items passed, 370 s
+    PASS  slack        48 of 48 items passed, 372 s
+    PASS  lvs          11 of 11 items passed, 726 s
+    PASS  drc          3 of 3 items passed, 1078 s
+    PASS  goals        3 of 3 items passed, 0 s
+    FAIL  record       30 of 36 items passed, 0 s
+    SIGNOFF FAIL pune_hre (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
+
+The own checks then found one disallowed cell, antbuf76830, a sky130_fd_sc_hd__buf_12 that the antenna repair after
+detailed routing put on a port net ahead of the routed repair's hook, where the cell list is set. Fix (1c32224):
+the cell list is set in a hook ahead of detailed routing. Its clock check passed with core_clk skew 0.446 ns at ss
+and every copy within -0.123 to +0.328 ns of its loads.
+
+Release 2.0: signoff-23, record-6 and release-6
+-----------------------------------------------
+
+signoff-23 is a clean ``make signoff`` of 1c32224 in a clone (8 threads, 47.1 minutes). Every group passed but the
+record, and every own check and proof passed:
+
+.. code-block:: text
+
+    PASS  antenna      1 of 1 items passed, 74 s
+    PASS  electrical   19 of 19 items passed, 229 s
+    PASS  slack        48 of 48 items passed, 231 s
+    PASS  clocks       22 of 22 items passed, 359 s
+    PASS  ir           2 of 2 items passed, 468 s
+    PASS  lvs          11 of 11 items passed, 664 s
+    PASS  drc          3 of 3 items passed, 968 s
+    PASS  goals        3 of 3 items passed, 0 s
+    FAIL  record       30 of 36 items passed, 0 s
+    SIGNOFF FAIL pune_hre (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS hold buffers: 410 cells, 1900.6 um2 of 431615.2 um2 cell area, 0.44% (limit 8%)
+    PASS check_cells: no disallowed cell
+    PASS utilization: 44.9% of 0.962 mm2 free (band 42 to 48%, routed), cells 0.432 mm2, core 1581.94 x 2282.08 um
+    PASS skew core_clk slow: 0.446 ns (limit 0.5 ns)
+    random start: 24 of 24 seeds pass on pune_hre.v
+    random start: 24 of 24 seeds pass on 6_final.v
+    random start: 0 of 24 seeds pass on no_reset.v
+    formal: config_copy task fault fails on the bad input, as it must
+    formal: request_path task fault fails on the bad input, as it must
+
+record-6 (``make record`` on signoff-23's layout, 15.7 minutes) wrote runs/signoff.csv and gave SIGNOFF PASS, 28
+passed. release-6 (``make release``, 17.1 minutes) then ran the release bars against that record:
+
+.. code-block:: text
+
+    PASS  record       36 of 36 items passed, 0 s
+    SIGNOFF PASS pune_hre: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    check_timing_model: pune_hre_ss_100C_1v60.lib: 438 port checks compared, 22 untimed in both, model against block from -10.1 ps to +1.5 ps, 0 misses
+    check_abstract: 0 misses
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (signoff-19)
+     - Release 2.0 (signoff-23)
+   * - Die
+     - 1,633.60 x 2,344.64 um, 3.830 mm2
+     - 1,604.16 x 2,303.84 um, 3.696 mm2
+   * - Utilization
+     - 38.2%
+     - 44.9%
+   * - Setup WNS at ss, func
+     - +0.470 ns
+     - +0.380 ns
+   * - Hold WNS at ff
+     - +0.063 ns
+     - +0.085 ns
+   * - core_clk skew at ss
+     - 0.460 ns
+     - 0.446 ns
+   * - Copies against their loads at ss
+     -
+     - -0.123 to +0.327 ns
+   * - IR drop
+     - 0.304% VSS
+     - 0.436% VSS, 0.402% VDD
+   * - Hold buffers
+     - 299 cells, 0.43%
+     - 410 cells, 0.44%
+   * - Cells after synthesis
+     - 23,399
+     - 23,982
+   * - Power at tt
+     - 111.5 mW
+     - 110.2 mW
+
+Not run: a second clean ``make signoff`` of a commit that holds the new record. release-6 compared the record with
+the same layout and passed, but the make target's own run with the record in the checkout has not been made.

@@ -586,3 +586,113 @@ Runs
      - 0 (router, KLayout)
      - 0.418
      - release_1_3.rst
+   * - t11
+     - scratch tree of 51b060c's RTL, 3.777 mm2, placement without buffering
+     - placement, trial global route
+     - -0.322 (ss, placed)
+     - -0.470
+     -
+     - 5,876 (flow basis)
+     -
+     -
+     - release_2_0.rst
+   * - t19 (attempt 2)
+     - scratch tree, 3.696 mm2, spine 150 um, replay region in the spine's north half
+     - tree; the flow's global route stopped
+     - -0.275 (ss, placed)
+     - -0.442
+     -
+     - 15,245 placed; 10,607 after the tree
+     -
+     -
+     - release_2_0.rst
+   * - t21 (attempt 3)
+     - scratch tree, 3.696 mm2, spine 180, channels 45, band 428 um
+     - routed, GDS; sign-off groups
+     - +0.313 (func ss)
+     - 0
+     - +0.110 (ff)
+     - 9,658 placed; 5,869 after the tree
+     - 0 (router)
+     - 0.441
+     - release_2_0.rst
+   * - t25
+     - as t21, band 435.69 um from the south strip
+     - routed, GDS; sign-off groups (clocks and electrical fail)
+     - pass
+     - 0
+     - pass
+     - 5,632 placed
+     - 0 (router)
+     - 0.432
+     - release_2_0.rst
+   * - t28
+     - t25's placement, leaves at most 100 um, port nets held
+     - routed, GDS; sign-off groups (electrical fails)
+     - pass
+     - 0
+     - pass
+     - 5,632 placed
+     - 0 (router)
+     - 0.430
+     - release_2_0.rst
+   * - t31
+     - scripts of 9b9a705 (release 2.0's flow)
+     - routed, GDS; sign-off groups pass
+     - +0.309 (func ss)
+     - 0
+     - +0.085 (ff)
+     - 3,643 after the tree
+     - 0 (router)
+     - 0.434
+     - release_2_0.rst
+   * - signoff-20
+     - 176d119, clean clone
+     - routed, GDS; sign-off stopped after two failures (grid: fillers on no supply; antenna: 34 port nets)
+     - pass
+     - 0
+     - pass
+     -
+     -
+     -
+     - release_2_0.rst
+   * - signoff-21
+     - 2e866af, clean clone
+     - whole sign-off: SIGNOFF FAIL (antenna 21 port nets, electrical 9 pins, record)
+     - pass
+     - 0
+     - pass
+     -
+     - 0 (router, KLayout)
+     - 0.434
+     - release_2_0.rst
+   * - signoff-22
+     - 289d4d7, clean clone
+     - whole sign-off: SIGNOFF FAIL on the record alone; own cell check: one buf_12
+     - +0.325 (func ss)
+     - 0
+     - +0.085 (ff, func and shift)
+     -
+     - 0 (router, KLayout)
+     - 0.431
+     - release_2_0.rst
+   * - signoff-23
+     - 1c32224 (release 2.0), clean clone
+     - whole sign-off: SIGNOFF FAIL on the record alone (first run after the outline changed), every own check passing
+     - +0.380 (func ss)
+     - 0
+     - +0.085 (ff, func and shift)
+     -
+     - 0 (router, KLayout)
+     - 0.432
+     - release_2_0.rst
+   * - record-6, release-6
+     - signoff-23's layout, clone at 1c32224
+     - record run (SIGNOFF PASS, 28 passed); release bars against the record: SIGNOFF PASS, 29 passed; hand-off checks pass
+     - +0.380 (func ss)
+     - 0
+     - +0.085 (ff)
+     -
+     - 0 (router, KLayout)
+     - 0.432
+     - release_2_0.rst
