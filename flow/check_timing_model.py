@@ -16,7 +16,8 @@ import sys
 # by at most 2.2 ps on signoff-5. Outputs differed by at most 4.1 ps, where the model lumps the port's inner wire
 # into its load index. 5 ps are allowed on the optimistic side, which the parent would take as margin it does not
 # have. A pessimistic model hides no miss at the parent and only costs it margin, and up to one hold uncertainty
-# (50 ps) of that is accepted.
+# (50 ps) of that is accepted. The shift models come from the same timer, database and parasitics, and are held
+# to the same figures.
 OPTIMISTIC_NS = 0.005
 PESSIMISTIC_NS = 0.050
 

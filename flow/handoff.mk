@@ -26,7 +26,7 @@ handoff_libs = $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib $(HANDOFF_SRAM_LIBS)
 
 HANDOFF_FILES = $(HANDOFF_DIR)/gds/pune_hre.gds $(HANDOFF_DIR)/lef/pune_hre.lef \
     $(HANDOFF_DIR)/netlist/pune_hre.v $(HANDOFF_DIR)/netlist/pune_hre.pg.v \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/pune_hre_$(corner).lib \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/pune_hre_$(corner).lib $(HANDOFF_DIR)/lib/pune_hre_shift_$(corner).lib \
         $(HANDOFF_DIR)/latency/pune_hre_$(corner).txt $(HANDOFF_DIR)/spef/pune_hre_$(corner).spef \
         $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/pune_hre_$(mode)_$(corner).sdc)) \
     $(HANDOFF_DIR)/cells/cell_list.py $(HANDOFF_DIR)/cells/dont_use.txt
@@ -92,30 +92,42 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
 # TIMING MODELS
-# One session a corner, from the func constraints of that corner
+# One session a mode and corner, from that mode's constraints at that corner. The func models keep the names
+# that integration already uses, and the shift models carry the mode in both the file and the library name.
+handoff_model_name = pune_hre_$(if $(filter func,$(1)),,$(1)_)$(2)
+
 define handoff_model
-$(HANDOFF_DIR)/lib/pune_hre_$(1).lib: $(HANDOFF_DIR)/sdc/pune_hre_func_$(1).sdc $(HANDOFF_RESULTS)/6_final.odb \
-    $(HANDOFF_PARASITICS)/$(1).spef $(PROJECT_DIR)/flow/handoff_model.tcl
+$(HANDOFF_DIR)/lib/$(call handoff_model_name,$(1),$(2)).lib: $(HANDOFF_DIR)/sdc/pune_hre_$(1)_$(2).sdc \
+    $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_PARASITICS)/$(2).spef $(PROJECT_DIR)/flow/handoff_model.tcl
 	mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_WORK)
-	ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb LIB_FILES="$(call handoff_libs,$(1))" SPEF_FILE=$(HANDOFF_PARASITICS)/$(1).spef \
-	    SDC_FILE=$$< LIBRARY_NAME=pune_hre_$(1) LIBERTY_OUT=$$@ VIEW_SDC_OUT=$(HANDOFF_WORK)/model_$(1).sdc \
+	ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb LIB_FILES="$(call handoff_libs,$(2))" SPEF_FILE=$(HANDOFF_PARASITICS)/$(2).spef \
+	    SDC_FILE=$$< LIBRARY_NAME=$(call handoff_model_name,$(1),$(2)) LIBERTY_OUT=$$@ \
+	    VIEW_SDC_OUT=$(HANDOFF_WORK)/model_$(1)_$(2).sdc \
 	    $(OPENROAD_EXE) -threads 1 -no_splash -exit $(PROJECT_DIR)/flow/handoff_model.tcl \
-	    > $(HANDOFF_WORK)/model_$(1).log 2>&1 || (tail -20 $(HANDOFF_WORK)/model_$(1).log; exit 1)
+	    > $(HANDOFF_WORK)/model_$(1)_$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/model_$(1)_$(2).log; exit 1)
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_model,$(mode),$(corner)))))
 
 # OWN CHECKS OF THE VIEWS
-# Each model against the routed netlist at its corner, and the abstract against a DEF written from the final
-# database, which keeps the keep-out's routing blockages
+# Each model against the routed netlist at its corner under its own mode's constraints, and the abstract against
+# a DEF written from the final database, which keeps the keep-out's routing blockages
+HANDOFF_MODEL_CHECKS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    handoff-check-$(mode)-$(corner)))
+.PHONY: $(HANDOFF_MODEL_CHECKS)
+
+define handoff_model_check
+handoff-check-$(1)-$(2):
+	cd $(PROJECT_DIR) && python3 flow/check_timing_model.py \
+	    --liberty $(HANDOFF_DIR)/lib/$(call handoff_model_name,$(1),$(2)).lib --netlist $(HANDOFF_DIR)/netlist/pune_hre.v \
+	    --spef $(HANDOFF_DIR)/spef/pune_hre_$(2).spef --sdc $(HANDOFF_DIR)/sdc/pune_hre_$(1)_$(2).sdc \
+	    --work $(HANDOFF_WORK)/check_$(1)_$(2) --timer $(HANDOFF_STA) \
+	    --lib $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(2).lib $(addprefix --lib ,$(HANDOFF_SRAM_LIBS))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model_check,$(mode),$(corner)))))
+
 handoff-check: handoff
 	cd $(PROJECT_DIR) && status=0; \
-	for corner in $(HANDOFF_CORNERS); do \
-	    python3 flow/check_timing_model.py --liberty $(HANDOFF_DIR)/lib/pune_hre_$$corner.lib \
-	        --netlist $(HANDOFF_DIR)/netlist/pune_hre.v --spef $(HANDOFF_DIR)/spef/pune_hre_$$corner.spef \
-	        --sdc $(HANDOFF_DIR)/sdc/pune_hre_func_$$corner.sdc --work $(HANDOFF_WORK)/check_$$corner \
-	        --timer $(HANDOFF_STA) --lib $(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib \
-	        $(addprefix --lib ,$(HANDOFF_SRAM_LIBS)) || status=1; \
-	done; \
+	$(MAKE) --no-print-directory -k -j$(HANDOFF_JOBS) $(HANDOFF_MODEL_CHECKS) || status=1; \
 	python3 flow/check_abstract.py --lef $(HANDOFF_DIR)/lef/pune_hre.lef --def $(HANDOFF_RESULTS)/6_final_layout.def \
 	    || status=1; \
 	exit $$status
