@@ -19,7 +19,7 @@ SRAM_MODELS = $(PROJECT_DIR)/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
 PLACED_NETLIST = $(CHECKS_DIR)/netlists/3_place.v
 ROUTED_NETLIST = $(CHECKS_DIR)/netlists/6_final.v
 
-.PHONY: equivalence scan-shift scan-shift-routed four-state four-state-routed random-start-synth random-start-routed \
+.PHONY: equivalence scan-shift scan-shift-routed four-state four-state-routed four-state-netlist random-start-synth random-start-routed \
     random-start-fault random-start-no-reset
 
 # NETLISTS OF SAVED STAGES
@@ -79,6 +79,12 @@ four-state: $(SYNTH_NETLIST) $(FOUR_STATE_BENCH)
 
 four-state-routed: $(ROUTED_NETLIST) $(FOUR_STATE_BENCH)
 	$(call four_state,$(ROUTED_NETLIST),$(CHECKS_DIR)/four_state/routed)
+
+# Any netlist as it stands, without a rule that could remake it, for the sign-off's planted faults
+FOUR_STATE_NETLIST ?= $(SYNTH_NETLIST)
+
+four-state-netlist: $(FOUR_STATE_BENCH)
+	$(call four_state,$(abspath $(FOUR_STATE_NETLIST)),$(CHECKS_DIR)/four_state/netlist)
 
 # RANDOM START ON NETLISTS
 # The bench's reset test on the synthesized and the routed netlist from RESET_SEEDS start states. The cells keep their
