@@ -121,8 +121,11 @@ endef
 # never loads step[11:8] as the bad input
 .PHONY: formal-copies formal-copies-fault
 
+# The sign-off's planted faults run the proof alone, since the cover task then searches to its full depth
+CONFIG_COPY_TASKS ?= proof writes
+
 formal-copies:
-	$(call formal_tasks,config_copy,proof writes)
+	$(call formal_tasks,config_copy,$(CONFIG_COPY_TASKS))
 
 formal-copies-fault:
 	mkdir -p $(FORMAL_DIR)/config_copy_fault/input
@@ -137,8 +140,10 @@ formal-copies-fault:
 # next bank's writes as the bad input. formal/release_1_3.sh writes the release 1.3 modules.
 .PHONY: formal-request formal-request-fault
 
+REQUEST_PATH_TASKS ?= proof reach
+
 formal-request:
-	$(call formal_tasks,request_path,proof reach)
+	$(call formal_tasks,request_path,$(REQUEST_PATH_TASKS))
 
 formal-request-fault:
 	mkdir -p $(FORMAL_DIR)/request_path_fault/input

@@ -78,3 +78,55 @@ scheme = "other"
 from = ["core_rst_n", "acq_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronisers, and the resets are held inactive while the chains shift"
+
+# PLANTED FAULTS OF THE OWN CHECKS
+# Each own check of make signoff runs here on a copy with one bad input, as make signoff gives it its inputs
+[[fault]]
+name = "netlist_flop_without_clear"
+build = "sh tests/faults/flop_without_clear.sh"
+needs = ["build/synth/pune_hre.v"]
+command = "make -s random-start-no-reset NO_RESET_NETLIST=build/synth/pune_hre.v"
+says = "fails (exit"
+
+[[fault]]
+name = "netlist_response_without_clear"
+build = "sh tests/faults/response_without_clear.sh"
+needs = ["build/synth/pune_hre.v"]
+command = "make -s four-state-netlist FOUR_STATE_NETLIST=build/synth/pune_hre.v"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "copy_without_step_load"
+patch = "tests/faults/config_copy_step.patch"
+command = "make -s formal-copies CONFIG_COPY_TASKS=proof"
+says = "failed assertion config_copy.a_"
+
+[[fault]]
+name = "park_copy_of_next_bank"
+patch = "tests/faults/request_path_next_bank.patch"
+command = "make -s formal-request REQUEST_PATH_TASKS=proof"
+says = "failed assertion request_path.a_"
+
+[[fault]]
+name = "routed_barred_cell"
+build = "sh tests/faults/barred_cell.sh"
+needs = ["build/flow/results/sky130hd/pune_hre/base/6_final.v", "build/flow/dont_use.txt"]
+command = "python3 flow/check_cells.py --netlist build/flow/results/sky130hd/pune_hre/base/6_final.v --dont-use build/flow/dont_use.txt"
+says = "FAIL disallowed cell sky130_fd_sc_hd__buf_12"
+
+[[fault]]
+name = "bank_unmirrored"
+build = "sh tests/faults/bank_orientation.sh"
+needs = ["build/flow/results/sky130hd/pune_hre/base/6_final_layout.def"]
+command = "python3 flow/check_layout.py --def build/flow/results/sky130hd/pune_hre/base/6_final_layout.def"
+says = "FAIL bank orientation"
+
+# The chains' simulation builds for about five minutes, so this one runs with the release bars, after make signoff
+# has written the placed netlist
+[[fault]]
+name = "scan_chain_cut"
+build = "sh tests/faults/scan_chain_cut.sh"
+needs = ["build/checks/netlists/3_place.v"]
+command = "python3 checks/scan_shift.py --netlist build/checks/netlists/3_place.v --work build/checks/scan_shift/fault --threads 4"
+says = "scan_shift: FAIL"
+release = true
