@@ -277,8 +277,7 @@ A message that a unit does not expect is an error. It checks that a read and a w
 together, that a read that is not lost returns the word of its own lap, and that every window completes. The pipeline
 model holds the window tables, skip flags, the scheduler's park state with each bank's copy of a parked write,
 request buses, request, macro and capture stages, return chain, reorder buffer and input register of two banks, and
-checks port ownership, order, the lag bound, the six-cycle bound, the park depth and deadlock. The message model keeps
-one park buffer, since where the parked word is held does not change a message.
+checks port ownership, order, the lag bound, the six-cycle bound, the park depth and deadlock.
 
 Both found a fault in the first form of these rules, and the rules above include the fixes:
 
@@ -310,11 +309,77 @@ On the return side each bank ANDs its two capture registers with their stream hi
 bank before it, in bank order. Two words of one stream in one cycle are an error, counted at the chain ends and the
 lost-read line together, since the OR would merge them.
 
-The message model leaves out backpressure, rule 4 (which it does not reach at its size), single mode, look-ups from
-the AXI side and resets. The pipeline model carries no addresses or data and issues reads freely in any cycle, which
-covers every credit stall. Its two banks form one chain of two stages, not two columns of four, and it ORs the tags
-but carries no data on the chain. The count of words merged on a chain is kept by the model alone. Setting its
-``CHAINS`` constant to 2 puts the two banks in separate chains of one stage each, as banks 0 and 1 stand in the west
+The message model holds a parked write where the RTL holds it. The scheduler keeps the valid bit and the ring
+address, and each bank keeps its own copy with the word's lap number. A parked write takes two messages. The park
+strobe names the new write's bank, which loads its copy from the new-write bus, and in the next cycle the park grant
+makes that bank write its copy through port 0. Every bank writes before any bank loads, as the request register and
+the copy sample at one edge, so two writes parked in a row on bank 0 (a segment that closes at an even offset,
+followed by the next segment's base) are both written. In the ring of one segment the copies' lap numbers age with
+every other lap. The model stops with an error when:
+
+- a bank is granted its parked write but holds no copy, or holds a write of another bank,
+- a park load reaches a bank whose copy is still pending,
+- a copy is not written in the cycle after it was parked,
+- a park grant writes another address or word than the parked one.
+
+Two invariants check the park depth at the banks: at most one bank holds a copy, and a bank holds one exactly when the
+scheduler's valid bit is set. Where a copy is held is checked when it is written rather than in an invariant, so that
+each error is reached by a fault of its own. A copy keeps the whole ring address where the RTL keeps the row, so that
+a write of another bank shows.
+
+The lap rule alone does not see what a copy holds at this size. In the ring of two segments a parked write always has
+the lap of the new write beside it in its grant cycle, and in the ring of one segment no parked word is read back
+before the lost margin covers it. The model therefore keeps the parked word's lap itself, beside the scheduler's
+address, and compares the write under a park grant with both.
+
+The copies hold the facts that the central park buffer held, and the state counts are those of the central park.
+``make model`` runs both forms of the message model and eight altered copies, and passes only when both forms find no
+error and each copy stops at its own error. The figures are from ``make model`` with four threads on rumur
+2025.02.02. A failing copy stops within 3 s, after 4 to about 220,000 states, a count that varies from run to run
+with the threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Change
+     - Result
+   * - messages
+     - as written, two segments of two words
+     - 163,369 states in 2 s, no error
+   * - messages_one_segment
+     - one segment of four words
+     - 316,044 states in 5 s, no error
+   * - messages_select_off
+     - the park strobe names the bank after the new write's
+     - bank writes a parked write it was not loaded with
+   * - messages_park_bank_off
+     - the park strobe and the park grant both name the bank after the parked write's
+     - bank writes a parked write of another bank
+   * - messages_load_first
+     - a bank loads its copy before port 0 takes the copy it holds
+     - park load to a bank whose parked write is still pending
+   * - messages_grant_dropped
+     - the scheduler clears its valid bit without the park grant
+     - parked write not written in the cycle after it was parked
+   * - messages_row_from_bus
+     - port 0 takes its row from the new-write bus when the bus names its bank
+     - write under a park grant is not the write that was parked
+   * - messages_one_segment_word_from_bus
+     - one segment of four words, port 0 takes its word from the new-write bus whenever the bus carries one
+     - write under a park grant is not the write that was parked
+   * - messages_select_ignored
+     - every bank loads on the park strobe
+     - invariant at most one bank holds a parked write
+   * - messages_load_every_write
+     - a bank loads its copy on every new write to it
+     - invariant a bank holds a parked write exactly when the scheduler has one
+
+The message model leaves out backpressure, rule 4 (which it does not reach at its size), single mode, look-ups from the
+AXI side, resets and the copies' clock gate. The pipeline model carries no addresses or data and issues reads freely in
+any cycle, which covers every credit stall. Its two banks form one chain of two stages, not two columns of four, and it
+ORs the tags but carries no data on the chain. The count of words merged on a chain is kept by the model alone. Setting
+its ``CHAINS`` constant to 2 puts the two banks in separate chains of one stage each, as banks 0 and 1 stand in the west
 and east columns.
 
 The read pipeline is counted from the grant in cycle 0:

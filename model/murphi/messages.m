@@ -103,6 +103,24 @@ type
     lap: lap_t;
   end;
 
+  -- A bank's copy of a parked write. The RTL keeps only the row and word, the
+  -- model keeps the whole ring address so that a write of another bank shows.
+  park_copy_t: record
+    loaded: boolean;
+    address: address_t;
+    lap: lap_t;
+  end;
+
+  -- write messages of one cycle from the scheduler to the banks
+  write_grants_t: record
+    new_write: write_t;
+    park_load: boolean;   -- park strobe
+    park_bank: bank_t;    -- bank select, the new write's bank
+    park_grant: array [bank_t] of boolean;
+    new_grant: array [bank_t] of boolean;
+    parked: write_t;      -- the granted parked write, kept by the model only
+  end;
+
 var
   -- WRITE PACKER
   open_segment: segment_t;
@@ -116,7 +134,10 @@ var
   closing_entry: entry_t;
 
   -- SCHEDULER AND BANKS
-  park: write_t;
+  park_valid: boolean;
+  park_address: address_t;
+  park_lap: lap_t;        -- kept by the model only
+  park_copy: array [bank_t] of park_copy_t;
   request: array [bank_t] of array [port_t] of bank_request_t;
   memory: array [address_t] of word_t;
   zero_line: array [stream_t] of record valid: boolean; tag: tag_t; end;
@@ -154,6 +175,12 @@ procedure clear_request(b: bank_t; p: port_t);
 begin
   undefine request[b][p];
   request[b][p].access := NO_ACCESS;
+end;
+
+procedure clear_copy(b: bank_t);
+begin
+  undefine park_copy[b];
+  park_copy[b].loaded := false;
 end;
 
 procedure clear_stream(s: stream_t);
@@ -362,34 +389,40 @@ begin
   stream[s].fill := stream[s].fill - 1;
 end;
 
-procedure arbitrate(new_write: write_t; var granted: array [stream_t] of boolean);
+procedure arbitrate(new_write: write_t; var granted: array [stream_t] of boolean; var writes: write_grants_t);
 var
   taken: array [bank_t] of array [port_t] of boolean;
   blocked: array [stream_t] of boolean;
   b: bank_t;
-  write_address: address_t;
-  read_address: address_t;
-  write_granted: boolean;
 begin
   for x: bank_t do
     for p: port_t do
       taken[x][p] := false;
     end;
+    writes.park_grant[x] := false;
+    writes.new_grant[x] := false;
   end;
+  writes.new_write := new_write;
+  writes.park_load := false;
+  undefine writes.park_bank;
+  undefine writes.parked;
+  writes.parked.valid := false;
   for s: stream_t do
     granted[s] := false;
     blocked[s] := false;
   end;
 
   -- parked write
-  if park.valid then
-    b := bank_of(park.address);
+  if park_valid then
+    b := bank_of(park_address);
     taken[b][0] := true;
-    request[b][0].access := WRITE_ACCESS;
-    request[b][0].address := park.address;
-    request[b][0].lap := park.lap;
-    undefine park;
-    park.valid := false;
+    writes.park_grant[b] := true;
+    writes.parked.valid := true;
+    writes.parked.address := park_address;
+    writes.parked.lap := park_lap;
+    park_valid := false;
+    undefine park_address;
+    undefine park_lap;
   end;
 
   -- skipped reads
@@ -450,25 +483,97 @@ begin
     end;
   end;
 
-  -- new write
-  write_granted := false;
+  -- new write, parked at its bank when port 0 is taken
   if new_write.valid then
     b := bank_of(new_write.address);
     if !taken[b][0] then
       taken[b][0] := true;
-      request[b][0].access := WRITE_ACCESS;
-      request[b][0].address := new_write.address;
-      request[b][0].lap := new_write.lap;
-      write_granted := true;
+      writes.new_grant[b] := true;
     else
-      if park.valid then
+      if park_valid then
         error "park buffer holds two writes";
       end;
-      park := new_write;
+      park_valid := true;
+      park_address := new_write.address;
+      park_lap := new_write.lap;
+      writes.park_load := true;
+      writes.park_bank := b;
+    end;
+  end;
+end;
+
+-- BANK WRITES
+-- A bank sees its own grant bits, the new-write bus, the park strobe with its
+-- bank select and its own copy. Only the check of a park grant reads the
+-- parked write that the model keeps.
+procedure take_write(b: bank_t; writes: write_grants_t);
+begin
+  if writes.park_grant[b] then
+    if !park_copy[b].loaded then
+      error "bank writes a parked write it was not loaded with";
+    end;
+    if bank_of(park_copy[b].address) != b then
+      error "bank writes a parked write of another bank";
+    end;
+    request[b][0].access := WRITE_ACCESS;
+    request[b][0].address := park_copy[b].address;
+    request[b][0].lap := park_copy[b].lap;
+    if request[b][0].address != writes.parked.address | request[b][0].lap != writes.parked.lap then
+      error "write under a park grant is not the write that was parked";
+    end;
+    clear_copy(b);
+  end;
+  if writes.new_grant[b] then
+    request[b][0].access := WRITE_ACCESS;
+    request[b][0].address := writes.new_write.address;
+    request[b][0].lap := writes.new_write.lap;
+  end;
+end;
+
+procedure load_copy(b: bank_t; writes: write_grants_t);
+begin
+  if writes.park_load & writes.park_bank = b then
+    if park_copy[b].loaded then
+      error "park load to a bank whose parked write is still pending";
+    end;
+    park_copy[b].loaded := true;
+    park_copy[b].address := writes.new_write.address;
+    park_copy[b].lap := writes.new_write.lap;
+  end;
+end;
+
+-- Every bank writes its copy before any bank loads one, because the request
+-- register and the copy sample at one edge. The drain check reads the copies
+-- held before that edge.
+procedure bank_writes(writes: write_grants_t);
+var
+  held: array [bank_t] of boolean;
+begin
+  for b: bank_t do
+    held[b] := park_copy[b].loaded;
+  end;
+
+  for b: bank_t do
+    take_write(b, writes);
+  end;
+
+  for b: bank_t do
+    if held[b] & !writes.park_grant[b] then
+      error "parked write not written in the cycle after it was parked";
     end;
   end;
 
-  -- one address never read and written in one cycle
+  for b: bank_t do
+    load_copy(b, writes);
+  end;
+end;
+
+-- SAME-ADDRESS RULE
+procedure check_same_address();
+var
+  write_address: address_t;
+  read_address: address_t;
+begin
   for x: bank_t do
     if request[x][0].access = WRITE_ACCESS then
       write_address := request[x][0].address;
@@ -530,8 +635,13 @@ begin
   if entry_words > 0 then
     closing_entry.lap := older(closing_entry.lap);
   end;
-  if park.valid then
-    park.lap := older(park.lap);
+  if park_valid then
+    park_lap := older(park_lap);
+  end;
+  for b: bank_t do
+    if park_copy[b].loaded then
+      park_copy[b].lap := older(park_copy[b].lap);
+    end;
   end;
   for b: bank_t do
     if request[b][0].access = WRITE_ACCESS then
@@ -588,9 +698,11 @@ startstate "recording starts"
   entry_words := 0;
   undefine closing_segment;
   undefine closing_entry;
-  undefine park;
-  park.valid := false;
+  park_valid := false;
+  undefine park_address;
+  undefine park_lap;
   for b: bank_t do
+    clear_copy(b);
     clear_request(b, 0);
     clear_request(b, 1);
   end;
@@ -623,6 +735,7 @@ var
   claimed_now: count_t;
   open_now: segment_t;
   new_write: write_t;
+  writes: write_grants_t;
   closed: boolean;
   opened: boolean;
   closed_segment: segment_t;
@@ -731,8 +844,10 @@ begin
     end;
   end;
 
-  -- scheduler
-  arbitrate(new_write, granted_any);
+  -- scheduler and bank writes
+  arbitrate(new_write, granted_any, writes);
+  bank_writes(writes);
+  check_same_address();
 
   -- grant progress
   for x: stream_t do
@@ -802,3 +917,13 @@ invariant "skipped read is the oldest"
   forall s: stream_t do
     stream[s].fill = 2 -> !stream[s].window[1].skipped
   end;
+
+invariant "at most one bank holds a parked write"
+  forall b: bank_t do
+    forall c: bank_t do
+      (b != c & park_copy[b].loaded) -> !park_copy[c].loaded
+    end
+  end;
+
+invariant "a bank holds a parked write exactly when the scheduler has one"
+  park_valid = exists b: bank_t do park_copy[b].loaded end;
