@@ -9,7 +9,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(PROJECT_DIR)/build/flow -f $(FLOW_
     KLAYOUT_TECH_FILE=$(PROJECT_DIR)/build/flow/views/sky130hd.lyt
 DEF_WRITER = $(OPENROAD_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
 
-.PHONY: cells views synth floorplan place place-report picture layout-check layout layout-picture signoff power-sources record release
+.PHONY: cells views synth floorplan place place-report picture layout-check layout layout-picture signoff clock-check power-sources record release
 
 # LIBRARIES FOR OWN TIMING SESSIONS
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -121,10 +121,7 @@ signoff:
 	python3 flow/check_hold_buffers.py --def $(FINAL_DEF) || status=1; \
 	python3 flow/check_cells.py --netlist $(FLOW_RESULTS)/6_final.v --dont-use $(DONT_USE_LIST) || status=1; \
 	python3 flow/check_layout.py --def $(FLOW_RESULTS)/6_final_layout.def || status=1; \
-	MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
-	    python3 flow/check_clocks.py --def $(FINAL_DEF) --slow-spef build/signoff/full/parasitics/ss_100C_1v60.spef \
-	    --fast-spef build/signoff/full/parasitics/ff_n40C_1v95.spef \
-	    --report $(CHECK_DIR)/clock_latency.txt || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) clock-check || status=1; \
 	if [ -f tools/checks.mk ]; then \
 	    $(MAKE) --no-print-directory -C $(PROJECT_DIR) scan-shift || status=1; \
 	    $(MAKE) --no-print-directory -C $(PROJECT_DIR) four-state || status=1; \
@@ -138,6 +135,15 @@ signoff:
 	fi; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) formal || status=1; \
 	exit $$status
+
+# Clock skew, insertion delay and the copies' skew on the sign-off's extraction
+CLOCK_PARASITICS = $(PROJECT_DIR)/build/signoff/full/parasitics
+
+clock-check:
+	mkdir -p $(CHECK_DIR)
+	cd $(PROJECT_DIR) && MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+	    python3 flow/check_clocks.py --def $(FINAL_DEF) --slow-spef $(CLOCK_PARASITICS)/ss_100C_1v60.spef \
+	    --fast-spef $(CLOCK_PARASITICS)/ff_n40C_1v95.spef --report $(CHECK_DIR)/clock_latency.txt
 
 # RELEASE
 # After make signoff: the sign-off's run that writes its figures to runs/signoff.csv, then its release bars, which
