@@ -5,6 +5,16 @@
 set_propagated_clock [all_clocks]
 # The flow's routing step sets no cell list, and repair had put in three buf_12 cells that the approved list bars
 set_dont_use $::env(DONT_USE_CELLS)
+
+# CUT RESISTANCES
+# The platform's layer settings give via3 0.377 and via4 0.0058 ohm a cut, a tenth and a sixtieth of the values in
+# the kit's technology LEF, which the sign-off extracts with. On release 2.0's layout the worst twenty nets by slew
+# read 11% less resistance here than in the sign-off, two thirds of it in via3 cuts, and 2.4% less with the kit's
+# values set. They are set on the database in ohms, since set_layer_rc takes the unit of the Liberty read first.
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
 # Every net is extracted exactly, so that repair judges long nets that go round a channel by their routed wires.
 # Setup keeps 0.35 ns in hand for the sign-off's extraction: on the 3.777 mm2 outline the repair ended at +0.068 ns
 # and the sign-off read -0.240 ns on the return chain's path from bank 0 to the column path (run s777), 0.47 ns later
@@ -55,8 +65,11 @@ foreach item $controlled {
     lassign $item pin level
     set_case_analysis $level [get_pins $pin]
 }
-# The repair aims under 0.55 ns on its own extraction, since a detoured net of 1,623 um that it left under its aim
-# read 0.774 ns in the sign-off (trial t31). The SDC's limit is set again after it.
+# The repair aims under 0.55 ns on its own extraction. The sign-off couples more capacitance to a net than this
+# extraction does, most of all from wires on the next layer beside it, and read nets that the repair had at 0.4 ns
+# or more up to 0.132 ns slower on three layouts. An aim of 0.58 ns would leave two standard deviations of that under
+# the limit, but in trial t40 it left six pins over the aim that the rounds could not mend, and the sign-off read
+# 1.047 ns on one of them. The SDC's limit is set again after it.
 set_max_transition 0.55 [current_design]
 repair_routed_timing -rounds 6 -setup_margin 0.35 -hold_margin 0.05 -all_gains -extract_args $extraction \
     -route_args $route_args -design_args [list -slew_margin 20 -cap_margin 20]
