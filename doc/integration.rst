@@ -1,22 +1,23 @@
 Pune-HRE integration notes
 ==========================
 
-Pune-HRE is one hardened block, ``pune_hre``, of 1,633.60 by 2,344.64 um in sky130 with nine SRAM macros inside. These
-notes give chip integration what it needs to place, power, clock and time the block. Ports and registers are
-specified in the Pune-HRE interface description, and clocking and resets in the design plan.
+Pune-HRE is one hardened block, ``pune_hre``, of 1,604.16 by 2,303.84 um (3.696 mm2) in sky130 with nine SRAM macros
+inside. Its core is 1,581.94 by 2,282.08 um. These notes give chip integration what it needs to place, power, clock
+and time the block. Ports and registers are specified in the Pune-HRE interface description, and clocking and resets
+in the design plan.
 
-Every figure below comes from ``make handoff`` and ``make handoff-check`` on the routed layout and the extracted
-parasitics of run signoff-15 (release 1.2, commit 83112df), built and checked in run release-3, unless the row names
-another run. Release 1.2 keeps release 1.1's outline and pins; its layout differs by the routed repair only. Release
-1.0's figures (4.666 mm2, signoff-9 and release-1) are in its own commit 0e8ca31.
+Every figure below comes from run record-7, the sign-off's record run on the layout of release 2.1 (SIGNOFF PASS,
+29 passed), and from ``make handoff-check`` on that routed layout and its extracted parasitics (run handoff-41),
+unless the row names another run. The layout was built by the whole flow at commit af2cf43 in trial t41. The figures of the earlier outlines (3.830 mm2 in releases 1.1 to 1.3, 4.666 mm2 in release 1.0) are in
+those releases' own commits.
 
 Views
 -----
 
-``make handoff`` builds every view from the routed database into ``build/handoff/`` in about a minute (about 50 s with
-four jobs). It reads the flow's results of the current variant and the parasitics that ``make
-signoff`` extracted for each corner, and stops if either is missing. ``make handoff-check`` builds the views anew and
-then runs the checks below (1 min 45 s in all).
+``make handoff`` builds every view from the routed database into ``build/handoff/``. It reads the flow's results of
+the current variant and the parasitics that ``make signoff`` extracted for each corner, and stops if either is
+missing. ``make handoff-check`` builds the views anew and then runs the checks below. With four jobs the whole check
+took 4 min 10 s in handoff-41, on a loaded machine (2 min 14 s alone).
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +31,12 @@ then runs the checks below (1 min 45 s in all).
    * - LEF abstract
      - ``lef/pune_hre.lef``
      - the router's abstract of the final database, with our obstructions and supply pins
-   * - Liberty timing model, one a corner (func mode)
+   * - Liberty timing model for func, one a corner (library ``pune_hre_CORNER``)
      - ``lib/pune_hre_CORNER.lib``
      - the routed database, the corner's SPEF and the func SDC of that corner, one corner in each session
+   * - Liberty timing model for shift, one a corner (library ``pune_hre_shift_CORNER``)
+     - ``lib/pune_hre_shift_CORNER.lib``
+     - as the func model, from the shift SDC of that corner
    * - Clock insertion delay, one a corner
      - ``latency/pune_hre_CORNER.txt``
      - the func timing session of that corner
@@ -69,12 +73,12 @@ Clocks
    * - core_clk
      - 12.5 ns
      - 50 ns
-     - 6,006
+     - 6,293
      - port
    * - axi_clk
      - 25 ns
      - 50 ns
-     - 184
+     - 343
      - port, core_clk divided by two outside the block, rising edges aligned
    * - acq_clk
      - 13.02 ns
@@ -95,20 +99,35 @@ clock pins and clock gates left out).
      - tt
      - ff
    * - core_clk
-     - 3.374 / 3.730
-     - 1.857 / 2.053
-     - 1.243 / 1.374
+     - 3.401 / 3.759
+     - 1.857 / 2.052
+     - 1.231 / 1.361
    * - axi_clk
-     - 3.264 / 3.608
-     - 1.760 / 1.945
-     - 1.165 / 1.288
+     - 3.282 / 3.628
+     - 1.775 / 1.962
+     - 1.178 / 1.302
    * - acq_clk
-     - 1.861 / 2.057
-     - 1.014 / 1.121
-     - 0.677 / 0.748
+     - 1.722 / 1.903
+     - 0.935 / 1.033
+     - 0.614 / 0.678
 
-core_clk's registers spread from 3.157 ns (early) to 4.110 ns (late) at ss.
-min and max clock tree paths at each clock port.
+At ss core_clk's registers spread from 3.211 ns (early) to 4.019 ns (late), axi_clk's from 3.180 to 3.776 ns.
+
+The axi_clk registers are the register file and the five configuration copies beside the users in the spine and the
+band (design plan, section Clocks). Their tree starts with seven clock buffers at the port, which bring its mean
+insertion to within 0.13 ns of core_clk's, and the copies' leaves are balanced against the core_clk arrival at the
+registers that they feed. Paths between the two clocks are therefore short local paths whose hold rests on the two
+ports being aligned. At ff the worst hold slack is 0.157 ns from a copy to the column path (axi_clk to core_clk) and
+0.252 ns inside the register file (core_clk to axi_clk); at ss the worst setup slack between them is 2.438 ns.
+Integration must keep these rules at the boundary:
+
+- axi_clk is core_clk divided by two at the parent's divider, and the parent's SDC defines it there as a generated
+  clock of core_clk, with the block's axi_clk port on that clock.
+- Both ports receive their rising edges at the same time. An offset between the ports adds to one of the two hold
+  figures above, so it must stay well under 0.15 ns at the fast corner, uncertainty included.
+- The parent balances its own registers on each clock against the insertion delay of that clock above, and does not
+  delay one port against the other to match the 0.13 ns between the two trees, since the block has already matched
+  them at the copies.
 
 Resets
 ------
@@ -137,7 +156,7 @@ the block (design plan, section Resets).
 Either reset may be applied alone, and both together. While core_rst_n is active, from the third edge of each clock
 after its fall, AXI ready signals, ras_valid and irq are low and acquisition words are ignored. Inside the block each
 reset port must reach the first stage of its synchronisers within 12.5 ns, counted without clock latency. A Liberty
-arc cannot carry that bound, so the models give the reset ports plain setup arcs to those stages, and the parent
+arc cannot carry that bound, so the func models give the reset ports plain setup arcs to those stages, and the parent
 keeps its reset nets within the bound.
 
 Port budgets
@@ -191,7 +210,16 @@ Scan and test
 The block has eight scan chains, stitched by location: chain 0 in the acquisition domain, chain 1 in the register
 file and chains 2 to 7 in the core domain. In functional use scan_en and test_mode are held at 0. In shift both are
 1 and all three clocks run at 20 MHz. test_mode passes every clock gate, bypasses the reset synchronisers and holds
-every SRAM chip select inactive. The shift SDC gives the shift budgets. A Liberty model is written for func only.
+every SRAM chip select inactive. The shift SDC gives the shift budgets.
+
+Each corner has a shift model beside the func model. Both are written with scan_en and test_mode held by the case
+analysis of their mode's SDC (0 in func, 1 in shift), so neither model has arcs on these two ports, and the parent
+must hold them at the same values when it times with a model. The scan_in and scan_out arcs of the shift models
+equal those of the func models. The shift models differ at the clock pins and the reset ports only. With
+test_mode at 1 the resets bypass their synchronisers and reach the registers' reset pins, so core_rst_n has setup
+and hold arcs to all three clocks and acq_rst_n has them to acq_clk, where func has setup arcs to the first
+synchroniser stages only. The func model must therefore not stand in for shift. Timed under the shift SDC at tt, it
+was 4,684.8 ps optimistic on the setup of core_rst_n and had no hold arc on either reset (on release 2.0's layout).
 
 Pins
 ----
@@ -204,16 +232,16 @@ Pins
      - Span (um from the die's lower left corner)
    * - acq_* (36)
      - west, met3
-     - y 14.6 to 158.8, beside the south strip and bank 0
+     - y 14.6 to 152.0, beside the south strip and bank 0
    * - ras_* (69)
      - east, met3
-     - y 1,960.8 to 2,039.0, between bank row 3 and the keep-out
+     - y 1,932.9 to 1,998.2, between bank row 3 and the keep-out
    * - axi_*, irq, scan_*, test_mode, core_clk, axi_clk, core_rst_n (128)
      - south, met2
-     - x 715.1 to 920.2, at the spine
+     - x 715.1 to 892.6, at the spine
 
-Every group moved with release 1.1's outline, and the acquisition pins moved from the north band to the south strip.
-The port budgets are unchanged.
+The spans are those of the pins' origins in the routed DEF. Every group moved with release 2.0's outline, and the
+port budgets are unchanged.
 
 Power
 -----
@@ -223,21 +251,23 @@ rails, met4 straps upright and met5 straps across (1.6 um at a 27.2 um pitch, of
 and the met5 straps cross the SRAMs. The met4 straps stand in pairs (VDD and VSS, 1.6 um wide and 1.6 um apart) in the
 west and east margins and at the spine's two edges only, sized from the block's share of the drop (design plan,
 section Power grid), so the parent finds no met4 supply over the banks' channels. The met5 straps run to the west and east
-edges, and the upper ones stop at the keep-out. These met5 straps are the supply pins of the abstract (VDD 244 shapes,
-VSS 245), and the parent's met5 grid joins the block there. Over the block met5 holds nothing else, and the abstract
+edges, and the upper ones stop at the keep-out. These met5 straps are the supply pins of the abstract (VDD 239 shapes,
+VSS 241), and the parent's met5 grid joins the block there. Over the block met5 holds nothing else, and the abstract
 leaves it open outside the keep-out, so a parent route on met5 must keep its spacing to the straps.
 
-The sign-off's drop analysis feeds each rail only at the ends of the met5 straps on the west and east edges (159
-points on VDD, 160 on VSS, listed in ``signoff/pune_hre.sources.toml``), where the parent's grid joins. Each SRAM
-draws its Liberty power plus 5 mW. The static drop of the block is then 0.304% (5.47 mV) on VSS and 0.283% (5.09 mV)
-on VDD (signoff-15), worst beside the keep-out, where the met5 straps are fed from the west end only.
+The sign-off's drop analysis feeds each rail only at the ends of the met5 straps on the west and east edges (156
+points on VDD, 157 on VSS, listed in ``signoff/pune_hre.sources.toml``), where the parent's grid joins. Each SRAM
+draws its Liberty power plus 5 mW. The static drop of the block is then 0.436% (7.85 mV) on VSS, worst at a core_clk
+leaf buffer in the south strip (417.7, 43.5 um), and 0.402% (7.23 mV) on VDD, worst beside the keep-out (1,279.3,
+2,108.0 um), where the met5 straps are fed from the west end only. The block draws 110.2 mW at tt from the
+testbench's workload.
 Of the 3% drop that the specification allows to each rail, the block takes a share of 0.5% and the parent keeps
 2.5%.
 
 Keep-out
 --------
 
-The 300 um square at the north-east corner (x 1,333.60 to 1,633.60 um, y 2,044.64 to 2,344.64 um) is reserved for
+The 300 um square at the north-east corner (x 1,304.16 to 1,604.16 um, y 2,003.84 to 2,303.84 um) is reserved for
 the trim fuse bank. Inside the block it is a placement blockage and a routing blockage on li1 and met1 to met5, and
 the grid stops at its edge. The abstract blocks li1 and met1 to met4 over the whole die but for a notch one spacing
 wide around each signal pin, and met5 over the square.
@@ -260,30 +290,75 @@ was seen to fail on an edited copy of its view.
    * - Check
      - Compares
      - Tolerance
-     - Result (release-3)
-   * - Timing model, each corner
+     - Result (handoff-41)
+   * - Timing model, each mode and corner
      - Worst setup and hold slack at each input and clock-to-output slack at each output, of the model in a wrapper
-       against the routed netlist with the corner's SPEF in OpenSTA, under the same port constraints
+       against the routed netlist with the corner's SPEF in OpenSTA, under the port constraints of the model's mode
      - model slack at most 5 ps above and 50 ps below the block's
-     - 438 port checks a corner; ss -30.0 to +1.0 ps, tt -15.2 to +3.7 ps, ff -8.9 to +0.6 ps
+     - 0 misses in six models, figures below
    * - Abstract
      - Size, each signal pin's direction, layer, shape and edge, the supply pins' met5 shapes, and the obstructions
        against the routed DEF
      - exact; an opening in the obstructions may lie at most 1 um from a pin
      - 0 misses; 36 pins on the west edge and 69 on the east edge on met3, 128 on the south edge on met2
 
-For the comparison the reference pins are taken off the port budgets, since the model has no inner pins, and the
-reset ports get a zero input delay against every clock. The 12.5 ns reset bound is left out of both sessions. The
-tolerance comes from the differences between the router's timer, which writes the models, and OpenSTA on the same
-parasitics: at most 2.2 ps at the inputs, where the tables are read at their first index, and 4.1 ps at the
-outputs on signoff-5. The model may be pessimistic by up to one hold uncertainty. It is most pessimistic on the hold
-of axi_wstrb[1] to [3], by 30 ps at ss.
+The timing model check gave these differences, as model slack less block slack (handoff-41). The ports named are
+those of the worst difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Port checks
+     - Most pessimistic (ps)
+     - Most optimistic (ps)
+   * - func, ss
+     - 438
+     - -10.1, scan_out[4] clock-to-output min
+     - +1.5, axi_wdata[4] setup
+   * - func, tt
+     - 438
+     - -3.6, axi_bresp[1] clock-to-output min
+     - +2.6, scan_out[6] clock-to-output max
+   * - func, ff
+     - 438
+     - -3.3, scan_out[6] clock-to-output min
+     - +0.5, acq_data[15] setup
+   * - shift, ss
+     - 440
+     - -10.1, scan_out[4] clock-to-output min
+     - +1.5, axi_wdata[4] setup
+   * - shift, tt
+     - 440
+     - -3.6, axi_bresp[1] clock-to-output min
+     - +2.6, scan_out[6] clock-to-output max
+   * - shift, ff
+     - 440
+     - -3.3, scan_out[6] clock-to-output min
+     - +0.5, acq_data[15] setup
+
+Port checks without a timed path in both the block and the model are not counted: scan_en and test_mode, which are
+held, eight AXI address and write data bits, and in func the hold of the two reset ports. Shift has 440 checks
+because its resets also have hold arcs.
+
+For the comparison the reference pins are taken off the port budgets, since the model has no inner pins. In func the
+reset ports get a zero input delay against every clock, and the 12.5 ns reset bound is left out of both sessions. In
+shift the reset ports have budgets of their own. The tolerance comes from the differences between the router's
+timer, which writes the models, and OpenSTA on the same parasitics: at most 2.2 ps at the inputs, where the tables
+are read at their first index, and 4.1 ps at the outputs on signoff-5. The model may be pessimistic by up to one hold
+uncertainty. The shift models are held to the same tolerance, because they are written by the same timer from the
+same database and parasitics. On release 2.0's layout (handoff-24) their largest optimistic difference was 4.1 ps on
+the setup of core_rst_n at tt, above the 2.2 ps seen at the inputs on signoff-5 but within the 5 ps allowed. A copy of
+the tt shift model whose setup arc on scan_in[2] was lowered by 20 ps failed the check with one miss of +20.5 ps (on
+release 2.0's layout).
 
 Open items
 ----------
 
+The block is signed off. The sign-off gave SIGNOFF PASS with every project check passing on release 2.0's layout
+(signoff-24) and on release 2.1's (README), at 3.696 mm2 and 44.8% to 44.9% utilization. What stays open lies with
+integration.
+
 - The trim fuse bank lies within the block's outline. How it is placed in the keep-out, and whether its wiring may
   cross the square's edge, is to be agreed with chip integration.
-- The Liberty models are written for func only. The shift mode is timed with the shift SDC on the netlist and SPEF.
-- The block is not signed off: its die of 3.830 mm2 misses the goal of 3.7 mm2, and its utilization of 38.2% the
-  target of 45% (README). The outline is closed as a listed miss in release 1.2.
+
