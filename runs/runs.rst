@@ -696,3 +696,33 @@ Runs
      - 0 (router, KLayout)
      - 0.432
      - release_2_0.rst
+   * - signoff-24
+     - d550dd9 (release 2.0 with record-6's record), clean clone
+     - whole sign-off: SIGNOFF PASS, 29 passed, in one run; every own check and proof passing (60.6 min)
+     - +0.380 (func ss)
+     - 0
+     - +0.085 (ff, func and shift)
+     -
+     - 0 (router, KLayout)
+     - 0.432
+     - release_2_1.rst
+   * - t40
+     - working tree: repair on the kit's cut resistances, aim 0.58 ns
+     - record run on the trial: SIGNOFF FAIL, electrical (6 pins over 0.75 ns at ss, worst 1.047 ns)
+     - +0.305 (func ss)
+     - 0
+     - +0.085 (ff)
+     -
+     - 0 (router, KLayout)
+     - 0.431
+     - release_2_1.rst
+   * - t41, record-7
+     - working tree of af2cf43: repair on the kit's cut resistances, aim 0.55 ns
+     - record run on the trial: SIGNOFF PASS, 29 passed; layout and clock checks 0 misses; record of release 2.1
+     - +0.350 (func ss)
+     - 0
+     - +0.085 (ff, func and shift)
+     -
+     - 0 (router, KLayout)
+     - 0.431
+     - release_2_1.rst
