@@ -25,7 +25,7 @@ def copy_rtl(work, patch):
     return source if result.returncode == 0 else None
 
 
-def copy_design(design, work, source, without_assertions):
+def copy_design(design, work, source, without_assertions, probe):
     files = []
     for name in design["files"]:
         if not name.startswith("rtl/"):
@@ -42,6 +42,9 @@ def copy_design(design, work, source, without_assertions):
         files.insert(0, str(header))
     copied = dict(design)
     copied["files"] = files
+    if probe:
+        copied["bench"] = dict(design["bench"])
+        copied["bench"]["files"] = design["bench"]["files"] + [str(probe)]
     return copied
 
 
@@ -61,6 +64,37 @@ def outcome(work, name, reason):
     return None, reason
 
 
+def marked_lines(log_path, prefix):
+    if not log_path.is_file():
+        return None
+    return [line for line in log_path.read_text(errors="replace").splitlines() if line.startswith(prefix)]
+
+
+# The bench prints TIMING lines where the interface leaves the cycle of a column free, and a probe prints PROBE lines
+# of state behind the ports. A mutant that acts there moves them against the frozen RTL's run, even when every check
+# passes.
+def compare_lines(work, reference, names, prefixes):
+    differing = 0
+    parts = []
+    for prefix in prefixes:
+        compared = 0
+        apart = 0
+        for name in names:
+            ours = marked_lines(work / ("%s.seed1.log" % name), prefix)
+            theirs = marked_lines(reference / ("%s.seed1.log" % name), prefix)
+            if ours is None or theirs is None:
+                return None, "no log of %s in both folders" % name
+            if len(ours) != len(theirs):
+                return None, "%s has %d %s lines, the reference %d" % (name, len(ours), prefix.strip(), len(theirs))
+            compared += len(ours)
+            apart += sum(mine != other for mine, other in zip(ours, theirs))
+        if compared == 0:
+            return None, "no %s lines in any run" % prefix.strip()
+        differing += apart
+        parts.append("%d of %d %s lines" % (apart, compared, prefix.strip()))
+    return differing, "%s differ from %s" % (" and ".join(parts), reference)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True)
@@ -69,11 +103,17 @@ def main():
     parser.add_argument("--runs", nargs="*", help="plusargs of the runs; the bench's own runs when left out")
     parser.add_argument("--without-assertions", action="store_true",
                         help="leave out the RTL's assertions, as the sign-off's mutants do")
+    parser.add_argument("--probe", help="module bound into the bench, which prints PROBE lines")
+    parser.add_argument("--compare-with", help="work folder of the frozen RTL's copy run, whose TIMING lines, and PROBE "
+                                               "lines with --probe, are compared with this run's")
+    parser.add_argument("--expect-compare", choices=["differs", "same"], help="expected outcome of that comparison")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=300)
     args = parser.parse_args()
     if not args.patch and args.expect != "survives":
         parser.error("the frozen RTL must pass every run, so --expect caught needs --patch")
+    if bool(args.compare_with) != bool(args.expect_compare):
+        parser.error("--compare-with and --expect-compare go together")
 
     label = pathlib.Path(args.patch).stem if args.patch else "frozen RTL"
     design = json.loads((PROJECT / "design.json").read_text())
@@ -92,7 +132,12 @@ def main():
     if source is None:
         print("mutant copy %s: the patch does not apply, see %s" % (label, work / "patch.log"))
         return 2
-    if not bench_runs.build(copy_design(design, work, source, args.without_assertions), work, None, args.threads, None):
+    probe = pathlib.Path(args.probe).resolve() if args.probe else None
+    if probe and not probe.is_file():
+        print("mutant copy %s: no probe file %s" % (label, probe))
+        return 2
+    if not bench_runs.build(copy_design(design, work, source, args.without_assertions, probe), work, None, args.threads,
+                            None):
         print("mutant copy %s: build failed, see %s" % (label, work))
         return 2
 
@@ -119,6 +164,17 @@ def main():
 
     caught = failed > 0
     as_expected = caught == (args.expect == "caught")
+    if args.compare_with:
+        names = [name for name, _, _ in results]
+        prefixes = ["TIMING "] + (["PROBE "] if probe else [])
+        differing, detail = compare_lines(work, pathlib.Path(args.compare_with).resolve(), names, prefixes)
+        if differing is None:
+            print("mutant copy %s: not compared with the frozen RTL (%s)" % (label, detail))
+            return 2
+        compare_expected = (differing > 0) == (args.expect_compare == "differs")
+        print("mutant copy %s: %s, expected %s: %s" % (label, detail, "a difference" if args.expect_compare == "differs"
+                                                        else "none", "as expected" if compare_expected else "NOT as expected"))
+        as_expected = as_expected and compare_expected
     if patch:
         found = "the mutant %s; expected %s" % ("is caught" if caught else "survives", args.expect)
     else:

@@ -61,19 +61,20 @@ define formal_run
 endef
 
 # BANK SCHEDULER BOUNDS
-# The frozen scheduler and the scheduler of mutant 19
+# The frozen scheduler and the scheduler of mutant 22
 formal-scheduler:
-	$(call formal_mutant,19,u_scheduler,hre_scheduler,$(FORMAL_DIR)/scheduler_bound/mutant19)
-	$(call formal_run,scheduler_bound,$(FORMAL_DIR)/scheduler_bound/mutant19)
+	$(call formal_mutant,22,u_scheduler,hre_scheduler,$(FORMAL_DIR)/scheduler_bound/mutant22)
+	$(call formal_run,scheduler_bound,$(FORMAL_DIR)/scheduler_bound/mutant22)
 
 # MULTIPLY COUNT RESET
-# Miter of the frozen replay controller and the main instance's copy of mutant 27
+# Miter of the frozen replay controller and the main instance's copy of mutant 30
 formal-replay:
-	$(call formal_mutant,27,u_replay_main,hre_replay_mutant,$(FORMAL_DIR)/replay_reset/mutant27)
-	$(call formal_run,replay_reset,$(FORMAL_DIR)/replay_reset/mutant27)
+	$(call formal_mutant,30,u_replay_main,hre_replay_mutant,$(FORMAL_DIR)/replay_reset/mutant30)
+	$(call formal_run,replay_reset,$(FORMAL_DIR)/replay_reset/mutant30)
 
 # PACKER POP AT THE CORE RESET
-# Miter of the write path from the acquisition port to the macros, frozen and with mutant 31
+# Miter of the write path from the acquisition port to the macros, frozen and with release 1.3's mutant 31, which
+# the draw on the current RTL no longer holds
 .PHONY: formal-fifo
 
 formal-fifo:

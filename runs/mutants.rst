@@ -214,6 +214,139 @@ survivor would stay listed with its reason; none needed that. ``make mutant-copi
 expected outcome for every copy: frozen RTL 0 of 11 runs fail, mutant 19 caught with the RTL's assertions and
 surviving without, mutants 27, 31 and 111 surviving.
 
+Release 2.1: the 2.0 survivors on the unlocked bench
+----------------------------------------------------
+
+With the bench unlocked, we read each 2.0 survivor against the interface description and the design plan, moved the
+mutant copies and the proofs to the 2.0 numbers, and made each copy run show that its case acts on the mutant. The
+RTL is the frozen RTL of commit 51b060c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What the interface fixes
+     - Case and copy run
+     - Proof
+     - Outcome
+   * - 22, ``block_n & main_rd0_valid`` inverted in ``main_read1``
+     - Nothing that the mutant changes. It never grants main's second read, which is the choice that the interface
+       description allows when the oldest read finds both ports taken (Raster port), and the plan names rule 4 a
+       freedom (Bank scheduling and the read pipeline). Data, order within a window and column count are unchanged
+     - The second-read sweep of ``test=races``. With the RTL's assertions the copy fails in trial 0 on "main second
+       read left waiting on a free port", so the sweep reaches the mutant. Without them all 11 runs pass, and the
+       sweep's 16 ``TIMING`` lines equal the frozen RTL's
+     - ``scheduler_bound.sby`` task ``mutant22``: every bound of the frozen scheduler holds (k-induction, depth 6,
+       z3, 16 s)
+     - survives. The change is a freedom, and it does not even move a column in the sweep
+   * - 30, ``u_replay_main.multiply_count`` never reset
+     - The reset outcome: a replay started after a core reset. The mutant leaves a count of up to 15 that every START
+       reloads before it is used, so no port sees it
+     - ``multiply_reset_case`` of ``test=resets``, a minimum-length reset 1 to 16 cycles after a START to both
+       streams. A probe bound into the copy runs prints main's count at each release of the core reset: 69 of 72
+       releases differ from the frozen RTL's 0, and all 11 runs pass
+     - ``replay_reset.sby``: the miter of the frozen controller and the mutant proves every output equal after a
+       reset of at least the minimum length (k-induction, z3, 4 s), and its cover task reaches a START with the
+       counts apart and a read after it (232 s)
+     - survives. It changes no output of the controller
+   * - 111, ``slot0_lost`` inverted in zoom's ``rd1_lost``
+     - Nothing that the mutant changes. The second read looks lost, and a lost second read is never granted, so the
+       mutant is zoom's form of 22
+     - The same sweep. All 11 runs pass with the change, and all 16 ``TIMING`` lines differ from the frozen RTL's:
+       with the mutant main's last column leaves 2 cycles earlier and zoom's first window 1 cycle later (trial 0),
+       since on the frozen RTL zoom's second read costs main a grant, as the sweep plans
+     - ``scheduler_bound.sby`` leaves ``zoom_rd1_lost`` a free input, so its bounds cover the mutant. It does not
+       model the replay controller, which reads ``rd1_lost`` only through ``gnt1 & rd1_lost``
+     - survives, for the same freedom as 22
+
+``make function`` on the working tree of 2026-12-27 00:54 UTC (random starts 34 of 34, then the sign-off's lock,
+design, bench, coverage and mutant checks) drew the same 30 and 20 mutants with the same verdicts as a run of the
+unchanged tree before the work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (commit 51b060c)
+     - Working tree of 2026-12-27 00:54 UTC
+   * - Mutants caught, all modules
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%), 2 others proved equivalent
+   * - Mutants caught, control logic
+     - 19 of 20 (95%)
+     - 19 of 20 (95%), 2 others proved equivalent
+   * - Survivors
+     - 22, 30, 111
+     - 22, 30, 111
+   * - Line coverage
+     - 99.4% (1,020 of 1,026)
+     - 99.4% (1,020 of 1,026)
+   * - Branch coverage
+     - 98.5% (455 of 462)
+     - 98.5% (455 of 462)
+
+The seven unreached branches are those of release 1.3's table above, less the packer's, which is reached. The
+scheduler's assertion bookkeeping now stands at ``hre_scheduler.v:203``.
+
+Nothing here can catch 22 or 111: both change only the cycle in which a word is read, which the interface leaves
+free within the pipeline's bounds, and both keep those bounds. 30 changes no output of the controller after a reset
+of at least the minimum length, as the proof shows. Mutant 22's delay does
+not reach the port because main's oldest read is granted in the next cycle either way and the resampler pops main's
+words in order, one a cycle, so every later word is popped in the same cycle as on the frozen RTL. We found this by
+reasoning, and the equal ``TIMING`` lines agree with it.
+
+The bench's only change prints one ``TIMING`` line for each trial of the sweep: the cycles from START to the last
+column of each window and a hash of every column's cycle. It checks nothing, because the interface fixes none of
+it. ``checks/mutant_copy.py`` compares these lines, and the probe's ``PROBE`` lines, with the frozen run's and
+fails when the outcome is not the expected one. The comparison failed as it must when a copy of 22 was run with a
+difference expected (0 of 16 lines differ, exit 1). The probe reaches inside the block, which the sign-off's bench
+may not, so it is bound only in the copy runs. The added print costs no measurable time: all 11 runs took 8.6 s of
+CPU time with the sign-off's build of the earlier bench and 7.2 s with the new one, one pass each on a shared
+machine.
+
+``make mutant-copies`` after that run, 12.5 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Runs failing
+     - Compared with the frozen RTL
+     - Result
+   * - frozen RTL, with the multiply probe
+     - 0 of 11
+     -
+     - as expected
+   * - 22, with the RTL's assertions
+     - 1 of 11 (``test=races``, "main second read left waiting on a free port")
+     -
+     - caught, as expected
+   * - 22, without assertions
+     - 0 of 11
+     - 0 of 16 ``TIMING`` lines differ
+     - survives, as expected
+   * - 30, without assertions, with the multiply probe
+     - 0 of 11
+     - 0 of 16 ``TIMING`` and 69 of 72 ``PROBE`` lines differ
+     - survives, as expected
+   * - 111, without assertions
+     - 0 of 11
+     - 16 of 16 ``TIMING`` lines differ
+     - survives, as expected
+
+``make -j2 formal-scheduler formal-replay`` passed every task. ``scheduler_bound`` took 25 s (frozen 10 s, mutant22
+16 s, packer 23 s, reach 24 s, two at a time) and ``replay_reset`` 233 s (mutant30 4 s, reach 232 s). We did not run
+the rest of ``make formal``: ``formal-fifo`` still proves release 1.3's mutant 31, whose patch is kept for it alone
+because the current draw holds no such mutant, and the proofs of the configuration copies and the request path are
+unchanged. ``make ci`` was not run.
+
+Weaknesses that stay:
+
+- The sweep shows mutant 22 only through the RTL's assertion, which the sign-off leaves out. No port-level trace of
+  it was found.
+- The comparisons rest on one seed of each run, and on the frozen run left in the same build folder by the same
+  ``make mutant-copies``.
+
 Resets from random register values
 ----------------------------------
 
