@@ -118,6 +118,8 @@ signoff:
 	python3 flow/power_sources.py --def $(FINAL_DEF) --output $(CHECK_DIR)/power_sources.toml || status=1; \
 	cmp -s $(CHECK_DIR)/power_sources.toml $(POWER_SOURCES) || { echo "FAIL power sources: $(POWER_SOURCES) differs from the routed grid's, regenerate it with 'make power-sources'"; status=1; }; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
+	mkdir -p $(CLOCK_PARASITICS) && cp build/signoff/full/parasitics/ss_100C_1v60.spef \
+	    build/signoff/full/parasitics/ff_n40C_1v95.spef $(CLOCK_PARASITICS)/ || status=1; \
 	python3 flow/check_hold_buffers.py --def $(FINAL_DEF) || status=1; \
 	python3 flow/check_cells.py --netlist $(FLOW_RESULTS)/6_final.v --dont-use $(DONT_USE_LIST) || status=1; \
 	python3 flow/check_layout.py --def $(FLOW_RESULTS)/6_final_layout.def || status=1; \
@@ -136,8 +138,10 @@ signoff:
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) formal || status=1; \
 	exit $$status
 
-# Clock skew, insertion delay and the copies' skew on the sign-off's extraction
-CLOCK_PARASITICS = $(PROJECT_DIR)/build/signoff/full/parasitics
+# Clock skew, insertion delay and the copies' skew on the sign-off's extraction. make signoff keeps a copy of the
+# two corners' parasitics beside the checks, since a copy of the build for a planted fault leaves out the sign-off's
+# own folders.
+CLOCK_PARASITICS = $(CHECK_DIR)/parasitics
 
 clock-check:
 	mkdir -p $(CHECK_DIR)

@@ -131,11 +131,12 @@ command = "python3 checks/scan_shift.py --netlist build/checks/netlists/3_place.
 says = "scan_shift: FAIL"
 release = true
 
-# The clock check reads the sign-off's parasitics, which make signoff leaves for the release bars
+# The clock check reads the copy of the sign-off's parasitics that make signoff keeps for it, so this one runs with
+# the release bars
 [[fault]]
 name = "copy_clock_late"
 build = "sh tests/faults/copy_clock_late.sh"
-needs = ["build/signoff/full/parasitics/ss_100C_1v60.spef", "build/signoff/full/parasitics/ff_n40C_1v95.spef",
+needs = ["build/flow/checks/base/parasitics/ss_100C_1v60.spef", "build/flow/checks/base/parasitics/ff_n40C_1v95.spef",
          "build/flow/results/sky130hd/pune_hre/base/6_final.def"]
 command = "make -s clock-check"
 says = "FAIL copy u_zoom_config"

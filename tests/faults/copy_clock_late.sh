@@ -1,6 +1,6 @@
 # deliberate test bug: the zoom copy's gated clock nets get a thousand times their wire resistance at the slow corner
 set -e
-parasitics=build/signoff/full/parasitics/ss_100C_1v60.spef
+parasitics=build/flow/checks/base/parasitics/ss_100C_1v60.spef
 python3 - $parasitics <<'SCRIPT'
 import re
 import sys
