@@ -23,6 +23,46 @@ failing, and ``make formal``. The layout repeated signoff-23's exactly (setup +0
 IR 0.436%, the same worst paths and figures). The groups not applicable were lock (the clone has no locked copy
 beside it), frozen and rebuilt (no ECO and no committed views), levels (one level) and faults (no table yet).
 
+Sign-off of release 2.1
+-----------------------
+
+signoff-25 is a clean ``make signoff`` of commit ffefd22 in a fresh clone, at eight threads, with the faults table
+and record-7's ``runs/signoff.csv``. It took 51.0 minutes and gave SIGNOFF PASS in one run:
+
+.. code-block:: text
+
+   PASS  faults       6 of 6 items passed, 95 s
+   PASS  record       36 of 36 items passed, 0 s
+   SIGNOFF PASS pune_hre: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+Its placed, tree and routed databases have t41's checksums, and every figure equals record-7's: setup +0.350 ns at ss
+(+4.834 tt, +5.089 ff) and +4.219 ns in shift, hold +0.085 ns at ff (+0.189 tt, +0.473 ss), worst slew 0.522 ns, IR
+0.436% on VSS and 0.402% on VDD, 410 hold buffers (0.44%), 23,971 cells (23,982 with buffers and ties), 110.2 mW.
+Every project check passed: hold buffers, cell list, layout check 0 misses, clock check 0 misses (core_clk skew
+0.448 ns at ss, the copies -0.123 to +0.328 ns), scan shift and four-state on both netlists, random start 24 of 24 on
+both and 0 of 24 on the fault netlist, and ``make formal`` (scheduler_bound 12 s, replay_reset 185 s, fifo_reset
+367 s, config_copy 15 s and its fault 4 s, request_path 48 s and its fault 18 s). Lock is not applicable in a clone,
+which has no locked limits beside it (``signoff lock`` on main gives LOCK PASS), frozen and rebuilt because there is
+no ECO and no committed view, and levels because the block has one level.
+
+release-8 then ran ``make release`` on signoff-25's build (34 min). Every check of the release bars passed but the
+faults group, and the hand-off check passed:
+
+.. code-block:: text
+
+   ERROR faults       7 of 8 items passed, 770 s
+           error copy_clock_late: the command fails without the fault: make[1]: *** [flow.mk:144: clock-check] Error 1
+   SIGNOFF FAIL pune_hre (not signed off): 29 passed; failed: faults; not applicable: lock, frozen, rebuilt, levels
+
+The clean copy's clock check found no ``build/signoff/full/parasitics/ss_100C_1v60.spef``: the sign-off copies a
+build for a planted fault without its own output folders, although the fault named the file under ``needs``. The
+scan chain fault, the other one planted only at a release, passed. ``make signoff`` now keeps a copy of the slow and
+fast parasitics in ``build/flow/checks/base/parasitics``, where the clock check and the fault read them (commit
+dafdc39). On signoff-25's build the fault alone, set to run outside a release, then passed in 142 s ("FAIL copy
+u_zoom_config"). The flow and its layout are unchanged, and dafdc39 became the release commit, with its own clean run.
+
+SIGNOFF26_TEXT
+
 Extraction of the routed repair
 -------------------------------
 

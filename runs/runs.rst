@@ -726,3 +726,34 @@ Runs
      - 0 (router, KLayout)
      - 0.431
      - release_2_1.rst
+   * - signoff-25
+     - ffefd22 (release 2.1), clean clone
+     - whole sign-off: SIGNOFF PASS, 30 passed, in one run, faults 6 of 6; every own check and proof passing (51.0 min)
+     - +0.350 (func ss)
+     - 0
+     - +0.085 (ff, func and shift)
+     -
+     - 0 (router, KLayout)
+     - 0.431
+     - release_2_1.rst
+   * - ci-12
+     - ffefd22, clean clone, empty HOME
+     - CI dry run: passed in 17.6 min beside signoff-25's proofs and release-8; EQUIVALENT
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
+   * - release-8
+     - signoff-25's build, clone at ffefd22
+     - release bars: SIGNOFF FAIL on faults alone (7 of 8: the clock fault's clean copy had no parasitics); hand-off
+       checks pass in six models and the abstract
+     - +0.350 (func ss)
+     - 0
+     - +0.085 (ff)
+     -
+     - 0 (router, KLayout)
+     - 0.431
+     - release_2_1.rst
