@@ -8,8 +8,10 @@ in the design plan.
 
 Every figure below comes from run record-7, the sign-off's record run on the layout of release 2.1 (SIGNOFF PASS,
 29 passed), and from ``make handoff-check`` on that routed layout and its extracted parasitics (run handoff-41),
-unless the row names another run. The layout was built by the whole flow at commit af2cf43 in trial t41. The figures of the earlier outlines (3.830 mm2 in releases 1.1 to 1.3, 4.666 mm2 in release 1.0) are in
-those releases' own commits.
+unless the row names another run. The layout was built by the whole flow at commit af2cf43 in trial t41, and
+signoff-26, the clean ``make signoff`` of the release commit dafdc39, rebuilt it with the same database checksums and
+the same figures. The figures of the earlier outlines (3.830 mm2 in releases 1.1 to 1.3, 4.666 mm2 in release 1.0)
+are in those releases' own commits.
 
 Views
 -----
@@ -355,9 +357,9 @@ release 2.0's layout).
 Open items
 ----------
 
-The block is signed off. The sign-off gave SIGNOFF PASS with every project check passing on release 2.0's layout
-(signoff-24) and on release 2.1's (README), at 3.696 mm2 and 44.8% to 44.9% utilization. What stays open lies with
-integration.
+The block is signed off. The sign-off gave SIGNOFF PASS in one clean run with every project check passing on
+release 2.0's layout (signoff-24) and on release 2.1's (signoff-26), at 3.696 mm2 and 44.8% to 44.9% utilization.
+What stays open lies with integration.
 
 - The trim fuse bank lies within the block's outline. How it is placed in the keep-out, and whether its wiring may
   cross the square's edge, is to be agreed with chip integration.

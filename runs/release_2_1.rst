@@ -61,7 +61,23 @@ fast parasitics in ``build/flow/checks/base/parasitics``, where the clock check 
 dafdc39). On signoff-25's build the fault alone, set to run outside a release, then passed in 142 s ("FAIL copy
 u_zoom_config"). The flow and its layout are unchanged, and dafdc39 became the release commit, with its own clean run.
 
-SIGNOFF26_TEXT
+signoff-26 is the clean ``make signoff`` of the release commit dafdc39, in a fresh clone at eight threads. It took
+54.4 minutes and gave SIGNOFF PASS in one run, with every project check and proof passing:
+
+.. code-block:: text
+
+   PASS  faults       6 of 6 items passed, 96 s
+   PASS  record       36 of 36 items passed, 0 s
+   SIGNOFF PASS pune_hre: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+Its routed database has t41's and signoff-25's checksum, and every figure of the report equals signoff-25's. The
+proofs took 16 s (scheduler_bound), 200 s (replay_reset), 395 s (fifo_reset), 16 s and 6 s (config_copy and its
+fault), 46 s and 19 s (request_path and its fault).
+
+RELEASE9_TEXT
+
+ci-12 (ffefd22) and ci-13 (dafdc39) ran ``.ci/run`` in clean clones with an empty HOME. Both passed, in 17.6 and
+18.7 minutes, each beside a sign-off run, and the placed netlist was EQUIVALENT in both.
 
 Extraction of the routed repair
 -------------------------------
@@ -268,9 +284,10 @@ and fail on the planted one with the expected message.
      - clock check (``make clock-check``)
      - release bars (it reads make signoff's parasitics)
 
-``signoff run --only faults`` on signoff-23's files passed 6 of 6 in 134 s, and record-7 passed them in 98 s. By hand,
-the scan chain fault failed chain 7 ("broken after u_columns.u_control.fir_last[1]"), and the clock fault failed the
-zoom copy at -11.5 ns while the clean check passed in 62 s. The make targets that ran the proofs' and the random
+``signoff run --only faults`` on signoff-23's files passed 6 of 6 in 134 s, record-7 passed them in 98 s and
+signoff-25 in 95 s. By hand, the scan chain fault failed chain 7 ("broken after u_columns.u_control.fir_last[1]"), and
+the clock fault failed the zoom copy at -11.5 ns while the clean check passed in 62 s. At release-8 the scan chain
+fault passed and the clock fault could not run, as told above. The make targets that ran the proofs' and the random
 start's bad inputs before stay, so ``make formal`` and ``make signoff`` still show them failing as they must.
 
 Message model

@@ -757,3 +757,23 @@ Runs
      - 0 (router, KLayout)
      - 0.431
      - release_2_1.rst
+   * - signoff-26
+     - dafdc39 (release 2.1), clean clone
+     - whole sign-off: SIGNOFF PASS, 30 passed, in one run, faults 6 of 6; every own check and proof passing (54.4 min)
+     - +0.350 (func ss)
+     - 0
+     - +0.085 (ff, func and shift)
+     -
+     - 0 (router, KLayout)
+     - 0.431
+     - release_2_1.rst
+   * - ci-13
+     - dafdc39, clean clone, empty HOME
+     - CI dry run: passed in 18.7 min beside signoff-26; EQUIVALENT
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
