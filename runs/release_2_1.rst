@@ -74,7 +74,21 @@ Its routed database has t41's and signoff-25's checksum, and every figure of the
 proofs took 16 s (scheduler_bound), 200 s (replay_reset), 395 s (fifo_reset), 16 s and 6 s (config_copy and its
 fault), 46 s and 19 s (request_path and its fault).
 
-RELEASE9_TEXT
+release-9 ran ``make release`` on signoff-26's build (30.6 min) and passed: the release bars gave SIGNOFF PASS with
+all eight planted faults caught, the scan chain and clock faults among them, and the hand-off check passed.
+
+.. code-block:: text
+
+   PASS  faults       8 of 8 items passed, 661 s
+   PASS  record       36 of 36 items passed, 0 s
+   SIGNOFF PASS pune_hre: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   check_timing_model: pune_hre_shift_tt_025C_1v80.lib: 440 port checks compared, 20 untimed in both, model against
+       block from -3.6 ps (axi_bresp[1] clock-to-output min) to +2.6 ps (scan_out[6] clock-to-output max), allowed
+       -50 to +5 ps, 0 misses
+   check_abstract: 0 misses
+
+The six models were within -10.1 to +1.5 ps of the block at ss, -3.6 to +2.6 ps at tt and -3.3 to +0.5 ps at ff, in
+func and in shift, with 0 misses each.
 
 ci-12 (ffefd22) and ci-13 (dafdc39) ran ``.ci/run`` in clean clones with an empty HOME. Both passed, in 17.6 and
 18.7 minutes, each beside a sign-off run, and the placed netlist was EQUIVALENT in both.

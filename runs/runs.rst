@@ -777,3 +777,13 @@ Runs
      -
      -
      - release_2_1.rst
+   * - release-9
+     - signoff-26's build, clone at dafdc39
+     - release bars: SIGNOFF PASS, 30 passed, faults 8 of 8; hand-off checks pass in six models and the abstract
+     - +0.350 (func ss)
+     - 0
+     - +0.085 (ff)
+     -
+     - 0 (router, KLayout)
+     - 0.431
+     - release_2_1.rst
