@@ -81,19 +81,47 @@ module hre_bank_ram #(
         p1_tag <= {p1_stream, p1_seq};
     end
 
+    // MACRO CLOCK GATES
+    // Each port clock passes the edge at which its chip select is low and the edge after it, at which the macro
+    // samples the chip select high, so the macro never stops with a selected port latched. The enable is the request
+    // register that drives the chip select, ORed with its copy from one edge before.
+    reg  p0_enable_last;
+    reg  p1_enable_last;
+    wire p0_clk;
+    wire p1_clk;
+
+    always @(posedge clk) begin
+        p0_enable_last <= p0_enable;
+        p1_enable_last <= p1_enable;
+    end
+
+    hre_clock_gate u_p0_clock_gate (
+        .clk         (clk),
+        .enable      (p0_enable | p0_enable_last),
+        .test_enable (test_enable),
+        .gated_clk   (p0_clk)
+    );
+
+    hre_clock_gate u_p1_clock_gate (
+        .clk         (clk),
+        .enable      (p1_enable | p1_enable_last),
+        .test_enable (test_enable),
+        .gated_clk   (p1_clk)
+    );
+
     // MACRO
     wire [31:0] dout0;
     wire [31:0] dout1;
 
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-        .clk0   (clk),
+        .clk0   (p0_clk),
         .csb0   (~p0_enable | test_mode),
         .web0   (~p0_we),
         .wmask0 (4'hF),
         .addr0  (p0_addr),
         .din0   (p0_wdata),
         .dout0  (dout0),
-        .clk1   (clk),
+        .clk1   (p1_clk),
         .csb1   (~p1_enable | test_mode),
         .addr1  (p1_addr),
         .dout1  (dout1)
@@ -121,12 +149,33 @@ module hre_bank_ram #(
     end
 
     // CAPTURE REGISTERS
-    // Read data changes after the falling edge, so these load every cycle beside the dout pins and the valid bit qualifies them.
+    // Read data changes after the falling edge, so these sit beside the dout pins. Each loads only at the edge after
+    // a read edge of its port, through a clock gate enabled by the read flag of the tag pipeline. Between reads it
+    // holds the last word read, which the valid bit marks as unused.
+    wire       p0_capture_clk;
+    wire       p1_capture_clk;
     reg [31:0] p0_capture;
     reg [31:0] p1_capture;
 
-    always @(posedge clk) begin
+    hre_clock_gate u_p0_capture_gate (
+        .clk         (clk),
+        .enable      (p0_read_macro),
+        .test_enable (test_enable),
+        .gated_clk   (p0_capture_clk)
+    );
+
+    hre_clock_gate u_p1_capture_gate (
+        .clk         (clk),
+        .enable      (p1_read_macro),
+        .test_enable (test_enable),
+        .gated_clk   (p1_capture_clk)
+    );
+
+    always @(posedge p0_capture_clk) begin
         p0_capture <= dout0;
+    end
+
+    always @(posedge p1_capture_clk) begin
         p1_capture <= dout1;
     end
 

@@ -328,14 +328,15 @@ module pune_hre #(
     );
 
     hre_index_ram u_index (
-        .clk       (core_clk),
-        .test_mode (test_mode),
-        .block_n   (core_block_n),
-        .req       (ram_req),
-        .we        (ram_we),
-        .addr      (ram_addr),
-        .wdata     (ram_wdata),
-        .rdata     (ram_rdata)
+        .clk         (core_clk),
+        .test_mode   (test_mode),
+        .test_enable (scan_en),
+        .block_n     (core_block_n),
+        .req         (ram_req),
+        .we          (ram_we),
+        .addr        (ram_addr),
+        .wdata       (ram_wdata),
+        .rdata       (ram_rdata)
     );
 
     // REPLAY CONTROLLERS
