@@ -5,7 +5,8 @@ The plan was read against the requirements by reviewers who had no part in it, a
 concrete case before the plan was changed. The first table holds the review of the architecture plan. The second holds
 a later review of the plan, whose cases led to the record and reset rules of the current specification. The protocol
 models add two more, a further table holds the review of the floorplan, another the review of release 1.1's
-request and return buses, grid and outline, and the last the review of release 2.0's narrower spine. The last column names the test or run that covers each finding, and
+request and return buses, grid and outline, another the review of release 2.0's narrower spine, and the last the
+review of release 3.0's gated macro clocks. The last column names the test or run that covers each finding, and
 the run records say where it stands.
 
 Architecture plan
@@ -390,3 +391,48 @@ edge as the scheduler's register did, and it is used only under the scheduler's 
        from the first trial.
      - The layout check's utilization and the sign-off's die area on every trial and on the release run.
 
+Release 3.0: gated macro clocks
+-------------------------------
+
+Release 3.0 stops each SRAM port clock where the port makes no access. A reviewer who had no part in the change read
+the requirements and the whole plan with the new section, with the RTL, the simulation models and the SRAM views for
+the figures. The gate timing (the request register passes the gate's latch in the low phase before the access edge),
+the capture gate, the held capture values behind the valid bits, the half-cycle read path (about 5 ns left), hold at
+the macro pins, the clock pin slew at 6.9 fF, the gating check, shift mode and the power estimate held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - With the gate passing the access edges alone, port 0 of a bank stops after a write with the write flag latched
+       high. The simulation model returns an unknown word on a port-1 read of the row that port 0 last latched while
+       that flag is high, so a stream that follows the write pointer, reading word w on port 1 a cycle after port 0
+       wrote it, sends unknown bits on the raster port until the bank's next port-0 access.
+     - high
+     - Each gate also passes the edge after every access (the close-out edge), at which the macro samples its chip
+       select high, so no macro stops with a selected port latched and the models see the same edges around every
+       access as before. The models stay as they are, since changing them would leave the real macro stopped in its
+       active low phase, which its views do not cover.
+     - The locked bench, unchanged, on the RTL and both netlists (its traffic at the write pointer and its
+       unknown-bit check); the gate proof (``make formal``): each port clock rises at every access edge and the edge
+       after it and at no other, and fails on a gate without the close-out edge.
+   * - P2
+     - The index macro's port 1 is never selected. Its clock pin tied low would leave the view's checks on csb1 and
+       addr1 unclocked, and the timer's checks report unclocked pins and an unconstrained endpoint.
+     - medium
+     - clk1 of the index takes the gated clock of its port 0, and csb1 stays tied inactive.
+     - The sign-off's constraint checks (sdc, constrained) and its timing at every corner.
+   * - P3
+     - The gates do not close at the first edge of a reset. block_n is the middle stage of the core reset
+       synchroniser, which has no clear, so it falls at the second edge after core_rst_n falls, the request registers
+       load 0 at the third, and at power-up the enables are unknown for the first edges.
+     - low
+     - The plan states the third edge and the close-out edge after it. The gate proof starts its window where the
+       request-path miter does.
+     - The gate proof; the four-state runs and the random-start runs on both netlists.

@@ -130,6 +130,54 @@ changes after the falling edge of the macro clock and is captured by a register 
 edge. A read and a write to one bank address are never granted in the same cycle (see the lost-word rule). The index
 port performs one access a cycle, so accesses to it never collide.
 
+Gated macro clocks
+~~~~~~~~~~~~~~~~~~
+
+From release 3.0 each port clock of each macro comes from its own clock gate (``hre_clock_gate``), placed at the
+macro's clock pin. Nothing changes at the ports, in the scheduling, or in the cycle of any register that the interface
+description names.
+
+- **Enable.** The gate of a bank's port 0 is enabled by ``p0_enable``, the request register that drives csb0, ORed
+  with ``p0_enable_last``, a copy of ``p0_enable`` delayed by one edge; port 1 likewise with ``p1_enable``, and the
+  index's port 0 with ``request_enable`` and ``request_enable_last``. A read granted in cycle 0 loads the request
+  register at edge 1. The gate's latch is open while the clock is low, so it takes the enable in the low phase before
+  edge 2, and the macro writes or starts its read at edge 2. The read data still changes after the falling edge of
+  that pulse.
+- **Close-out edge.** The copy delayed by one edge keeps the gate open for the edge after each access, at which the
+  macro samples its chip select high. The macro therefore never stops with a selected port latched: its array is
+  idle between accesses, as the kit's views assume, and the simulation models, which flag a port-1 read beside a
+  port-0 write from the flags that each port latched at its last edge, see the same edges around every access as
+  before. Without it, port 0 of a bank would stop with its write flag set after a write, and a port-1 read of the same
+  row in the next cycle would return an unknown word.
+- **Index port 1.** Its chip select is tied inactive, and its clock pin takes the gated clock of port 0, since the
+  view times its chip select and address pins against that clock; a tied clock pin would leave them unclocked.
+- **Capture registers.** The capture registers at each bank load only at the edge after a read edge of their port,
+  through a clock gate enabled by the read flag of the tag pipeline (``p0_read_macro``, ``p1_read_macro``), which is a
+  register loaded at the read edge. Between reads they hold the last word read, which nothing uses, since the return
+  valid bit qualifies them. The index's capture register loads at every edge as before (32 registers; the power
+  figures in ``runs/release_3_0.rst`` give its share).
+- **Resets.** block_n is the middle stage of the core reset synchroniser, which has no clear. It falls at the second
+  edge after core_rst_n falls, the request registers load 0 at the third, and the gates close after the close-out
+  edge, the fourth. At power-up the enables and the gated clocks are unknown for the first edges; the four-state run,
+  the random-start runs and the gate proof start from there.
+- **Shift mode.** Every gate passes the clock through its test enable (scan_en), test_mode holds every chip select
+  inactive, and the new registers are scan flops on the core chains like the rest.
+- **Timing.** The gate puts one cell between the tree and each macro clock pin. Its enable comes from registers
+  beside the macro, so its gating check has nearly a full cycle. The half-cycle read path now runs from a gated macro
+  clock to a gated capture clock. The tree holds each macro's clock pins within 0.2 ns of the registers at its pins
+  (Clocks).
+
+**Power, an estimate on the typical view.** The kit's typical view charges one energy to each rising edge of a port
+clock, 13.8 pJ whether or not the port is selected, which is 2.2 mW a port at 80 MHz; the sign-off adds 5 mW to each
+macro whatever its activity. With every port clock running, the nine macros drew 38.6 mW from the view and 45 mW from
+the fixed figure at tt on the workload (release 2.1, 110.2 mW in all). A bank port carries an access in about 13 to 22%
+of cycles, mostly isolated, since consecutive words fall in consecutive banks, so with the close-out edge about a third
+of the port edges pass, and the index's ports far fewer. That takes the view's share from about 39 mW to about 12 mW
+and the block to about 83 mW, against a target of at most 85 mW. The capture gates add to the margin. In silicon an
+unselected edge costs less than a selected one, so the view overstates what gating saves. ``runs/release_3_0.rst``
+gives the breakdown by kind and unit, the measured share of edges that each gate passes, and the figures of the
+gated layout.
+
 Ring and segments
 -----------------
 
@@ -568,7 +616,7 @@ timed as synchronous, and the two trees are built to the same insertion delay.
 
 Both trees enter at the south end of the spine. The axi_clk tree has 184 sinks against core_clk's 6,006, so a chain
 of clock buffers after the axi_clk port brings its mean register latency to core_clk's at the slow corner. The SRAM
-clock pins hang on the register tree. The tree aims at 0.2 ns of slew at the slow corner, since the sign-off allows
+clock pins hang on the register tree, each behind its own clock gate from release 3.0. The tree aims at 0.2 ns of slew at the slow corner, since the sign-off allows
 150 ps on clock pins at the typical one. The chain stops with axi_clk about 0.1 ns early, for the latency that
 repair and routing add to its tree. After global routing, each core_clk leaf more than 0.15 ns ahead of the
 registers' mean gets a copy of its driver in front of its registers (``runs/clock_skew.rst``).
