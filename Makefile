@@ -53,5 +53,31 @@ ci: model-test function place layout-check equivalence scan-shift four-state sig
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
 
+# POWER FIGURES
+# The ports' accesses in the workload run, and the breakdown and gated estimate of a sign-off's power. Each bad input
+# in tests/cases/power must be refused with its own message.
+SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff/full
+POWER_CASES = $(PROJECT_DIR)/tests/cases/power
+
+.PHONY: power-figures power-cases
+
+power-figures:
+	python3 checks/power_breakdown.py --report $(SIGNOFF_DIR)/report.json --instances $(SIGNOFF_DIR)/power/instances.tsv \
+	    --netlist $(FLOW_RESULTS)/6_final.v
+	python3 checks/port_activity.py --saif $(ACTIVITY_DIR)/workload.saif --report $(SIGNOFF_DIR)/report.json \
+	    --instances $(SIGNOFF_DIR)/power/instances.tsv --netlist $(FLOW_RESULTS)/6_final.v
+
+power-cases:
+	python3 checks/power_breakdown.py --report $(POWER_CASES)/report.json --instances $(POWER_CASES)/instances.tsv \
+	    > /dev/null
+	python3 checks/power_breakdown.py --report $(POWER_CASES)/report_total_off.json \
+	    --instances $(POWER_CASES)/instances.tsv 2>&1 | grep "kinds add up to 9.489 mW"
+	python3 checks/power_breakdown.py --report $(POWER_CASES)/report.json \
+	    --instances $(POWER_CASES)/instances_no_leakage.tsv 2>&1 | grep "lacks the columns leakage_w"
+	python3 checks/power_breakdown.py --report $(POWER_CASES)/missing.json \
+	    --instances $(POWER_CASES)/instances.tsv 2>&1 | grep "no report"
+	python3 checks/port_activity.py --saif $(POWER_CASES)/no_select.saif 2>&1 \
+	    | grep "no net pune_hre_tb/dut/u_bank0/u_macro/csb0"
+
 clean:
 	rm -rf build/*
