@@ -150,8 +150,9 @@ module hre_bank_ram #(
 
     // CAPTURE REGISTERS
     // Read data changes after the falling edge, so these sit beside the dout pins. Each loads only at the edge after
-    // a read edge of its port, through a clock gate enabled by the read flag of the tag pipeline. Between reads it
-    // holds the last word read, which the valid bit marks as unused.
+    // a read edge of its port, through a clock gate enabled by the read flag of the tag pipeline; a read edge that
+    // samples block_n low sets no flag, and its word is neither loaded nor returned. Between reads the register holds
+    // the last word read, which the valid bit marks as unused.
     wire       p0_capture_clk;
     wire       p1_capture_clk;
     reg [31:0] p0_capture;
