@@ -600,14 +600,15 @@ module fifo_reset_form #(
     );
 
     hre_index_ram u_index (
-        .clk       (core_clk),
-        .test_mode (test_mode),
-        .block_n   (core_block_n),
-        .req       (ram_req),
-        .we        (ram_we),
-        .addr      (ram_addr),
-        .wdata     (ram_wdata),
-        .rdata     (ram_rdata)
+        .clk         (core_clk),
+        .test_mode   (test_mode),
+        .test_enable (scan_en),
+        .block_n     (core_block_n),
+        .req         (ram_req),
+        .we          (ram_we),
+        .addr        (ram_addr),
+        .wdata       (ram_wdata),
+        .rdata       (ram_rdata)
     );
 
     assign lookup_grants = {main_lookup_gnt, zoom_lookup_gnt, index_axi_gnt, valid_main, valid_zoom, valid_axi};
@@ -789,8 +790,9 @@ module fifo_reset_miter (
     wire [13:0]   frozen_scheduler,      mutant_scheduler;
     wire [327:0]  frozen_bank_park,      mutant_bank_park;
     wire [7:0]    frozen_bank_park_gates, mutant_bank_park_gates;
-    wire [1111:0] frozen_banks,          mutant_banks;
-    wire [50:0]   frozen_index,          mutant_index;
+    wire [1127:0] frozen_banks,          mutant_banks;
+    wire [32:0]   frozen_macro_gates,    mutant_macro_gates;
+    wire [51:0]   frozen_index,          mutant_index;
     wire [31:0]   frozen_index_wdata,    mutant_index_wdata;
     wire [455:0]  frozen_bank_pins,      mutant_bank_pins;
     wire [21:0]   frozen_index_pins,     mutant_index_pins;
@@ -840,6 +842,7 @@ module fifo_reset_miter (
             m_same_bank_park: assume (frozen_bank_park == mutant_bank_park);
             m_same_bank_park_gates: assume (frozen_bank_park_gates == mutant_bank_park_gates);
             m_same_banks: assume (frozen_banks == mutant_banks);
+            m_same_macro_gates: assume (frozen_macro_gates == mutant_macro_gates);
             m_same_index: assume (frozen_index == mutant_index);
             m_same_index_wdata: assume (frozen_index_wdata == mutant_index_wdata);
         end
@@ -917,6 +920,7 @@ module fifo_reset_miter (
         a_bank_park_state: assert (frozen_bank_park == mutant_bank_park);
         a_bank_park_gates: assert (frozen_bank_park_gates == mutant_bank_park_gates);
         a_bank_state: assert (frozen_banks == mutant_banks);
+        a_macro_gates: assert (frozen_macro_gates == mutant_macro_gates);
         a_index_state: assert (frozen_index == mutant_index);
         a_index_wdata_state: assert (settled || frozen_index_wdata == mutant_index_wdata);
 

@@ -9,7 +9,8 @@ FORMAL_JOBS ?= 2
 
 .PHONY: formal formal-scheduler formal-replay
 
-formal: formal-scheduler formal-replay formal-fifo formal-copies formal-copies-fault formal-request formal-request-fault
+formal: formal-scheduler formal-replay formal-fifo formal-copies formal-copies-fault formal-request formal-request-fault \
+        formal-clocks formal-clocks-fault-port formal-clocks-fault-closeout
 
 # MUTATED MODULE
 # $(call formal_mutant,NUMBER,INSTANCE,MODULE,DIR) applies NUMBER.patch to a copy of rtl/ in DIR/rtl and writes the
@@ -138,7 +139,8 @@ formal-copies-fault:
 
 # REQUEST PATH
 # Miter of the release 1.3 and current schedulers with their eight banks, and a bank whose park copy loads for the
-# next bank's writes as the bad input. formal/release_1_3.sh writes the release 1.3 modules.
+# next bank's writes as the bad input. The macro pins other than the clocks are compared at each rising edge of the
+# current bank's port clock. formal/release_1_3.sh writes the release 1.3 modules.
 .PHONY: formal-request formal-request-fault
 
 REQUEST_PATH_TASKS ?= proof reach
@@ -153,3 +155,29 @@ formal-request-fault:
 	! cmp -s $(PROJECT_DIR)/rtl/hre_bank_ram.v $(FORMAL_DIR)/request_path_fault/input/hre_bank_ram.v \
 	    || { echo "formal: no park gate enable found in rtl/hre_bank_ram.v"; exit 1; }
 	$(call formal_fault,request_path,fault,$(FORMAL_DIR)/request_path_fault/input,a_pins)
+
+# MACRO CLOCKS
+# The gated port clocks of the eight banks and the index macro, and the bank capture registers, in functional mode.
+# The bad inputs are a bank whose port 0 gate takes port 1's enable and one whose port 0 gate lacks the close-out edge.
+.PHONY: formal-clocks formal-clocks-fault-port formal-clocks-fault-closeout
+
+MACRO_CLOCK_TASKS ?= proof reach
+
+formal-clocks:
+	$(call formal_tasks,macro_clock,$(MACRO_CLOCK_TASKS))
+
+formal-clocks-fault-port:
+	mkdir -p $(FORMAL_DIR)/macro_clock_port/input
+	sed 's/(p0_enable | p0_enable_last)/(p1_enable | p1_enable_last)/' $(PROJECT_DIR)/rtl/hre_bank_ram.v \
+	    > $(FORMAL_DIR)/macro_clock_port/input/hre_bank_ram.v
+	! cmp -s $(PROJECT_DIR)/rtl/hre_bank_ram.v $(FORMAL_DIR)/macro_clock_port/input/hre_bank_ram.v \
+	    || { echo "formal: no port 0 gate enable found in rtl/hre_bank_ram.v"; exit 1; }
+	$(call formal_fault,macro_clock,port,$(FORMAL_DIR)/macro_clock_port/input,a_clk0)
+
+formal-clocks-fault-closeout:
+	mkdir -p $(FORMAL_DIR)/macro_clock_closeout/input
+	sed 's/(p0_enable | p0_enable_last)/(p0_enable)/' $(PROJECT_DIR)/rtl/hre_bank_ram.v \
+	    > $(FORMAL_DIR)/macro_clock_closeout/input/hre_bank_ram.v
+	! cmp -s $(PROJECT_DIR)/rtl/hre_bank_ram.v $(FORMAL_DIR)/macro_clock_closeout/input/hre_bank_ram.v \
+	    || { echo "formal: no port 0 gate enable found in rtl/hre_bank_ram.v"; exit 1; }
+	$(call formal_fault,macro_clock,closeout,$(FORMAL_DIR)/macro_clock_closeout/input,a_clk0)

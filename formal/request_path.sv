@@ -336,10 +336,12 @@ module request_path (
     );
 
     // TAPS
-    // The script connects these to both forms after flattening, bank 7 first. Each bank has 59 macro pins (clk0,
-    // csb0, web0, wmask0, addr0, din0, clk1, csb1, addr1, from the top bit down) and 53 request register bits, and
-    // each release 2.0 bank has 41 bits of parked write.
-    wire [471:0] pins_1_3,      pins_2_0;
+    // The script connects these to both forms after flattening, bank 7 first. Each bank has 47 port 0 pins (csb0,
+    // web0, wmask0, addr0, din0, from the top bit down), 10 port 1 pins (csb1, addr1) and 53 request register bits,
+    // and each release 2.0 bank has 41 bits of parked write.
+    wire [375:0] port0_1_3,     port0_2_0;
+    wire [79:0]  port1_1_3,     port1_2_0;
+    wire [7:0]   clk0_2_0,      clk1_2_0;        // gated port clocks of the current banks
     wire [423:0] requests_1_3,  requests_2_0;
     wire [14:0]  scheduler_1_3, scheduler_2_0;   // park_valid, park_addr, main_skipped, zoom_skipped
     wire [31:0]  park_word;                      // release 1.3 scheduler
@@ -372,9 +374,42 @@ module request_path (
 `endif
 
     // MACRO PINS
+    // Release 1.3 clocks both ports at every edge, and the current banks clock a port only at its access edges and
+    // the edge after each. Each port's pins are therefore compared only where the current form's port clock rises,
+    // and with their values from the step before that rise, which are the values the macro samples.
+    reg [375:0] port0_1_3_setup, port0_2_0_setup;
+    reg [79:0]  port1_1_3_setup, port1_2_0_setup;
+    reg [7:0]   clk0_last,       clk1_last;
+    reg         cleared_setup = 1'b0;
+
+    always @($global_clock) begin
+        port0_1_3_setup <= port0_1_3;
+        port0_2_0_setup <= port0_2_0;
+        port1_1_3_setup <= port1_1_3;
+        port1_2_0_setup <= port1_2_0;
+        clk0_last <= clk0_2_0;
+        clk1_last <= clk1_2_0;
+        cleared_setup <= cleared;
+    end
+
+    wire [7:0] clk0_rise = clk0_2_0 & ~clk0_last;
+    wire [7:0] clk1_rise = clk1_2_0 & ~clk1_last;
+    wire [7:0] port0_same;
+    wire [7:0] port1_same;
+
+    genvar pin_bank;
+    generate
+        for (pin_bank = 0; pin_bank < 8; pin_bank = pin_bank + 1) begin : g_pins
+            assign port0_same[pin_bank] = !clk0_rise[pin_bank]
+                                          || port0_1_3_setup[47*pin_bank +: 47] == port0_2_0_setup[47*pin_bank +: 47];
+            assign port1_same[pin_bank] = !clk1_rise[pin_bank]
+                                          || port1_1_3_setup[10*pin_bank +: 10] == port1_2_0_setup[10*pin_bank +: 10];
+        end
+    endgenerate
+
     always @* begin
-        if (cleared) begin
-            a_pins: assert (pins_1_3 == pins_2_0);
+        if (cleared_setup) begin
+            a_pins: assert (&port0_same && &port1_same);
         end
     end
 
