@@ -108,6 +108,12 @@ command = "make -s formal-request REQUEST_PATH_TASKS=proof"
 says = "failed assertion request_path.a_"
 
 [[fault]]
+name = "gate_without_close_out"
+patch = "tests/faults/gate_without_close_out.patch"
+command = "make -s formal-clocks MACRO_CLOCK_TASKS=proof"
+says = "failed assertion macro_clock.a_"
+
+[[fault]]
 name = "routed_barred_cell"
 build = "sh tests/faults/barred_cell.sh"
 needs = ["build/flow/results/sky130hd/pune_hre/base/6_final.v", "build/flow/dont_use.txt"]
