@@ -381,10 +381,11 @@ before the lost margin covers it. The model therefore keeps the parked word's la
 address, and compares the write under a park grant with both.
 
 The copies hold the facts that the central park buffer held, and the state counts are those of the central park.
-``make model`` runs both forms of the message model and eight altered copies, and passes only when both forms find no
-error and each copy stops at its own error. The figures are from ``make model`` with four threads on rumur
-2025.02.02. A failing copy stops within 3 s, after 4 to about 220,000 states, a count that varies from run to run
-with the threads.
+``make model`` runs both forms of the message model, the pipeline model and thirteen altered copies, and passes only
+when the three models find no error and each copy stops at its own error. The models run on four threads and the
+copies on one, because with four threads a copy that fails within a few states counts an error on every thread that
+reaches one and prints only the first. The figures are from ``make model`` on rumur 2025.02.02. A failing copy stops
+within 10 s, after 4 to 193,147 states, and the counts repeat from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +395,7 @@ with the threads.
      - Result
    * - messages
      - as written, two segments of two words
-     - 163,369 states in 2 s, no error
+     - 163,369 states in 3 s, no error
    * - messages_one_segment
      - one segment of four words
      - 316,044 states in 5 s, no error
@@ -422,6 +423,31 @@ with the threads.
    * - messages_load_every_write
      - a bank loads its copy on every new write to it
      - invariant a bank holds a parked write exactly when the scheduler has one
+   * - pipeline
+     - as written
+     - 1,252,851 states in 244 s, no error
+   * - pipeline_select_off
+     - the bank select names the bank after the new write's
+     - invariant park register loaded only at the parked write's bank
+   * - pipeline_load_late
+     - a bank loads its park register in the cycle after the park strobe
+     - invariant parked write held at its bank
+   * - pipeline_valid_kept
+     - the park grant leaves the scheduler's valid bit set
+     - invariant at most one write parked
+   * - pipeline_load_every_write
+     - a bank loads its park register on every new write to it
+     - invariant park register loaded only at the parked write's bank
+   * - pipeline_grant_from_bus
+     - port 0 takes the new-write bus under the park grant whenever the bus carries a write
+     - write under a park grant is not the write that was parked
+
+The pipeline model checks its invariants in every state, so a copy that loads or keeps the park state wrongly stops at
+an invariant in the state after the fault. The bank select copy and the load on every write both load the park
+register of a bank that holds no parked write, and the invariant on where a register is loaded is checked first, so
+the two stop at the same message. The valid bit copy stops at the check that a set valid bit names a bank, since the park grant still clears
+the bank. In the load a cycle late copy the park grant stands for the delayed strobe, as it follows the strobe by
+exactly one cycle.
 
 The message model leaves out backpressure, rule 4 (which it does not reach at its size), single mode, look-ups from the
 AXI side, resets and the copies' clock gate. The pipeline model carries no addresses or data and issues reads freely in

@@ -19,8 +19,9 @@ mkdir -p "$out" || exit 1
 verify() {
   name=$1
   source=$2
+  workers=$3
   rm -f "$out/$name.c" "$out/$name" "$out/$name.log"
-  if ! rumur --threads "$threads" --set-capacity 2147483648 --output "$out/$name.c" "$source" >"$out/$name.rumur.log" 2>&1; then
+  if ! rumur --threads "$workers" --set-capacity 2147483648 --output "$out/$name.c" "$source" >"$out/$name.rumur.log" 2>&1; then
     cat "$out/$name.rumur.log" >&2
     echo "$name: FAIL (model does not translate)"
     return 1
@@ -47,7 +48,7 @@ verify() {
 
 # Run one model, which must find no error
 check() {
-  verify "$1" "$2" || return 1
+  verify "$1" "$2" "$threads" || return 1
   if [ "$status" -ne 0 ] || ! grep -q "No error found" "$out/$name.log" || [ -z "$states" ]; then
     echo "$name: FAIL (${reason:-no verdict}, ${states:-?} states, $seconds s, trace in $out/$name.log)"
     return 1
@@ -56,9 +57,12 @@ check() {
   return 0
 }
 
-# Run an altered copy, which must stop at the given error and no other
+# Run an altered copy, which must stop at the given error and no other.
+# Copies run on one thread. With four, every thread that reaches an error
+# before the run stops counts it, so a copy that fails within a few states
+# reports up to four errors and prints only the first.
 expect() {
-  verify "$1" "$2" || return 1
+  verify "$1" "$2" 1 || return 1
   expected=$3
   if [ "$status" -eq 0 ] && grep -q "No error found" "$out/$name.log"; then
     echo "$name: FAIL (expected \"$expected\", found no error in ${states:-?} states, $seconds s)"
@@ -154,4 +158,34 @@ alter messages_load_every_write "$here/messages.m" \
   expect messages_load_every_write "$out/messages_load_every_write.m" "invariant \"a bank holds a parked write exactly when the scheduler has one\" failed" || failed=1
 
 check pipeline "$here/pipeline.m" || failed=1
+
+# PIPELINE MODEL, ALTERED COPIES
+# Bank select one bank off
+alter pipeline_select_off "$here/pipeline.m" \
+  's/^  if grants\.park_load & grants\.new_write\.bank = b then$/  if grants.park_load \& (grants.new_write.bank + 1) % BANKS = b then/' &&
+  expect pipeline_select_off "$out/pipeline_select_off.m" "invariant \"park register loaded only at the parked write's bank\" failed" || failed=1
+# Park register loaded a cycle late. The park grant follows the strobe by
+# exactly one cycle, so its grant bit stands for the delayed strobe.
+alter pipeline_load_late "$here/pipeline.m" \
+  's/^  if grants\.park_load & grants\.new_write\.bank = b then$/  if grants.port0[b][PARK] then/' &&
+  expect pipeline_load_late "$out/pipeline_load_late.m" "invariant \"parked write held at its bank\" failed" || failed=1
+# Valid bit not cleared by the park grant. The parked bank is still cleared, and
+# this invariant is the one that ties the valid bit to a bank.
+alter pipeline_valid_kept "$here/pipeline.m" \
+  '/^    park_valid := false;$/d' &&
+  expect pipeline_valid_kept "$out/pipeline_valid_kept.m" "invariant \"at most one write parked\" failed" || failed=1
+# Park register loaded on every write to its bank. This copy stops at the same
+# invariant as the bank select copy. Both load the register of a bank with no
+# parked write and rumur checks that invariant first, so no message of the
+# model tells the two apart.
+alter pipeline_load_every_write "$here/pipeline.m" \
+  's/^  if grants\.park_load & grants\.new_write\.bank = b then$/  if grants.new_write.valid \& grants.new_write.bank = b then/' &&
+  expect pipeline_load_every_write "$out/pipeline_load_every_write.m" "invariant \"park register loaded only at the parked write's bank\" failed" || failed=1
+# Park grant takes the new-write bus. Only a bus that carries a write is
+# taken, since the model leaves an idle bus undefined and would stop on the
+# read of it.
+alter pipeline_grant_from_bus "$here/pipeline.m" \
+  's/^    request\[b\]\[0\]\.first := park_register\[b\]\.first;$/    if grants.new_write.valid then request[b][0].first := grants.new_write.first; else request[b][0].first := park_register[b].first; end;/' &&
+  expect pipeline_grant_from_bus "$out/pipeline_grant_from_bus.m" "write under a park grant is not the write that was parked" || failed=1
+
 exit $failed
