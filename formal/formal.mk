@@ -10,7 +10,7 @@ FORMAL_JOBS ?= 2
 .PHONY: formal formal-scheduler formal-replay
 
 formal: formal-scheduler formal-replay formal-fifo formal-copies formal-copies-fault formal-request formal-request-fault \
-        formal-clocks formal-clocks-fault-port formal-clocks-fault-closeout
+        formal-clocks formal-clocks-fault-port formal-clocks-fault-closeout formal-clocks-mutant99
 
 # MUTATED MODULE
 # $(call formal_mutant,NUMBER,INSTANCE,MODULE,DIR) applies NUMBER.patch to a copy of rtl/ in DIR/rtl and writes the
@@ -159,7 +159,7 @@ formal-request-fault:
 # MACRO CLOCKS
 # The gated port clocks of the eight banks and the index macro, and the bank capture registers, in functional mode.
 # The bad inputs are a bank whose port 0 gate takes port 1's enable and one whose port 0 gate lacks the close-out edge.
-.PHONY: formal-clocks formal-clocks-fault-port formal-clocks-fault-closeout
+.PHONY: formal-clocks formal-clocks-fault-port formal-clocks-fault-closeout formal-clocks-mutant99
 
 MACRO_CLOCK_TASKS ?= proof reach
 
@@ -181,3 +181,9 @@ formal-clocks-fault-closeout:
 	! cmp -s $(PROJECT_DIR)/rtl/hre_bank_ram.v $(FORMAL_DIR)/macro_clock_closeout/input/hre_bank_ram.v \
 	    || { echo "formal: no port 0 gate enable found in rtl/hre_bank_ram.v"; exit 1; }
 	$(call formal_fault,macro_clock,closeout,$(FORMAL_DIR)/macro_clock_closeout/input,a_clk0)
+
+# Mutant 99 of the sign-off's draw inverts p0_enable_last of u_bank5, so that bank's port 0 gate drops the close-out
+# edge and passes every edge that follows one without an access. The bench did not catch it; the gate proof must.
+formal-clocks-mutant99:
+	$(call formal_mutant,99,u_bank5,hre_bank_ram,$(FORMAL_DIR)/macro_clock_mutant99/input)
+	$(call formal_fault,macro_clock,mutant99,$(FORMAL_DIR)/macro_clock_mutant99/input,a_clk0)
