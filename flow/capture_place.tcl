@@ -15,6 +15,7 @@ set row [expr {round($::plan(site_y) * $unit)}]
 set moved 0
 set joined 0
 set pins 0
+set placed_gates [dict create]
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
         continue
@@ -70,6 +71,76 @@ if {$pins == 0} {
 # The dout nets stay as placed. A repair buffer on one was legalised 220 um from its pin, past the pin's load limit.
 set_dont_touch [get_nets -of_objects [get_pins {u_bank*.u_macro/dout* u_index.u_macro/dout*}]]
 puts "capture_place: $moved cells moved beside $pins SRAM dout pins, $joined of them joined a region"
+
+# MACRO CLOCK GATES
+# Each port clock of an SRAM comes from its own clock gate, which is moved to the clock pin, in the first row outside
+# the macro's halo on the pin's edge, so that the gated clock net is a few microns long. The index's one gate drives
+# both its clock pins; it stands at its port 0 pin, which carries the accesses, and the tree builder reaches port 1.
+set gates 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set outline [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        if {![string match clk* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set gate {}
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal] && [string match *sdlclkp* [[[$driver getInst] getMaster] getName]]} {
+                set gate [$driver getInst]
+            }
+        }
+        if {$gate eq ""} {
+            error "capture_place: [$macro getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+        }
+        if {[dict exists $placed_gates [$gate getName]]} {
+            continue
+        }
+        dict set placed_gates [$gate getName] 1
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set width [[$gate getMaster] getWidth]
+        # The pin's edge is the outline's side nearest to it
+        set west [expr {$x - [$outline xMin]}]
+        set east [expr {[$outline xMax] - $x}]
+        set south [expr {$y - [$outline yMin]}]
+        set north [expr {[$outline yMax] - $y}]
+        set nearest [lindex [lsort -integer [list $west $east $south $north]] 0]
+        if {$nearest == $west} {
+            set x [expr {[$outline xMin] - $halo - $width}]
+        } elseif {$nearest == $east} {
+            set x [expr {[$outline xMax] + $halo}]
+        } elseif {$nearest == $south} {
+            set x [expr {$x - $width / 2}]
+            set y [expr {[$outline yMin] - $halo - $row}]
+        } else {
+            set x [expr {$x - $width / 2}]
+            set y [expr {[$outline yMax] + $halo}]
+        }
+        $gate setLocation $x $y
+        # A gate in a region whose area does not hold its new place leaves the region, or legalisation takes it back
+        set group [$gate getGroup]
+        if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+            set inside 0
+            foreach area [[$group getRegion] getBoundaries] {
+                if {$x >= [$area xMin] && $x <= [$area xMax] && $y >= [$area yMin] && $y <= [$area yMax]} {
+                    set inside 1
+                }
+            }
+            if {!$inside} {
+                $group removeInst $gate
+            }
+        }
+        incr gates
+    }
+}
+if {$gates != 17} {
+    error "capture_place: $gates SRAM clock gates found, 17 expected (two at each bank, one at the index)"
+}
+puts "capture_place: $gates SRAM clock gates moved to their clock pins"
 
 # TEST MODE NET
 # Case analysis holds test_mode constant, and the repair sees no slew on a constant net, though sign-off measures

@@ -100,7 +100,7 @@ proc macro_registers {macro} {
 }
 
 set macro_pins {}
-foreach pin [get_pins {u_bank*.u_macro/clk0 u_bank*.u_macro/clk1 u_index.u_macro/clk0}] {
+foreach pin [get_pins {u_bank*.u_macro/clk0 u_bank*.u_macro/clk1 u_index.u_macro/clk0 u_index.u_macro/clk1}] {
     set found [pin_latency $pin]
     if {$found ne ""} {
         dict set macro_pins $pin $found

@@ -16,7 +16,7 @@ proc report_tree_latency {} {
         }
         set latest -1e9
         set earliest 1e9
-        foreach pin [get_pins {u_bank*.u_macro/clk0 u_bank*.u_macro/clk1 u_index.u_macro/clk0}] {
+        foreach pin [get_pins {u_bank*.u_macro/clk0 u_bank*.u_macro/clk1 u_index.u_macro/clk0 u_index.u_macro/clk1}] {
             with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
             set head "(core_clk ^) r "
             set at [string first $head $text]
@@ -40,10 +40,14 @@ set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 set axi_port [$block findBTerm axi_clk]
 set port_x [expr {double([[[lindex [$axi_port getBPins] 0] getBBox] xMin]) / $unit}]
 set port_y [expr {20.0}]
-# Each buffer adds about 0.16 ns. The repair after the tree and the routed wires later add 0.08 to 0.2 ns to the
-# axi tree against core_clk's (signoff-6 and the run with the index strip), so the buffers stop with axi_clk about
-# 0.1 ns early, within half a step.
-set target_gap 0.10
+# Each buffer adds about 0.16 ns. The repair after the tree and the routed wires later add more to core_clk's tree
+# than to axi_clk's: 0.08 to 0.2 ns more on release 2.0's layouts (signoff-6 and the run with the index strip), 0.26
+# ns more in trial t50, in which the placer had left the SRAM clock gates where it liked, leaf buffers 300 and 410 um
+# away drove the index's clock pins and the core tree came out 0.35 ns deeper, and 0.04 ns more in trial t51, with
+# every SRAM clock gate at its pins. The buffers stop with axi_clk
+# about 0.2 ns late at the tree, within half a step: t51 stopped 0.19 ns late and its routed layout read axi_clk
+# 0.155 ns late at the slow corner (limit 0.2 ns), with every configuration copy within 0.23 ns of its loads.
+set target_gap -0.20
 set step_limit [expr {$target_gap + 0.08}]
 set added {}
 for {set count 0} {$count < 24} {incr count} {
