@@ -347,6 +347,43 @@ Weaknesses that stay:
 - The comparisons rest on one seed of each run, and on the frozen run left in the same build folder by the same
   ``make mutant-copies``.
 
+Release 3.0: the draw on the gated macro clocks
+-----------------------------------------------
+
+Release 3.0 adds the SRAM clock gates, their delayed enables and the capture gates to the bank and index slices, so
+the sign-off draws afresh. Run fn30 is ``make function`` on a copy of commit 50cf811 (RTL of 0c4e24a, the release's
+RTL but for one comment), with the bench locked as release 2.1 left it: ``random-start`` 34 of 34 runs, the bench 16 of
+16, and mutants 28 of 30 over all modules (93.3%, bar 85%) and 19 of 20 in control logic (95%, bar 70%), with 2 and 2
+proved equivalent by the sign-off. Coverage was 99.4% of lines (1,026 of 1,032) and 98.5% of branches (455 of 462),
+with the same seven branches unreached as before. Of the ten mutants in the bank and index slices, nine were caught,
+among them the read flag of the capture gate stuck at 0 (106) and the capture valid bit's ``block_n`` inverted (104).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Reason it survives, and the check that sees it
+   * - 22
+     - ``block_n & main_rd0_valid`` inverted in the scheduler's ``main_read1``
+     - as in release 2.0: main's second read is never granted, a freedom of rule 4, bounded by
+       ``scheduler_bound.sby`` task ``mutant22``
+   * - 30
+     - ``u_replay_main.multiply_count`` never reset
+     - as in release 2.0: ``replay_reset.sby`` proves every output equal after a minimum-length reset
+   * - 99
+     - ``u_bank5.p0_enable_last`` inverted, so bank 5's port 0 gate is enabled by ``p0_enable | ~p0_enable_last``
+     - The gate drops the close-out edge after each run of port-0 accesses of bank 5 and passes every edge that
+       follows an edge without an access. The macro then keeps its last port-0 flags for one more cycle. That changes
+       power, and could change data only where port 1 of bank 5 reads, one cycle after a port-0 write, the row that the
+       write took, which the model answers with an unknown word (review finding P1). The locked bench's traffic did
+       not make that case on bank 5, and the bench cannot take a new case in this release. The gate proof sees the
+       mutant: ``make formal-clocks-mutant99`` applies ``tests/cases/mutants/99.patch`` and ``macro_clock.sby`` fails
+       at ``a_clk0`` in 6 s, a part of ``make formal``
+
+Mutant 111 of release 2.0's draw (zoom's second read lost) is no longer drawn; number 111 is now a FIFO read pointer
+mutant, which ``test=axi`` caught. Its patch and copy run stay in ``make mutant-copies``.
+
 Resets from random register values
 ----------------------------------
 
