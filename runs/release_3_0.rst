@@ -307,3 +307,90 @@ Not run or not checked
 - The capture registers' power is scaled whole by their load share, although some of it follows the data pins.
 - The further groups' savings scale the flip-flops alone, without their clock cells.
 - The whole testbench was not rerun on 0c4e24a here; only the workload run was.
+
+Specification and review
+------------------------
+
+``doc/plan.rst`` (Memories, Gated macro clocks) gives the gate at each macro port, its enable, the close-out edge and
+why it is there, the index's port 1 clock, the capture gates, the reset edges, shift mode, the timing and the power
+derivation, marked as an estimate on the typical view. ``doc/design_review.rst`` (Release 3.0) holds the review's
+three findings P1 to P3 with the test or run that covers each.
+
+RTL and proofs
+--------------
+
+The change is in ``hre_bank_ram.v`` and ``hre_index_ram.v`` (commit 0c4e24a), with the index's new test enable
+wired in ``pune_hre.v``. Each bank has four new clock gates (both ports' clocks and both capture registers) and two
+delayed enables, and the index one gate and one delayed enable: 33 gates and 17 registers. The RTL is frozen at
+commit a0a8f4c, which only corrects the capture registers' comment. No other register group is gated: with the
+macro clocks and the capture gates the estimate already lies 6.6 mW under the target, and the further groups that
+the breakdown supports (above) would save 3.1 mW in this workload, 2.6 mW of it in the FIR pipeline, which only
+interpolating windows use and the workload never starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run
+     - Result
+   * - Locked bench on the RTL
+     - ``make bench`` on 0c4e24a
+     - 16 of 16, replay rate 1.856 words a cycle, 0 drops, FIFO peak 1, backpressure 8.3%, all as release 2.1
+   * - ``make random-start``, coverage and mutants
+     - ``make function``, run fn30 (RTL of 0c4e24a)
+     - 34 of 34 runs; lines 99.4%, branches 98.5%; mutants 28 of 30 and 19 of 20 (``runs/mutants.rst``)
+   * - Gate proof ``macro_clock.sby`` (smtbmc z3)
+     - ``make formal`` on 1ae0813
+     - proof by k-induction in 62 s: for every port of the eight banks and the index, the gated clock rises at every
+       edge where the chip select is low and at the edge after it, and at no other; each capture register loads at
+       every edge after a read edge that block_n allows and holds at every other edge. Covers reached in 23 s. Fails
+       at ``a_clk0`` on a gate enabled from the other port (5 s) and on one without the close-out edge (6 s), and on
+       mutant 99 (6 s)
+   * - Request-path miter, restated
+     - the same run
+     - every other macro pin of the eight banks equal to release 1.3's at each rise of its port's gated clock, by
+       k-induction in 77 s; fails on the park copy of the next bank (25 s)
+   * - config_copy, scheduler_bound, replay_reset, fifo_reset
+     - the same run
+     - pass in 15, 15, 220 and 463 s; ``fifo_reset`` now compares the new gate state and drives the index gate's test
+       enable, which it left undriven on 0c4e24a
+   * - Pipeline model's altered copies
+     - ``make model`` on 034a35e
+     - the five copies of release 2.0 each stop at their error; pipeline 1,252,851 states in 244 s
+
+The gate proof found one case that the first statement of the plan missed: a read edge that samples block_n low sets
+no read flag, so its capture register does not load. Its word is not returned either, since the valid bit comes from
+the same flag. The proof states the case, a cover shows it reached, and the RTL comment says it (a0a8f4c). Its window
+starts after the first rising edge, since the gate at that edge depends on the power-up values of the enable and its
+delayed copy.
+
+Layout
+------
+
+The outline, floorplan, grid and regions are release 2.0's. Two trials ran the whole flow on the new RTL at eight
+threads (about 11 minutes each), and the sign-off's timing, clock, power and layout checks ran on their databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - t50
+     - the RTL of 0c4e24a on release 2.1's flow
+     - setup +0.742 ns at ss, hold +0.087 ns, 78.2 mW; the placer had left the bank gates 7 to 24 um from their pins
+       and the index gate away from its macro, whose clock pins leaf buffers 300 and 410 um away then drove. The
+       core_clk tree came out 0.35 ns deeper (3.65 ns mean register latency at the tree, against 3.30 ns), routing
+       added 0.45 ns to it against 0.19 ns to axi_clk's, and the clock check failed: axi_clk 0.324 ns early against
+       core_clk (limit 0.2 ns), axi_clk skew 0.557 ns, two copies 0.51 and 0.58 ns from their loads. One data net
+       into the acquisition register broke the met3 antenna rule (786 against 400) through every repair round. Grid,
+       placement, macros, routing, IR, LVS and DRC passed
+   * - t51
+     - each SRAM clock gate moved to its clock pin by ``flow/capture_place.tcl``; the axi_clk buffers stop about
+       0.2 ns late at the tree
+     - core_clk back at 3.27 ns at the tree; setup +0.383 ns at ss, hold +0.115 ns at ff, 78.0 mW; clock check 0
+       misses: core_clk skew 0.331 ns, axi_clk 0.155 ns late, every SRAM within 0.141 ns of its registers, the copies
+       -0.229 to +0.072 ns from their loads. One core_clk net into a leaf buffer broke the met3 antenna rule (1,203
+       against 400): a diode stood beside the pin but joined the net only on met4, and the flow's repair found no room
+       for another. Routed again alone on the routed database, it cleared in 5 s, which is now the flow's antenna step
+       (``flow/route_antennas.tcl``)
