@@ -98,6 +98,9 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_post.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/detail_route_pre.tcl
 # Repair on extracted wires after detailed routing
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_repair.tcl
+# Nets that still break an antenna rule are routed again on the routed database, read afresh ahead of the filler
+# cells
+export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/route_antennas.tcl
 
 # FINISHING
 # Metal fill goes to the kit's fill layers through the run-time copy of the layout technology file, which the
