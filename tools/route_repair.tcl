@@ -85,8 +85,3 @@ extract_parasitics {*}$extraction
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# ANTENNAS
-# Nets that still break an antenna rule after the repairs are routed again alone (flow/route_antennas.tcl), with
-# the routed repair's own arguments
-set ::route_antenna_args $route_args
-source [file join [file dirname [file dirname [file normalize [info script]]]] flow route_antennas.tcl]
