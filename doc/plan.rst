@@ -715,8 +715,9 @@ axi_clk edges, and ``formal/config_copy.sby`` proves that they are equal after e
 
 Neither the copies nor the per-bank park is visible at the ports. Release 2.0 leaves the interface description as it
 was: every port, register, latency and order is unchanged, and so is the reference model, which models the ports
-alone. ``formal/request_path.sby`` proves that every SRAM pin is driven as in release 1.3 in every cycle after a
-reset.
+alone. ``formal/request_path.sby`` proves that every SRAM pin is driven as in release 1.3 after a reset; from release
+3.0, with the macro clocks gated, it compares every pin but the clocks at each rise of its port's gated clock, and
+``formal/macro_clock.sby`` proves when each gated clock rises.
 
 Resets
 ------
