@@ -688,7 +688,8 @@ Runs
      - release_2_0.rst
    * - record-6, release-6
      - signoff-23's layout, clone at 1c32224
-     - record run (SIGNOFF PASS, 28 passed); release bars against the record: SIGNOFF PASS, 29 passed; hand-off checks pass
+     - record run (SIGNOFF PASS, 28 passed); release bars against the record: SIGNOFF PASS, 29 passed; hand-off checks
+       pass
      - +0.380 (func ss)
      - 0
      - +0.085 (ff)
@@ -728,7 +729,8 @@ Runs
      - release_2_1.rst
    * - signoff-25
      - ffefd22 (release 2.1), clean clone
-     - whole sign-off: SIGNOFF PASS, 30 passed, in one run, faults 6 of 6; every own check and proof passing (51.0 min)
+     - whole sign-off: SIGNOFF PASS, 30 passed, in one run, faults 6 of 6; every own check and proof passing (51.0
+       min)
      - +0.350 (func ss)
      - 0
      - +0.085 (ff, func and shift)
@@ -759,7 +761,8 @@ Runs
      - release_2_1.rst
    * - signoff-26
      - dafdc39 (release 2.1), clean clone
-     - whole sign-off: SIGNOFF PASS, 30 passed, in one run, faults 6 of 6; every own check and proof passing (54.4 min)
+     - whole sign-off: SIGNOFF PASS, 30 passed, in one run, faults 6 of 6; every own check and proof passing (54.4
+       min)
      - +0.350 (func ss)
      - 0
      - +0.085 (ff, func and shift)
@@ -787,3 +790,46 @@ Runs
      - 0 (router, KLayout)
      - 0.431
      - release_2_1.rst
+   * - t50
+     - 0c4e24a (gated macro clocks), trial tree
+     - whole flow and the sign-off's timing, power, layout and decks groups; clock check 4 misses (axi_clk 0.324 ns
+       early, axi_clk skew 0.557 ns, two copies over 0.5 ns); antenna 1 net
+     - +0.742 (func ss)
+     - 0
+     - +0.087 (ff)
+     -
+     - 0 (router, KLayout)
+     - 0.436
+     - release_3_0.rst
+   * - t51
+     - t50 with each SRAM clock gate at its pin and the axi_clk buffers 0.2 ns late at the tree
+     - whole flow, the sign-off's timing and power groups and the clock check: 0 misses, 78.0 mW; after the antenna
+       step on its routed database, antenna and routing pass
+     - +0.383 (func ss)
+     - 0
+     - +0.115 (ff)
+     -
+     - 0 (router)
+     -
+     - release_3_0.rst
+   * - fn30
+     - 50cf811 (RTL of 0c4e24a)
+     - make function: random start 34 of 34, bench 16 of 16, coverage 99.4% and 98.5%, mutants 28 of 30 and 19 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst
+   * - signoff-27a
+     - 52eec65, clean clone
+     - make signoff: the flow stopped in detailed routing, where the antenna step could not clear t51's core_clk net
+       on the clock layers in three rounds (7 min)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_3_0.rst
