@@ -394,3 +394,20 @@ threads (about 11 minutes each), and the sign-off's timing, clock, power and lay
        against 400): a diode stood beside the pin but joined the net only on met4, and the flow's repair found no room
        for another. Routed again alone on the routed database, it cleared in 5 s, which is now the flow's antenna step
        (``flow/route_antennas.tcl``)
+   * - signoff-27
+     - a clean ``make signoff`` of commit 8e1efbc: t51's flow with the antenna step ahead of the filler cells
+     - the flow's database equals t51's up to the antenna step, which cleared t51's core_clk net in one round. Every
+       group passed but the record, whose power and wire length moved (77.99 mW against 110.23; 2.579 m against
+       2.527 m). Faults 7 of 7, hold buffers 312, cell list, layout check 0 misses, clock check 0 misses
+   * - t52
+     - signoff-27's synthesis with the SRAM clock gates locked through the tree
+     - The tree builder had moved the index's gate from its port 0 pin to the west margin, 470 um away, toward the
+       middle of its two clock pins, which stand at opposite corners of the macro, and put its inverters there. Locked
+       at the pin, the gate kept its place but the inverters stayed at the margin, and the core_clk tree came out
+       0.35 ns deeper (3.94 ns at the tree), as in t50, with the index's clock pins 0.4 ns later than the rest. Stopped
+       after the tree and not kept
+
+Sixteen of the seventeen gates stand at their pins in the routed layout, 10 to 15 um away. The index's gate stands at
+the west margin, where the tree builder moved it, and its inverters drive the two clock pins over 440 and 470 um of
+wire: 199 ps of slew at clk0 and 162 ps at clk1 at tt (314 ps at ss), within the SDC's 0.75 ns, against 136 ps or
+less at the banks' pins. The index's clock pins still stand within 0.141 ns of the registers at its pins.
