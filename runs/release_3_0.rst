@@ -401,8 +401,8 @@ threads (about 11 minutes each), and the sign-off's timing, clock, power and lay
        2.527 m). Faults 7 of 7, hold buffers 312, cell list, layout check 0 misses, clock check 0 misses
    * - t52
      - signoff-27's synthesis with the SRAM clock gates locked through the tree
-     - The tree builder had moved the index's gate from its port 0 pin to the west margin, 470 um away, toward the
-       middle of its two clock pins, which stand at opposite corners of the macro, and put its inverters there. Locked
+     - In signoff-27 the tree builder had moved the index's gate from its port 0 pin to the west margin, 470 um
+       away, and put its inverters there; the gate's two clock pins stand at opposite corners of the macro. Locked
        at the pin, the gate kept its place but the inverters stayed at the margin, and the core_clk tree came out
        0.35 ns deeper (3.94 ns at the tree), as in t50, with the index's clock pins 0.4 ns later than the rest. Stopped
        after the tree and not kept
