@@ -966,3 +966,5 @@ by an ECO. The RTL of release 1.1 is frozen at commit 5ed8f2e. Release 2.0 chang
 (the parked write kept at its bank and the configuration copies, ``runs/outline_release_1_2.rst`` gives the reason),
 rebuilds the layout through the whole flow, and freezes the RTL at commit 51b060c; a later change to it is made as an
 ECO on the frozen layout. The outline of 3.696 mm2 is fixed with that freeze. Coverage runs in CI from the freeze on.
+Release 3.0 gates the SRAM clocks (Memories, Gated macro clocks) and rebuilds the layout through the whole flow on
+release 2.0's outline; its RTL is frozen at commit a0a8f4c.
