@@ -411,3 +411,125 @@ Sixteen of the seventeen gates stand at their pins in the routed layout, 10 to 1
 the west margin, where the tree builder moved it, and its inverters drive the two clock pins over 440 and 470 um of
 wire: 199 ps of slew at clk0 and 162 ps at clk1 at tt (314 ps at ss), within the SDC's 0.75 ns, against 136 ps or
 less at the banks' pins. The index's clock pins still stand within 0.141 ns of the registers at its pins.
+
+Sign-off of release 3.0
+-----------------------
+
+signoff-28 is a clean ``make signoff`` of the release commit 0a8f8a3 in a fresh clone, at eight threads, with
+record-8's ``runs/signoff.csv``. It took 63.0 minutes and gave SIGNOFF PASS in one run:
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed, 534 s
+   PASS  mutants      2 of 2 items passed, 595 s
+   PASS  drc          3 of 3 items passed, 1162 s
+   PASS  faults       7 of 7 items passed, 117 s
+   PASS  record       36 of 36 items passed, 0 s
+   SIGNOFF PASS pune_hre: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+Its databases have signoff-27's checksums, and every figure but the RTL simulation's run time equals record-8's. Every
+project check passed: hold buffers (312 cells, 0.34%), cell list (0 barred among 38,509 instances), layout check 0
+misses, clock check 0 misses, scan shift through all eight chains on the placed and routed netlists, four-state on the
+synthesized and routed netlists, random start 24 of 24 on both and 0 of 24 on the fault netlist, and ``make formal``
+(scheduler_bound 14 s, replay_reset 204 s, fifo_reset 399 s, config_copy 11 s, request_path 84 s, macro_clock 45 s,
+and the bad inputs of config_copy, request_path and macro_clock, the last three in 4 to 6 s each, failing as they
+must). Lock is not applicable in a clone, which has no locked limits beside it (``signoff lock`` on main gives LOCK
+PASS), frozen and rebuilt because there is no ECO and no committed view, and levels because the block has one level.
+
+record-8 is ``make record`` on signoff-27's build (21.5 min): SIGNOFF PASS, 29 passed, with the record not
+applicable as it writes it. signoff-27, the clean run of commit 8e1efbc, had passed every group but the record, whose
+power and wire length had moved (64.4 min, every own check and proof passing).
+
+.. list-table:: Figures of signoff-28
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die, core, utilization
+     - 1,604.16 by 2,303.84 um (3.696 mm2), core 1,581.94 by 2,282.08 um, 45.4% of 0.962 mm2 (cells 0.437 mm2)
+   * - Setup WNS, func
+     - ss +0.383 ns, tt +4.126 ns, ff +5.158 ns; TNS 0
+   * - Setup WNS, shift
+     - ss +4.673 ns, tt +8.507 ns, ff +10.060 ns
+   * - Hold WNS
+     - func: ff +0.115 ns, tt +0.193 ns, ss +0.402 ns; shift: ff +0.122 ns, tt +0.230 ns, ss +0.474 ns
+   * - Removal and recovery
+     - removal +0.115 ns at ff; recovery +4.898 ns at ss
+   * - Slew
+     - worst 0.524 ns at ss (limit 0.75), 0 pins over in either mode at any corner
+   * - Clock pin slew
+     - registers 116 ps at tt (limit 150); SRAM clock pins at most 136 ps at the banks and 199 ps at the index at tt,
+       314 ps at the index at ss (the SDC's limit 0.75 ns)
+   * - Clocks
+     - core_clk skew 0.331 ns ss, 0.146 ns ff; axi_clk +0.156 ns against core_clk at ss (+0.025 ff); SRAM clock pins
+       -0.141 to +0.025 ns against the registers at their pins; copies -0.229 to +0.072 ns against their loads
+   * - IR drop
+     - 0.471% (8.48 mV) on VDD, 0.406% (7.31 mV) on VSS, both beside the keep-out
+   * - Hold buffers
+     - 312 cells, 1,474 um2, 0.34% of the cell area
+   * - Cells
+     - 24,415 after synthesis (24,404 logic cells), 38,509 instances routed, 0 disallowed
+   * - DRC and LVS
+     - 0 markers over 236 KLayout rules, 0 router violations; LVS clean, 131,425 instances
+   * - Power at tt on the workload
+     - 77.99 mW: SRAMs 53.65 mW (45.00 fixed, 8.65 from the views), clock tree 8.38, sequential 9.90, combinational
+       6.07, leakage 0.15 mW
+   * - Bench
+     - 16 of 16, gate simulation 22 of 22, replay rate 1.856 words a cycle, 0 drops
+   * - Mutants and coverage
+     - 28 of 30 and 19 of 20; lines 99.4%, branches 98.5%
+
+Worst paths of signoff-27
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The paths below were reported from signoff-27's database and parasitics with the project's SDC in OpenSTA, one class
+at a time; signoff-28's database is the same. Slack is in ns. The gating checks are the setup and hold checks of each
+clock gate's enable against the clock at the gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Setup, ss, func
+     - Hold, ff, func
+     - Setup, ss, shift
+     - Hold, ff, shift
+   * - Whole design
+     - +0.383, bank 0's port 0 tag at the capture to channel 1's resampler input, through the return chain
+     - +0.115, acquisition pointer reset into a read pointer synchroniser (removal)
+     - +4.673
+     - +0.122, a scan hop in bank 0
+   * - SRAM read in the half cycle (gated macro clock to gated capture clock)
+     - +4.590, bank 0 dout0[21] to its capture register
+     - +6.482
+     - +23.340
+     - +25.232
+   * - Gating check at the SRAM clock gates
+     - +8.647, bank 1's p1_enable to its port 1 gate
+     - +0.350, bank 4's p0_enable_last to its port 0 gate
+     - +46.147
+     - +0.350
+   * - Gating check at the capture gates
+     - +9.242, bank 0's p0_read_macro to its port 0 capture gate
+     - +0.485, bank 7's p0_read_macro to its capture gate
+     - +46.742
+     - +0.485
+   * - SRAM pins from the request registers
+     - +8.788, bank 0's p1_addr[2]
+     - +0.192, bank 0's p0_wdata[3] to din0[3]
+     - +46.288
+     - +0.192
+   * - axi_clk to core_clk (configuration copies)
+     - +3.600
+     - +0.213, the zoom copy's step[5]
+     -
+     -
+   * - Acquisition input (5.2 ns budget)
+     - +5.106
+     - +0.204
+     -
+     -
+
+The gates' enables come from registers beside the macros, so the gating checks keep nearly a cycle of setup; their
+hold is that of two neighbouring registers on one leaf. The half-cycle read path keeps 4.59 ns at ss on the typical
+view with its derate, as in release 2.1 (4.50 ns).

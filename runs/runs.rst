@@ -833,3 +833,45 @@ Runs
      -
      -
      - release_3_0.rst
+   * - signoff-27
+     - 8e1efbc, clean clone
+     - whole sign-off: every group passed but the record (power and wire length moved), faults 7 of 7; every own check
+       and proof passing (64.4 min)
+     - +0.383 (func ss)
+     - 0
+     - +0.115 (ff, func)
+     -
+     - 0 (router, KLayout)
+     - 0.437
+     - release_3_0.rst
+   * - record-8
+     - signoff-27's build, clone at 8e1efbc
+     - record run: SIGNOFF PASS, 29 passed; runs/signoff.csv renewed (21.5 min)
+     - +0.383 (func ss)
+     - 0
+     - +0.115 (ff)
+     -
+     - 0 (router, KLayout)
+     - 0.437
+     - release_3_0.rst
+   * - signoff-28
+     - 0a8f8a3 (release 3.0), clean clone
+     - whole sign-off: SIGNOFF PASS, 30 passed, in one run, faults 7 of 7, record 36 of 36; every own check and proof
+       passing; databases and figures equal to signoff-27's (63.0 min)
+     - +0.383 (func ss)
+     - 0
+     - +0.115 (ff, func)
+     -
+     - 0 (router, KLayout)
+     - 0.437
+     - release_3_0.rst
+   * - ci-15
+     - 0a8f8a3, clean clone, empty HOME
+     - CI dry run: passed in 22.2 min beside signoff-28; EQUIVALENT
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_3_0.rst
