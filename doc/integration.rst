@@ -6,12 +6,11 @@ inside. Its core is 1,581.94 by 2,282.08 um. These notes give chip integration w
 and time the block. Ports and registers are specified in the Pune-HRE interface description, and clocking and resets
 in the design plan.
 
-Every figure below comes from run record-7, the sign-off's record run on the layout of release 2.1 (SIGNOFF PASS,
-29 passed), and from ``make handoff-check`` on that routed layout and its extracted parasitics (run handoff-41),
-unless the row names another run. The layout was built by the whole flow at commit af2cf43 in trial t41, and
-signoff-26, the clean ``make signoff`` of the release commit dafdc39, rebuilt it with the same database checksums and
-the same figures. The figures of the earlier outlines (3.830 mm2 in releases 1.1 to 1.3, 4.666 mm2 in release 1.0)
-are in those releases' own commits.
+Every figure below comes from signoff-28, the clean ``make signoff`` of release 3.0 (commit 0a8f8a3, SIGNOFF PASS, 30
+passed), and from release-10, ``make release`` on that build, whose hand-off check ran on the same routed layout and
+its extracted parasitics, unless the row names another run. The figures of the earlier releases are in their own
+commits: release 2.1 (commit dafdc39) drew 110.2 mW on the same outline, and the outlines of 3.830 mm2 (releases 1.1
+to 1.3) and 4.666 mm2 (release 1.0) are described there.
 
 Views
 -----
@@ -19,7 +18,8 @@ Views
 ``make handoff`` builds every view from the routed database into ``build/handoff/``. It reads the flow's results of
 the current variant and the parasitics that ``make signoff`` extracted for each corner, and stops if either is
 missing. ``make handoff-check`` builds the views anew and then runs the checks below. With four jobs the whole check
-took 4 min 10 s in handoff-41, on a loaded machine (2 min 14 s alone).
+took 4 min 10 s in release 2.1's handoff-41, on a loaded machine (2 min 14 s alone); release-10 ran it after the
+release bars.
 
 .. list-table::
    :header-rows: 1
@@ -101,26 +101,26 @@ clock pins and clock gates left out).
      - tt
      - ff
    * - core_clk
-     - 3.401 / 3.759
-     - 1.857 / 2.052
-     - 1.231 / 1.361
+     - 3.349 / 3.701
+     - 1.827 / 2.019
+     - 1.205 / 1.332
    * - axi_clk
-     - 3.282 / 3.628
-     - 1.775 / 1.962
-     - 1.178 / 1.302
+     - 3.497 / 3.865
+     - 1.876 / 2.074
+     - 1.229 / 1.358
    * - acq_clk
-     - 1.722 / 1.903
-     - 0.935 / 1.033
-     - 0.614 / 0.678
+     - 1.765 / 1.951
+     - 0.958 / 1.059
+     - 0.635 / 0.702
 
-At ss core_clk's registers spread from 3.211 ns (early) to 4.019 ns (late), axi_clk's from 3.180 to 3.776 ns.
+At ss core_clk's registers spread from 3.237 ns (early) to 3.926 ns (late), axi_clk's from 3.393 to 3.957 ns.
 
 The axi_clk registers are the register file and the five configuration copies beside the users in the spine and the
 band (design plan, section Clocks). Their tree starts with seven clock buffers at the port, which bring its mean
-insertion to within 0.13 ns of core_clk's, and the copies' leaves are balanced against the core_clk arrival at the
+insertion to within 0.17 ns of core_clk's, and the copies' leaves are balanced against the core_clk arrival at the
 registers that they feed. Paths between the two clocks are therefore short local paths whose hold rests on the two
-ports being aligned. At ff the worst hold slack is 0.157 ns from a copy to the column path (axi_clk to core_clk) and
-0.252 ns inside the register file (core_clk to axi_clk); at ss the worst setup slack between them is 2.438 ns.
+ports being aligned. At ff the worst hold slack is 0.213 ns from a copy to the zoom controller (axi_clk to core_clk)
+and 0.225 ns inside the register file (core_clk to axi_clk); at ss the worst setup slack between them is 3.600 ns.
 Integration must keep these rules at the boundary:
 
 - axi_clk is core_clk divided by two at the parent's divider, and the parent's SDC defines it there as a generated
@@ -128,8 +128,75 @@ Integration must keep these rules at the boundary:
 - Both ports receive their rising edges at the same time. An offset between the ports adds to one of the two hold
   figures above, so it must stay well under 0.15 ns at the fast corner, uncertainty included.
 - The parent balances its own registers on each clock against the insertion delay of that clock above, and does not
-  delay one port against the other to match the 0.13 ns between the two trees, since the block has already matched
+  delay one port against the other to match the 0.17 ns between the two trees, since the block has already matched
   them at the copies.
+
+SRAM clocks
+-----------
+
+From release 3.0 each SRAM port clock comes from a clock gate at the macro, which passes only the edges at which the
+port's chip select is low and the edge after each (design plan, Gated macro clocks); the index's port 1 clock pin
+takes the gated clock of its port 0. The gates are inside the block and need nothing from the parent. The tree holds
+each macro's clock pins within 0.2 ns of the registers at its pins. Mean insertion delay from the core_clk port,
+on the sign-off's extraction of signoff-28 (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Clock pins, ss
+     - Registers at its pins, ss
+     - Clock pins, ff
+     - Registers at its pins, ff
+   * - u_bank0
+     - 3.504
+     - 3.535
+     - 1.238
+     - 1.266
+   * - u_bank1
+     - 3.560
+     - 3.575
+     - 1.260
+     - 1.271
+   * - u_bank2
+     - 3.457
+     - 3.585
+     - 1.220
+     - 1.281
+   * - u_bank3
+     - 3.440
+     - 3.560
+     - 1.219
+     - 1.264
+   * - u_bank4
+     - 3.551
+     - 3.559
+     - 1.250
+     - 1.273
+   * - u_bank5
+     - 3.604
+     - 3.592
+     - 1.297
+     - 1.285
+   * - u_bank6
+     - 3.561
+     - 3.544
+     - 1.272
+     - 1.268
+   * - u_bank7
+     - 3.585
+     - 3.560
+     - 1.293
+     - 1.286
+   * - u_index
+     - 3.469
+     - 3.610
+     - 1.253
+     - 1.302
+
+The banks' gates stand 10 to 15 um from their clock pins. The index's gate stands at the block's west margin, where
+the tree builder moved it, and drives the index's two clock pins through inverters over about 450 um of wire, with
+199 ps of slew at tt (314 ps at ss) against 136 ps or less at the banks.
 
 Resets
 ------
@@ -211,8 +278,8 @@ Scan and test
 
 The block has eight scan chains, stitched by location: chain 0 in the acquisition domain, chain 1 in the register
 file and chains 2 to 7 in the core domain. In functional use scan_en and test_mode are held at 0. In shift both are
-1 and all three clocks run at 20 MHz. test_mode passes every clock gate, bypasses the reset synchronisers and holds
-every SRAM chip select inactive. The shift SDC gives the shift budgets.
+1 and all three clocks run at 20 MHz. scan_en opens every clock gate, the SRAM clock gates too, and test_mode
+bypasses the reset synchronisers and holds every SRAM chip select inactive. The shift SDC gives the shift budgets.
 
 Each corner has a shift model beside the func model. Both are written with scan_en and test_mode held by the case
 analysis of their mode's SDC (0 in func, 1 in shift), so neither model has arcs on these two ports, and the parent
@@ -259,10 +326,11 @@ leaves it open outside the keep-out, so a parent route on met5 must keep its spa
 
 The sign-off's drop analysis feeds each rail only at the ends of the met5 straps on the west and east edges (156
 points on VDD, 157 on VSS, listed in ``signoff/pune_hre.sources.toml``), where the parent's grid joins. Each SRAM
-draws its Liberty power plus 5 mW. The static drop of the block is then 0.436% (7.85 mV) on VSS, worst at a core_clk
-leaf buffer in the south strip (417.7, 43.5 um), and 0.402% (7.23 mV) on VDD, worst beside the keep-out (1,279.3,
-2,108.0 um), where the met5 straps are fed from the west end only. The block draws 110.2 mW at tt from the
-testbench's workload.
+draws its Liberty power plus 5 mW. The static drop of the block is then 0.471% (8.48 mV) on VDD, worst at a repair
+buffer beside the keep-out (1,299.5, 2,010.1 um), and 0.406% (7.31 mV) on VSS, worst beside it too (1,300.4,
+2,007.4 um), where the met5 straps are fed from the west end only (signoff-28). The block draws 77.99 mW at tt from
+the testbench's workload (110.2 mW before release 3.0), of which 53.65 mW in the SRAMs, 45 mW of it the fixed 5 mW a
+macro; the SRAMs' figures rest on their typical views and are estimates.
 Of the 3% drop that the specification allows to each rail, the block takes a share of 0.5% and the parent keeps
 2.5%.
 
@@ -292,7 +360,7 @@ was seen to fail on an edited copy of its view.
    * - Check
      - Compares
      - Tolerance
-     - Result (handoff-41)
+     - Result (release-10)
    * - Timing model, each mode and corner
      - Worst setup and hold slack at each input and clock-to-output slack at each output, of the model in a wrapper
        against the routed netlist with the corner's SPEF in OpenSTA, under the port constraints of the model's mode
@@ -304,7 +372,7 @@ was seen to fail on an edited copy of its view.
      - exact; an opening in the obstructions may lie at most 1 um from a pin
      - 0 misses; 36 pins on the west edge and 69 on the east edge on met3, 128 on the south edge on met2
 
-The timing model check gave these differences, as model slack less block slack (handoff-41). The ports named are
+The timing model check gave these differences, as model slack less block slack (release-10). The ports named are
 those of the worst difference.
 
 .. list-table::
@@ -316,28 +384,28 @@ those of the worst difference.
      - Most optimistic (ps)
    * - func, ss
      - 438
-     - -10.1, scan_out[4] clock-to-output min
-     - +1.5, axi_wdata[4] setup
+     - -25.9, axi_wstrb[2] hold
+     - +1.1, axi_wdata[26] hold
    * - func, tt
      - 438
-     - -3.6, axi_bresp[1] clock-to-output min
-     - +2.6, scan_out[6] clock-to-output max
+     - -15.2, axi_wstrb[2] hold
+     - +0.8, axi_wdata[1] setup
    * - func, ff
      - 438
-     - -3.3, scan_out[6] clock-to-output min
-     - +0.5, acq_data[15] setup
+     - -9.1, axi_wstrb[2] hold
+     - +1.1, acq_valid setup
    * - shift, ss
      - 440
-     - -10.1, scan_out[4] clock-to-output min
-     - +1.5, axi_wdata[4] setup
+     - -25.9, axi_wstrb[2] hold
+     - +1.1, axi_wdata[26] hold
    * - shift, tt
      - 440
-     - -3.6, axi_bresp[1] clock-to-output min
-     - +2.6, scan_out[6] clock-to-output max
+     - -15.2, axi_wstrb[2] hold
+     - +3.1, acq_rst_n setup
    * - shift, ff
      - 440
-     - -3.3, scan_out[6] clock-to-output min
-     - +0.5, acq_data[15] setup
+     - -9.1, axi_wstrb[2] hold
+     - +2.1, acq_rst_n setup
 
 Port checks without a timed path in both the block and the model are not counted: scan_en and test_mode, which are
 held, eight AXI address and write data bits, and in func the hold of the two reset ports. Shift has 440 checks
@@ -358,7 +426,8 @@ Open items
 ----------
 
 The block is signed off. The sign-off gave SIGNOFF PASS in one clean run with every project check passing on
-release 2.0's layout (signoff-24) and on release 2.1's (signoff-26), at 3.696 mm2 and 44.8% to 44.9% utilization.
+release 2.0's layout (signoff-24), on release 2.1's (signoff-26) and on release 3.0's (signoff-28), at 3.696 mm2 and
+44.8% to 45.4% utilization.
 What stays open lies with integration.
 
 - The trim fuse bank lies within the block's outline. How it is placed in the keep-out, and whether its wiring may
