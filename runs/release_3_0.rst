@@ -533,3 +533,23 @@ clock gate's enable against the clock at the gate.
 The gates' enables come from registers beside the macros, so the gating checks keep nearly a cycle of setup; their
 hold is that of two neighbouring registers on one leaf. The half-cycle read path keeps 4.59 ns at ss on the typical
 view with its derate, as in release 2.1 (4.50 ns).
+
+Release bars and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+release-10 is ``make release`` on signoff-28's build, in the clone at the release commit (35.3 min). The release bars
+gave SIGNOFF PASS, 30 passed, with the faults group at 9 of 9 (the scan chain and copies' clock faults included) and
+the record at 36 of 36, and the hand-off check passed: six Liberty models (func and shift at each corner) within
+-25.9 to +3.1 ps of the block, against -50 to +5 ps allowed, with 0 misses, and the abstract with 0 misses.
+
+.. code-block:: text
+
+   PASS  faults       9 of 9 items passed, 878 s
+   PASS  record       36 of 36 items passed, 0 s
+   SIGNOFF PASS pune_hre: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   check_timing_model: pune_hre_ss_100C_1v60.lib: 438 port checks compared, 22 untimed in both, model against block
+     from -25.9 ps (axi_wstrb[2] hold) to +1.1 ps (axi_wdata[26] hold), allowed -50 to +5 ps, 0 misses
+   check_abstract: 0 misses
+
+The largest difference moved from -10.1 ps (release 2.1, scan_out[4]) to -25.9 ps at axi_wstrb[2]'s hold at ss, on
+the pessimistic side of the model and within the check's bound; it was not traced further.

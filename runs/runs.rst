@@ -875,3 +875,14 @@ Runs
      -
      -
      - release_3_0.rst
+   * - release-10
+     - signoff-28's build, clone at 0a8f8a3
+     - release bars: SIGNOFF PASS, 30 passed, faults 9 of 9; hand-off checks pass in six models and the abstract (35.3
+       min)
+     - +0.383 (func ss)
+     - 0
+     - +0.115 (ff)
+     -
+     - 0 (router, KLayout)
+     - 0.437
+     - release_3_0.rst
