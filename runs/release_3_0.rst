@@ -553,3 +553,10 @@ the record at 36 of 36, and the hand-off check passed: six Liberty models (func 
 
 The largest difference moved from -10.1 ps (release 2.1, scan_out[4]) to -25.9 ps at axi_wstrb[2]'s hold at ss, on
 the pessimistic side of the model and within the check's bound; it was not traced further.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` ran in clean clones with an empty HOME: ci-15 on the release commit 0a8f8a3 passed in 22.2 min while
+signoff-28 ran beside it, and ci-16 on commit beacf24 (the release commit with documents and records only) passed in
+19.7 min with the release run finishing beside it. Both proved the placed netlist EQUIVALENT to the RTL.

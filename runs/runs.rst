@@ -886,3 +886,13 @@ Runs
      - 0 (router, KLayout)
      - 0.437
      - release_3_0.rst
+   * - ci-16
+     - beacf24 (documents and records after 0a8f8a3), clean clone, empty HOME
+     - CI dry run: passed in 19.7 min; EQUIVALENT
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_3_0.rst
