@@ -354,6 +354,11 @@ interpolating windows use and the workload never starts.
      - the same run
      - pass in 15, 15, 220 and 463 s; ``fifo_reset`` now compares the new gate state and drives the index gate's test
        enable, which it left undriven on 0c4e24a
+   * - ``make mutant-copies``
+     - a clone of b43fb4c (RTL of a0a8f4c), 13.7 min
+     - every copy gives its expected outcome: frozen RTL 0 of 11 runs fail; mutant 22 caught with the RTL's
+       assertions and surviving without, its TIMING lines equal to the frozen RTL's; mutants 30 and 111 surviving,
+       with their PROBE and TIMING lines apart from the frozen RTL's
    * - Pipeline model's altered copies
      - ``make model`` on 034a35e
      - the five copies of release 2.0 each stop at their error; pipeline 1,252,851 states in 244 s
