@@ -19,6 +19,7 @@
     "rtl/hre_resample_control.v",
     "rtl/hre_raster.v",
     "rtl/hre_column_path.v",
+    "rtl/hre_revision.v",
     "rtl/hre_regfile.v",
     "rtl/hre_stream_config.v",
     "rtl/hre_record_config.v",

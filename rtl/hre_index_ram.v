@@ -25,37 +25,49 @@ module hre_index_ram (
         request_wdata <= wdata;
     end
 
-    // MACRO CLOCK GATE
-    // The port 0 clock passes the edge at which the chip select is low and the edge after it, at which the macro
-    // samples the chip select high. The enable is the request register that drives the chip select, ORed with its
-    // copy from one edge before. Port 1 is never selected, and its clock pin takes the same gated clock, since the
-    // view times its chip select and address against it.
+    // MACRO CLOCK GATES
+    // Each port clock passes the edge at which port 0's chip select is low and the edge after it, at which the
+    // macro samples the chip select high. The enable is the request register that drives the chip select, ORed with
+    // its copy from one edge before. Port 1 is never selected, and its clock pin gets a gate of its own on the same
+    // enable, since the view times its chip select and address against it and the two pins stand at opposite
+    // corners of the macro.
     reg  request_enable_last;
-    wire macro_clk;
+    wire macro_enable;
+    wire p0_clk;
+    wire p1_clk;
 
     always @(posedge clk) begin
         request_enable_last <= request_enable;
     end
 
-    hre_clock_gate u_clock_gate (
+    assign macro_enable = request_enable | request_enable_last;
+
+    hre_clock_gate u_p0_clock_gate (
         .clk         (clk),
-        .enable      (request_enable | request_enable_last),
+        .enable      (macro_enable),
         .test_enable (test_enable),
-        .gated_clk   (macro_clk)
+        .gated_clk   (p0_clk)
+    );
+
+    hre_clock_gate u_p1_clock_gate (
+        .clk         (clk),
+        .enable      (macro_enable),
+        .test_enable (test_enable),
+        .gated_clk   (p1_clk)
     );
 
     // MACRO
     wire [31:0] dout0;
 
     sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-        .clk0   (macro_clk),
+        .clk0   (p0_clk),
         .csb0   (~request_enable | test_mode),
         .web0   (~request_we),
         .wmask0 (4'hF),
         .addr0  (request_addr),
         .din0   (request_wdata),
         .dout0  (dout0),
-        .clk1   (macro_clk),
+        .clk1   (p1_clk),
         .csb1   (1'b1),
         .addr1  (8'd0),
         .dout1  ()

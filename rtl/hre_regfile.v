@@ -436,6 +436,13 @@ module hre_regfile #(
         end
     end
 
+    // REVISION
+    wire [7:0] revision;
+
+    hre_revision u_revision (
+        .rev (revision)
+    );
+
     // READ DECODE
     wire [9:0]  read_word;
     wire        read_fire;
@@ -451,7 +458,7 @@ module hre_regfile #(
         read_value = 32'd0;
         read_ok = 1'b1;
         case (read_word)
-            10'd0: read_value = {16'h4852, 8'h00, TAPS[7:0]};
+            10'd0: read_value = {16'h4852, revision, TAPS[7:0]};
             10'd1: read_value = {30'd0, cfg_single, cfg_run};
             10'd2: read_value = 32'd0;
             10'd3: read_value = {closed_count, 1'b0, open_seg, 4'd0, zoom_busy, main_busy, clearing, recording};
