@@ -77,6 +77,13 @@ if {[llength $clock_gates] == 0} {
 }
 set_dont_touch $clock_gates
 
+# The revision's tie cells stay, one a bit, so that the read mux keeps an input that a metal change can move
+set revision_ties [get_cells -quiet -hierarchical -filter {ref_name == sky130_fd_sc_hd__conb_1} *]
+if {[llength $revision_ties] != 8} {
+    error "synth.tcl: [llength $revision_ties] revision tie cells found, 8 expected"
+}
+set_dont_touch $revision_ties
+
 # SYNTHESIS
 synthesize
 report_results
