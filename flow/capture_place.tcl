@@ -74,8 +74,8 @@ puts "capture_place: $moved cells moved beside $pins SRAM dout pins, $joined of 
 
 # MACRO CLOCK GATES
 # Each port clock of an SRAM comes from its own clock gate, which is moved to the clock pin, in the first row outside
-# the macro's halo on the pin's edge, so that the gated clock net is a few microns long. The index's one gate drives
-# both its clock pins; it stands at its port 0 pin, which carries the accesses, and the tree builder reaches port 1.
+# the macro's halo on the pin's edge, so that the gated clock net is a few microns long. The index's port 1 pin lies
+# on its north edge, where the row above the index's halo takes its gate.
 set gates 0
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
@@ -137,8 +137,8 @@ foreach macro [$block getInsts] {
         incr gates
     }
 }
-if {$gates != 17} {
-    error "capture_place: $gates SRAM clock gates found, 17 expected (two at each bank, one at the index)"
+if {$gates != 18} {
+    error "capture_place: $gates SRAM clock gates found, 18 expected (two at each macro)"
 }
 puts "capture_place: $gates SRAM clock gates moved to their clock pins"
 

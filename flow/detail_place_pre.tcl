@@ -1,5 +1,8 @@
 source [file join [file dirname [info script]] padding.tcl]
 
+# SPARE CELLS
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 # REGION MEMBERS
 # Buffers that the repair after placement added belong to no region, and legalisation would push them out of the
 # regions they stand in, away from their nets. Each cell that stands inside a region joins it first.

@@ -50,3 +50,12 @@ puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, planned with tree
 puts [format "floorplan: core %.2f x %.2f um (least %.2f x %.2f), free %.0f um2, planned utilization %.1f%%" \
     $width $height $least_width $least_height $free [expr {100.0 * $planned_cells / $free}]]
 puts "floorplan: DIE_AREA $::env(DIE_AREA) CORE_AREA $::env(CORE_AREA)"
+
+# REVISION TIE CELLS
+# The revision's tie cells are kept as they are, one a bit, so that a metal change can move each bit's wire to the
+# cell's high output. The flow's tie repair would otherwise replace them with copies at their loads.
+set revision_ties [get_cells -quiet u_regfile.u_revision.*]
+if {[llength $revision_ties] != 8} {
+    error "floorplan: [llength $revision_ties] revision tie cells found, 8 expected"
+}
+set_dont_touch $revision_ties

@@ -121,7 +121,10 @@ proc plan_macros {} {
             dict set places bank$bank [list $east_x $y R0]
         }
     }
-    set index_y [expr {round(($core_uy - $index_height) * 1000) / 1000.0}]
+    # The index stands one halo and one row below the core's north edge, with 0.1 um to spare, so that a row runs
+    # along its north edge for the gate at its port 1 clock pin
+    set index_top [expr {$core_uy - $::plan(site_y) - $::plan(macro_halo) - 0.1}]
+    set index_y [expr {round(($index_top - $index_height) * 1000) / 1000.0}]
     dict set places index [list $west_x $index_y MY]
     return $places
 }

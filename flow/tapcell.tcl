@@ -29,6 +29,59 @@ puts "tapcell: $cut rows cut at the keep-out"
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
     -halo_width_x $::plan(macro_halo) -halo_width_y $::plan(macro_halo)
 
+# TOP ROW OVER THE INDEX
+# The tap step cuts the rows above a macro up to the core's edge where only a few are left, so the top row over the
+# index, which its halo leaves clear, is made whole again and tapped at the pitch of a row without neighbours
+set top_y 0
+foreach row [$block getRows] {
+    set top_y [expr {max($top_y, [[$row getBBox] yMin])}]
+}
+set index [$block findInst u_index.u_macro]
+if {$index eq "NULL"} {
+    error "tapcell: no index macro u_index.u_macro"
+}
+set index_box [$index getBBox]
+if {[$index_box yMax] + round($::plan(macro_halo) * $unit) > $top_y} {
+    error "tapcell: the index's halo reaches the top row"
+}
+set segments {}
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $top_y} {
+        lappend segments $row
+    }
+}
+set top_lx [lindex [lsort -integer [lmap row $segments { [$row getBBox] xMin }]] 0]
+set top_ux [lindex [lsort -integer [lmap row $segments { [$row getBBox] xMax }]] end]
+set site [[lindex $segments 0] getSite]
+set site_width [$site getWidth]
+set orient [[lindex $segments 0] getOrient]
+set name [[lindex $segments 0] getName]
+set tap_status {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__tapvpwrvgnd_1"} {
+        set tap_status [$inst getPlacementStatus]
+        break
+    }
+}
+foreach row $segments {
+    odb::dbRow_destroy $row
+}
+odb::dbRow_create $block $name $site $top_lx $top_y $orient HORIZONTAL [expr {($top_ux - $top_lx) / $site_width}] $site_width
+set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
+set pitch [expr {2 * round(14.0 * $unit / $site_width) * $site_width}]
+set added_taps 0
+set gap_lx [expr {[$index_box xMin] - round($::plan(macro_halo) * $unit)}]
+set gap_ux [expr {[$index_box xMax] + round($::plan(macro_halo) * $unit)}]
+for {set x [expr {$gap_lx - ($gap_lx - $top_lx) % $site_width}]} {$x < $gap_ux} {incr x $pitch} {
+    set tap [odb::dbInst_create $block $tap_master TAP_INDEX_TOP_$added_taps]
+    $tap setOrient $orient
+    $tap setLocation $x $top_y
+    $tap setPlacementStatus $tap_status
+    incr added_taps
+}
+puts [format "tapcell: top row over the index made whole from %.2f to %.2f um, %d taps added" \
+    [expr {double($top_lx) / $unit}] [expr {double($top_ux) / $unit}] $added_taps]
+
 # UNTAPPED ROWS
 # The halo cuts leave short rows in the margins beside each bank, too short for a tap. A repair buffer placed there
 # stood on a well with no tap, so rows without a tap are removed.
