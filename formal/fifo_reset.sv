@@ -791,7 +791,7 @@ module fifo_reset_miter (
     wire [327:0]  frozen_bank_park,      mutant_bank_park;
     wire [7:0]    frozen_bank_park_gates, mutant_bank_park_gates;
     wire [1127:0] frozen_banks,          mutant_banks;
-    wire [32:0]   frozen_macro_gates,    mutant_macro_gates;
+    wire [33:0]   frozen_macro_gates,    mutant_macro_gates;
     wire [51:0]   frozen_index,          mutant_index;
     wire [31:0]   frozen_index_wdata,    mutant_index_wdata;
     wire [455:0]  frozen_bank_pins,      mutant_bank_pins;
