@@ -10,7 +10,7 @@ FORMAL_JOBS ?= 2
 .PHONY: formal formal-scheduler formal-replay
 
 formal: formal-scheduler formal-replay formal-fifo formal-copies formal-copies-fault formal-request formal-request-fault \
-        formal-clocks formal-clocks-fault-port formal-clocks-fault-closeout formal-clocks-mutant99
+        formal-clocks formal-clocks-fault-port formal-clocks-fault-closeout formal-clocks-mutant99 formal-clocks-fault-index
 
 # MUTATED MODULE
 # $(call formal_mutant,NUMBER,INSTANCE,MODULE,DIR) applies NUMBER.patch to a copy of rtl/ in DIR/rtl and writes the
@@ -158,8 +158,10 @@ formal-request-fault:
 
 # MACRO CLOCKS
 # The gated port clocks of the eight banks and the index macro, and the bank capture registers, in functional mode.
-# The bad inputs are a bank whose port 0 gate takes port 1's enable and one whose port 0 gate lacks the close-out edge.
-.PHONY: formal-clocks formal-clocks-fault-port formal-clocks-fault-closeout formal-clocks-mutant99
+# The bad inputs are a bank whose port 0 gate takes port 1's enable, one whose port 0 gate lacks the close-out edge,
+# and an index whose port 1 gate lacks it.
+.PHONY: formal-clocks formal-clocks-fault-port formal-clocks-fault-closeout formal-clocks-mutant99 \
+        formal-clocks-fault-index
 
 MACRO_CLOCK_TASKS ?= proof reach
 
@@ -187,3 +189,10 @@ formal-clocks-fault-closeout:
 formal-clocks-mutant99:
 	$(call formal_mutant,99,u_bank5,hre_bank_ram,$(FORMAL_DIR)/macro_clock_mutant99/input)
 	$(call formal_fault,macro_clock,mutant99,$(FORMAL_DIR)/macro_clock_mutant99/input,a_clk0)
+
+formal-clocks-fault-index:
+	rm -rf $(FORMAL_DIR)/macro_clock_index/input
+	mkdir -p $(FORMAL_DIR)/macro_clock_index/input/rtl
+	cp $(PROJECT_DIR)/rtl/hre_index_ram.v $(FORMAL_DIR)/macro_clock_index/input/rtl/
+	patch -p1 -f -s -d $(FORMAL_DIR)/macro_clock_index/input < $(PROJECT_DIR)/tests/faults/index_gate_without_close_out.patch
+	$(call formal_fault,macro_clock,index,$(FORMAL_DIR)/macro_clock_index/input/rtl,a_index_clk1)

@@ -245,7 +245,8 @@ module macro_clock (
 
     // PORT CLOCKS
     // Each port clock rises at every edge that samples its chip select low and at the edge after it, and at no
-    // other step. Both index clock pins follow the index chip select.
+    // other step. Both index clock pins follow port 0's chip select, since each has its own gate on port 0's enable
+    // and port 1 is never selected.
     wire [7:0] clk0_expected = {8{core_rise}} & (~csb0_setup | selected0_before);
     wire [7:0] clk1_expected = {8{core_rise}} & (~csb1_setup | selected1_before);
     wire       index_expected = core_rise & (!index_csb0_setup | index_selected_before);
@@ -301,11 +302,12 @@ module macro_clock (
     end
 
     // WITNESSES
-    // Every port takes a close-out edge, every capture register loads a new word, and every port drops a read at
-    // block_n while its macro drives a word that the capture register does not hold.
+    // Every port and both index clock pins take a close-out edge, every capture register loads a new word, and every
+    // port drops a read at block_n while its macro drives a word that the capture register does not hold.
     reg [7:0] closeout0_seen = 8'd0;
     reg [7:0] closeout1_seen = 8'd0;
-    reg       index_closeout_seen = 1'b0;
+    reg       index_closeout0_seen = 1'b0;
+    reg       index_closeout1_seen = 1'b0;
     reg [7:0] new_word0_seen = 8'd0;
     reg [7:0] new_word1_seen = 8'd0;
     reg [7:0] dropped0_seen = 8'd0;
@@ -326,7 +328,8 @@ module macro_clock (
         if (checking) begin
             closeout0_seen <= closeout0_seen | (clk0_rise & csb0_setup);
             closeout1_seen <= closeout1_seen | (clk1_rise & csb1_setup);
-            index_closeout_seen <= index_closeout_seen | (index_clk0_rise & index_csb0_setup);
+            index_closeout0_seen <= index_closeout0_seen | (index_clk0_rise & index_csb0_setup);
+            index_closeout1_seen <= index_closeout1_seen | (index_clk1_rise & index_csb0_setup);
             new_word0_seen <= new_word0_seen | (capture_clk0_rise & new_word0);
             new_word1_seen <= new_word1_seen | (capture_clk1_rise & new_word1);
             dropped0_seen <= dropped0_seen | ({8{core_rise}} & read0_before & ~block_before & other_word0);
@@ -335,7 +338,7 @@ module macro_clock (
     end
 
     always @* begin
-        c_closeout: cover (&closeout0_seen && &closeout1_seen && index_closeout_seen);
+        c_closeout: cover (&closeout0_seen && &closeout1_seen && index_closeout0_seen && index_closeout1_seen);
         c_new_word: cover (&new_word0_seen && &new_word1_seen);
         c_dropped: cover (&dropped0_seen && &dropped1_seen);
     end
