@@ -10,7 +10,8 @@ FORMAL_JOBS ?= 2
 .PHONY: formal formal-scheduler formal-replay
 
 formal: formal-scheduler formal-replay formal-fifo formal-copies formal-copies-fault formal-request formal-request-fault \
-        formal-clocks formal-clocks-fault-port formal-clocks-fault-closeout formal-clocks-mutant99 formal-clocks-fault-index
+        formal-request-fault-index formal-clocks formal-clocks-fault-port formal-clocks-fault-closeout \
+        formal-clocks-mutant99 formal-clocks-fault-index
 
 # MUTATED MODULE
 # $(call formal_mutant,NUMBER,INSTANCE,MODULE,DIR) applies NUMBER.patch to a copy of rtl/ in DIR/rtl and writes the
@@ -138,10 +139,11 @@ formal-copies-fault:
 	$(call formal_fault,config_copy,fault,$(FORMAL_DIR)/config_copy_fault/input,a_main|a_zoom|a_columns_main|a_columns_zoom)
 
 # REQUEST PATH
-# Miter of the release 1.3 and current schedulers with their eight banks, and a bank whose park copy loads for the
-# next bank's writes as the bad input. The macro pins other than the clocks are compared at each rising edge of the
-# current bank's port clock. formal/release_1_3.sh writes the release 1.3 modules.
-.PHONY: formal-request formal-request-fault
+# Miter of the release 1.3 and current schedulers with their eight banks, and of the two forms of the index. The macro
+# pins other than the clocks are compared at each rising edge of the current form's port clock. The bad inputs are a
+# bank whose park copy loads for the next bank's writes and an index whose port 1 is selected. formal/release_1_3.sh
+# writes the release 1.3 modules.
+.PHONY: formal-request formal-request-fault formal-request-fault-index
 
 REQUEST_PATH_TASKS ?= proof reach
 
@@ -155,6 +157,14 @@ formal-request-fault:
 	! cmp -s $(PROJECT_DIR)/rtl/hre_bank_ram.v $(FORMAL_DIR)/request_path_fault/input/hre_bank_ram.v \
 	    || { echo "formal: no park gate enable found in rtl/hre_bank_ram.v"; exit 1; }
 	$(call formal_fault,request_path,fault,$(FORMAL_DIR)/request_path_fault/input,a_pins)
+
+formal-request-fault-index:
+	mkdir -p $(FORMAL_DIR)/request_path_index/input
+	sed "s/\.csb1   (1'b1)/.csb1   (1'b0)/" $(PROJECT_DIR)/rtl/hre_index_ram.v \
+	    > $(FORMAL_DIR)/request_path_index/input/hre_index_ram.v
+	! cmp -s $(PROJECT_DIR)/rtl/hre_index_ram.v $(FORMAL_DIR)/request_path_index/input/hre_index_ram.v \
+	    || { echo "formal: no tied port 1 chip select found in rtl/hre_index_ram.v"; exit 1; }
+	$(call formal_fault,request_path,index,$(FORMAL_DIR)/request_path_index/input,a_index_pins)
 
 # MACRO CLOCKS
 # The gated port clocks of the eight banks and the index macro, and the bank capture registers, in functional mode.

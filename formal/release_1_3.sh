@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 commit=eb79fa0
 
-for module in hre_scheduler hre_bank_ram; do
+for module in hre_scheduler hre_bank_ram hre_index_ram; do
     renamed=${module}_release_1_3
     source_text=$(git show "$commit:rtl/$module.v")
 

@@ -40,6 +40,25 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
 
 endmodule
 
+module sky130_sram_1kbyte_1rw1r_32x256_8 (
+    input         clk0,
+    input         csb0,
+    input         web0,
+    input  [3:0]  wmask0,
+    input  [7:0]  addr0,
+    input  [31:0] din0,
+    output [31:0] dout0,
+    input         clk1,
+    input         csb1,
+    input  [7:0]  addr1,
+    output [31:0] dout1
+);
+
+    assign dout0 = 32'd0;
+    assign dout1 = 32'd0;
+
+endmodule
+
 // Request path of release 1.3, in which the scheduler holds the parked write and drives it to every bank
 module request_path_1_3 (
     input         clk,
@@ -291,7 +310,13 @@ module request_path (
     input         zoom_rd1_valid,
     input  [11:0] zoom_rd1_addr,
     input  [1:0]  zoom_rd1_seq,
-    input         zoom_rd1_lost
+    input         zoom_rd1_lost,
+
+    // INDEX
+    input         index_req,
+    input         index_we,
+    input  [7:0]  index_addr,
+    input  [31:0] index_wdata
 );
 
     // CLOCK
@@ -335,6 +360,30 @@ module request_path (
         .*
     );
 
+    // INDEX FORMS
+    hre_index_ram_release_1_3 u_index_1_3 (
+        .clk       (core_clk),
+        .test_mode (test_mode),
+        .block_n   (core_block_n),
+        .req       (index_req),
+        .we        (index_we),
+        .addr      (index_addr),
+        .wdata     (index_wdata),
+        .rdata     ()
+    );
+
+    hre_index_ram u_index_3_1 (
+        .clk         (core_clk),
+        .test_mode   (test_mode),
+        .test_enable (scan_en),
+        .block_n     (core_block_n),
+        .req         (index_req),
+        .we          (index_we),
+        .addr        (index_addr),
+        .wdata       (index_wdata),
+        .rdata       ()
+    );
+
     // TAPS
     // The script connects these to both forms after flattening, bank 7 first. Each bank has 47 port 0 pins (csb0,
     // web0, wmask0, addr0, din0, from the top bit down), 10 port 1 pins (csb1, addr1) and 53 request register bits,
@@ -351,6 +400,13 @@ module request_path (
     wire [7:0]   write_csb0;                     // release 2.0 macro pins for the covers
     wire [7:0]   write_web0;
     wire [255:0] write_din0;
+
+    // Index taps, with 46 port 0 pins (csb0, web0, wmask0, addr0, din0), 9 port 1 pins (csb1, addr1) and 42 request
+    // register bits (request_enable, request_we, request_addr, request_wdata)
+    wire [45:0]  index_port0_1_3,    index_port0_3_1;
+    wire [8:0]   index_port1_1_3,    index_port1_3_1;
+    wire         index_clk0_3_1,     index_clk1_3_1;    // gated port clocks of the current index
+    wire [41:0]  index_requests_1_3, index_requests_3_1;
 
     // CHECK WINDOW
     // The request registers have no reset. They are compared from the first rising edge that samples
@@ -413,12 +469,39 @@ module request_path (
         end
     end
 
+    // INDEX PINS
+    // Each index clock pin has its own gate, so port 1's pins are compared at the rises of port 1's clock.
+    reg [45:0] index_port0_1_3_setup, index_port0_3_1_setup;
+    reg [8:0]  index_port1_1_3_setup, index_port1_3_1_setup;
+    reg        index_clk0_last,       index_clk1_last;
+
+    always @($global_clock) begin
+        index_port0_1_3_setup <= index_port0_1_3;
+        index_port0_3_1_setup <= index_port0_3_1;
+        index_port1_1_3_setup <= index_port1_1_3;
+        index_port1_3_1_setup <= index_port1_3_1;
+        index_clk0_last <= index_clk0_3_1;
+        index_clk1_last <= index_clk1_3_1;
+    end
+
+    wire index_clk0_rise = index_clk0_3_1 & !index_clk0_last;
+    wire index_clk1_rise = index_clk1_3_1 & !index_clk1_last;
+    wire index_port0_same = !index_clk0_rise || index_port0_1_3_setup == index_port0_3_1_setup;
+    wire index_port1_same = !index_clk1_rise || index_port1_1_3_setup == index_port1_3_1_setup;
+
+    always @* begin
+        if (cleared_setup) begin
+            a_index_pins: assert (index_port0_same && index_port1_same);
+        end
+    end
+
 `ifndef PINS_ONLY
     // INDUCTION INVARIANTS
     // The bank whose copy a parked write uses holds the row and data that release 1.3's scheduler holds.
     always @* begin
         if (cleared) begin
             a_requests: assert (requests_1_3 == requests_2_0);
+            a_index_requests: assert (index_requests_1_3 == index_requests_3_1);
             a_scheduler: assert (scheduler_1_3 == scheduler_2_0);
         end
     end
@@ -442,7 +525,8 @@ module request_path (
 
     // PARKED WRITES
     // A parked write reaches each bank's macro in functional mode, and two writes park on different banks in
-    // successive cycles, so the second is loaded while the first is drained.
+    // successive cycles, so the second is loaded while the first is drained. An index access after the reset is
+    // compared at both index clock pins.
     reg [7:0] park_drained;
     reg       functional = 1'b1;
     reg       parked_before;
@@ -486,6 +570,7 @@ module request_path (
             c_parked_write6: cover (parked_write[6]);
             c_parked_write7: cover (parked_write[7]);
             c_parked_twice: cover (parked_before && park_valid && parked_bank != park_addr[2:0]);
+            c_index_access: cover (cleared_setup && core_reset_n && index_clk1_rise && !index_port0_3_1_setup[45]);
         end
     end
 
