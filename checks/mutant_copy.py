@@ -25,7 +25,7 @@ def copy_rtl(work, patch):
     return source if result.returncode == 0 else None
 
 
-def copy_design(design, work, source, without_assertions, probe):
+def copy_design(design, work, source, without_assertions, probes, bench):
     files = []
     for name in design["files"]:
         if not name.startswith("rtl/"):
@@ -42,9 +42,12 @@ def copy_design(design, work, source, without_assertions, probe):
         files.insert(0, str(header))
     copied = dict(design)
     copied["files"] = files
-    if probe:
-        copied["bench"] = dict(design["bench"])
-        copied["bench"]["files"] = design["bench"]["files"] + [str(probe)]
+    copied["bench"] = dict(design["bench"])
+    if bench:
+        top, _, path = bench.partition(":")
+        copied["bench"]["top"] = top
+        copied["bench"]["files"] = [path]
+    copied["bench"]["files"] = copied["bench"]["files"] + [str(probe) for probe in probes]
     return copied
 
 
@@ -103,7 +106,9 @@ def main():
     parser.add_argument("--runs", nargs="*", help="plusargs of the runs; the bench's own runs when left out")
     parser.add_argument("--without-assertions", action="store_true",
                         help="leave out the RTL's assertions, as the sign-off's mutants do")
-    parser.add_argument("--probe", help="module bound into the bench, which prints PROBE lines")
+    parser.add_argument("--probe", action="append", default=[],
+                        help="module bound into the bench, which prints PROBE lines; may be given more than once")
+    parser.add_argument("--bench", help="another bench of the RTL as TOP:FILE, run in place of the design's")
     parser.add_argument("--compare-with", help="work folder of the frozen RTL's copy run, whose TIMING lines, and PROBE "
                                                "lines with --probe, are compared with this run's")
     parser.add_argument("--expect-compare", choices=["differs", "same"], help="expected outcome of that comparison")
@@ -114,6 +119,8 @@ def main():
         parser.error("the frozen RTL must pass every run, so --expect caught needs --patch")
     if bool(args.compare_with) != bool(args.expect_compare):
         parser.error("--compare-with and --expect-compare go together")
+    if args.bench and not args.runs:
+        parser.error("--bench needs --runs")
 
     label = pathlib.Path(args.patch).stem if args.patch else "frozen RTL"
     design = json.loads((PROJECT / "design.json").read_text())
@@ -132,12 +139,18 @@ def main():
     if source is None:
         print("mutant copy %s: the patch does not apply, see %s" % (label, work / "patch.log"))
         return 2
-    probe = pathlib.Path(args.probe).resolve() if args.probe else None
-    if probe and not probe.is_file():
-        print("mutant copy %s: no probe file %s" % (label, probe))
-        return 2
-    if not bench_runs.build(copy_design(design, work, source, args.without_assertions, probe), work, None, args.threads,
-                            None):
+    probes = [pathlib.Path(name).resolve() for name in args.probe]
+    for probe in probes:
+        if not probe.is_file():
+            print("mutant copy %s: no probe file %s" % (label, probe))
+            return 2
+    if args.bench:
+        top, _, path = args.bench.partition(":")
+        if not top or not (PROJECT / path).is_file():
+            print("mutant copy %s: no bench %s" % (label, args.bench))
+            return 2
+    if not bench_runs.build(copy_design(design, work, source, args.without_assertions, probes, args.bench), work, None,
+                            args.threads, None):
         print("mutant copy %s: build failed, see %s" % (label, work))
         return 2
 
@@ -166,7 +179,7 @@ def main():
     as_expected = caught == (args.expect == "caught")
     if args.compare_with:
         names = [name for name, _, _ in results]
-        prefixes = ["TIMING "] + (["PROBE "] if probe else [])
+        prefixes = ["TIMING "] + (["PROBE "] if probes else [])
         differing, detail = compare_lines(work, pathlib.Path(args.compare_with).resolve(), names, prefixes)
         if differing is None:
             print("mutant copy %s: not compared with the frozen RTL (%s)" % (label, detail))
