@@ -384,6 +384,147 @@ among them the read flag of the capture gate stuck at 0 (106) and the capture va
 Mutant 111 of release 2.0's draw (zoom's second read lost) is no longer drawn; number 111 is now a FIFO read pointer
 mutant, which ``test=axi`` caught. Its patch and copy run stay in ``make mutant-copies``.
 
+Release 3.1: the revision field and the close-out edge
+------------------------------------------------------
+
+Release 3.1 reads a revision field REV in ID bits 15:8, 0x00 in this release, and gives each clock pin of the index
+macro its own gate on port 0's enable (commit a310229). The bench now checks ID field by field and names REV when it
+differs. On a copy of the RTL whose ID read value has bit 8 set, ``test=axi`` and ``test=case +case=basic`` both fail
+on their first ID read:
+
+.. code-block:: text
+
+   BENCH FAIL: t=331.250 ns core cycle 27: ID reads 4852010a: REV (bits 15:8) is 01, expected 00
+
+Run f31 is the sign-off's lock, design, bench, coverage and mutant checks on commit a2442df (bench of 70e5458), on
+eight cores in 6.4 minutes. An earlier run on the RTL of d8815c4, started while the ID check was being edited, drew
+the same mutants with the same verdicts in 6.9 minutes. ``make random-start`` on commit a2442df passed 34 of 34 runs
+from random register values (four threads, 3.2 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fn30 (release 3.0)
+     - f31
+   * - Bench items
+     - 16 of 16
+     - 16 of 16
+   * - Line coverage
+     - 99.4% (1,026 of 1,032)
+     - 99.4% (1,026 of 1,032)
+   * - Branch coverage
+     - 98.5% (455 of 462)
+     - 98.5% (455 of 462)
+   * - Mutants caught, all modules
+     - 28 of 30 (93.3%), 2 proved equivalent
+     - 29 of 30 (96.7%), 2 proved equivalent, 1 set aside
+   * - Mutants caught, control logic
+     - 19 of 20 (95%), 2 proved equivalent
+     - 19 of 20 (95%), 2 proved equivalent
+   * - Survivors
+     - 22, 30, 99
+     - 22, 99
+
+The seven unreached branches are those listed for release 2.1. The sign-off set 30 aside by its own rule this time
+and drew another mutant in its place, which was caught. Of the mutants in the bank and index slices, 3, 15, 98, 104,
+105 and 106 were caught, among them ``u_index.request_addr[4]`` stuck at 1 (15, by ``test=axi``).
+
+.. code-block:: text
+
+   note: survivor 22 (all): rtl/hre_scheduler.v:74: 'block_n & main_rd0_valid' inverted in 'block_n & main_rd0_valid & main_rd1_valid', in the logic of u_scheduler.main_read1
+   note: survivor 99 (control): rtl/hre_bank_ram.v:93: u_bank5.p0_enable_last inverted
+
+22 is unchanged from release 2.0. It never grants main's second read, which rule 4 of the scheduler leaves free, and
+its copy runs still show it only through the RTL's assertion.
+
+99 drops the close-out edge of bank 5's port 0. It can change data only where port 1 of bank 5 reads a row at the
+edge after port 0 wrote it, since the macro model then still holds port 0's write flag and answers with an unknown
+word. We planned a bench case that makes that read on every bank and found that no traffic at the block's ports can
+make it:
+
+- Port 0 writes only words that the packer has claimed, in the cycle after the claim or, when parked, one cycle later.
+- A read of a record being overwritten is lost, and uses no bank port, when its offset is below the claimed count
+  plus two in the cycle before its grant. A word written in the cycle before a read's grant is always below it.
+- A record that is not being overwritten lies in a segment that has not been open since its look-up, so nothing
+  writes it after the look-up. Its last word is granted no later than the close's index writes, which are served
+  ahead of the look-up, and a stream reads only once its look-up has been answered.
+
+A close-out probe bound into every bank slice of the copy runs agrees. In the 11 bench runs on the frozen RTL no bank
+had a port-1 read of the row written at the edge before, and the shortest gap from a write of a row to a port-1 read
+of it was 108 edges (``test=axi``). On 99's copy every run passes, and bank 5's port 0 takes 10,921 clock edges in
+``test=axi`` against 924 on the frozen RTL, since the mutated gate passes every edge after one without an access.
+
+The case therefore runs on the bank slices alone. ``tests/bank_close_out_tb.sv`` instantiates the eight slices and
+drives their grants. On every bank and in six trials, port 0 writes a row that held its complement, port 1 reads it in
+the next cycle while port 0 is idle, and the word returned three edges after the grant must be the new one. A port-0
+read of the row and a port-1 read beside a write of another row follow. The bench prints the trials that each bank
+passed and fails unless all eight banks passed every trial. It is not a run of the sign-off's bench. The sign-off
+builds only the block's bench, and the netlists are flat, so the gate-level runs cannot take it. ``make
+mutant-copies`` runs it on the frozen RTL, which must pass, and on 99's copy, which must fail:
+
+.. code-block:: text
+
+   CLOSE-OUT bank 4: 6 of 6 port-1 reads of the row written at the edge before returned the written word
+   CLOSE-OUT bank 5: 0 of 6 port-1 reads of the row written at the edge before returned the written word
+   BENCH FAIL: t=1175.000 ns cycle 94: bank 5 read of the row written in the cycle before: port 1 returned e4d0769d, expected the written word 66ddcabc
+
+99 stays a survivor of the sign-off's draw. It is caught by the slice bench and by the gate proof
+(``make formal-clocks-mutant99``, not rerun for this release).
+
+``make mutant-copies`` on commit a2442df, four threads, 15.9 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Runs failing
+     - Compared with the frozen RTL
+     - Result
+   * - frozen RTL, with the multiply and close-out probes
+     - 0 of 11
+     -
+     - as expected
+   * - frozen RTL, slice bench
+     - 0 of 1
+     -
+     - as expected
+   * - 22, with the RTL's assertions
+     - 1 of 11 (``test=races``, "main second read left waiting on a free port")
+     -
+     - caught, as expected
+   * - 22, without assertions
+     - 0 of 11
+     - 0 of 16 ``TIMING`` lines differ
+     - survives, as expected
+   * - 30, without assertions, with both probes
+     - 0 of 11
+     - 0 of 16 ``TIMING`` and 69 of 160 ``PROBE`` lines differ
+     - survives, as expected
+   * - 111, without assertions
+     - 0 of 11
+     - 16 of 16 ``TIMING`` lines differ
+     - survives, as expected
+   * - 99, without assertions, with both probes
+     - 0 of 11
+     - 0 of 16 ``TIMING`` and 11 of 160 ``PROBE`` lines differ (bank 5's port-0 clock edges in every run)
+     - survives, as expected
+   * - 99, slice bench
+     - 1 of 1 (bank 5, 0 of 6 trials)
+     -
+     - caught, as expected
+
+Weaknesses that stay:
+
+- The close-out case runs on the RTL's bank slices only. The gate-level runs of the netlists never make it, and no
+  block-level run can.
+- In Verilator a revision bit wired to the tie cell's high output still reads 0, because the kit's model drives that
+  output through a pullup, which Verilator resolves to 0 on a bit of a vector (a single-bit net reads 1). The
+  RTL runs therefore cannot show a REV set by a metal change. The ID check itself was shown on a copy that sets the
+  bit in the register file's read value. The netlist runs were not tried on such a change.
+- The interface description still gives ID as 0x4852 in bits 31:16 and TAPS in 7:0, so REV reads there as unused
+  bits at 0, which matches this release only.
+
 Resets from random register values
 ----------------------------------
 

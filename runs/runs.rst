@@ -896,3 +896,14 @@ Runs
      -
      -
      - release_3_0.rst
+   * - f31
+     - a2442df (bench of 70e5458, RTL of a310229)
+     - sign-off lock, design, bench, coverage and mutant checks: bench 16 of 16, coverage 99.4% and 98.5%, mutants 29
+       of 30 and 19 of 20 (6.4 min on eight cores)
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst
