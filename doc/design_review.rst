@@ -5,8 +5,8 @@ The plan was read against the requirements by reviewers who had no part in it, a
 concrete case before the plan was changed. The first table holds the review of the architecture plan. The second holds
 a later review of the plan, whose cases led to the record and reset rules of the current specification. The protocol
 models add two more, a further table holds the review of the floorplan, another the review of release 1.1's
-request and return buses, grid and outline, another the review of release 2.0's narrower spine, and the last the
-review of release 3.0's gated macro clocks. The last column names the test or run that covers each finding, and
+request and return buses, grid and outline, another the review of release 2.0's narrower spine, another the review
+of release 3.0's gated macro clocks, and the last that of release 3.1's spare cells, revision field and index clocks. The last column names the test or run that covers each finding, and
 the run records say where it stands.
 
 Architecture plan
@@ -419,14 +419,18 @@ the macro pins, the clock pin slew at 6.9 fF, the gating check, shift mode and t
        select high, so no macro stops with a selected port latched and the models see the same edges around every
        access as before. The models stay as they are, since changing them would leave the real macro stopped in its
        active low phase, which its views do not cover.
-     - The locked bench, unchanged, on the RTL and both netlists (its traffic at the write pointer and its
-       unknown-bit check); the gate proof (``make formal``): each port clock rises at every access edge and the edge
-       after it and at no other, and fails on a gate without the close-out edge.
+     - The gate proof (``make formal``): each port clock rises at every access edge and the edge after it and at no
+       other, and it fails on a gate without the close-out edge and on mutant 99 (bank 5's close-out edge dropped).
+       The bench of the bank slices (``make mutant-copies``), which writes a row through port 0 and reads it through
+       port 1 at the next edge, six times on every bank, and fails on mutant 99's copy. The block's bench cannot make
+       that read, since no traffic at the block's ports reaches a row at the edge after its write
+       (``runs/mutants.rst``, release 3.1), so the block's bench on the RTL and both netlists does not cover it.
    * - P2
      - The index macro's port 1 is never selected. Its clock pin tied low would leave the view's checks on csb1 and
        addr1 unclocked, and the timer's checks report unclocked pins and an unconstrained endpoint.
      - medium
-     - clk1 of the index takes the gated clock of its port 0, and csb1 stays tied inactive.
+     - clk1 of the index takes the gated clock of its port 0, and csb1 stays tied inactive. From release 3.1 clk1
+       has a gate of its own on port 0's enable (S2).
      - The sign-off's constraint checks (sdc, constrained) and its timing at every corner.
    * - P3
      - The gates do not close at the first edge of a reset. block_n is the middle stage of the core reset
@@ -436,3 +440,56 @@ the macro pins, the clock pin slew at 6.9 fF, the gating check, shift mode and t
      - The plan states the third edge and the close-out edge after it. The gate proof starts its window where the
        request-path miter does.
      - The gate proof; the four-state runs and the random-start runs on both netlists.
+
+Release 3.1: spare cells, revision field and index clocks
+---------------------------------------------------------
+
+Release 3.1 adds spare cell groups and a revision field for metal-only fixes, and a gate at each index clock pin. A
+reviewer who had no part in the change read the requirements and the whole plan with the new section, with the RTL,
+the layout scripts, the project's checks and the kit's views for the figures. The group area (about 130 um2, 1% of
+the cell area), the approved cells, dont_touch on the gates with the flops left free, equivalence with unread spare
+registers, the tie cell's load, the metal-only rule (the tie cell's outputs are li1 pins reached through mcon), the ID
+value, the gate proof with a second index gate on the same enable, shift mode, power-up and the power, drop and hold
+budgets held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With the spares inserted after global placement, the placed netlist holds about 60 spare flops. As scan flops
+       with SCE tied they fail the layout check's scan enable and scan coverage rules and the scan shift check
+       ("scan flops on no chain"), and as plain flops they fail the rule that every flop is a scan flop. Every
+       landing would fail, and the planted scan faults could no longer be told from the spares.
+     - medium
+     - Every spare has the prefix ``spare_``. The layout check and the scan shift check count the spare flops apart,
+       list them by name, and pass them only with every input tied and every output open. The rule becomes "every
+       functional flop is a scan flop".
+     - The layout check and the scan shift check on the placed and routed netlists with the spares. Each fails on a
+       copy in which one spare flop's input is driven by logic, and on one in which a functional flop is off its
+       chain (faults table).
+   * - S2
+     - The index stood flush with the core's north edge, so clk1 lay on that edge 29 um inside the macro's west edge.
+       The margin west of it has no tapped row, and the nearest rows were about 410 um south or 455 um east. A gate
+       placed at the pin is legalised that far away, and the gate into that wire gives about 290 ps at tt, over the
+       150 ps clock pin rule.
+     - medium
+     - The index is lowered by its halo and a row, taken from the strip below it, and the top row is made whole and
+       tapped along its north edge, where the clk1 gate stands.
+     - The clock check, which holds every SRAM clock pin to 150 ps at tt and fails on release 3.0's routed layout
+       (199 ps at the index's clk0).
+   * - S3
+     - The listed group places did not reach every cell within 200 um. Bank 0's capture registers stand in the south
+       strip, 234 to 622 um from the nearest listed group, and one group on each side of a channel covers about 400 of
+       the 546 um that the side holds.
+     - low
+     - Groups are placed by query of the placed logic until every logic cell is within reach: two on each side of
+       the spine in the south strip and in each channel, about six along the spine and eight to ten in the north
+       band.
+     - The layout check, which reports each logic cell's distance to its nearest group, fails over 200 um, and fails
+       on a copy with one group removed (faults table).

@@ -224,7 +224,7 @@ Registers
      - ID
      - RO
      - 0x4852_00xx
-     - 7:0 TAPS, 31:16 0x4852
+     - 7:0 TAPS, 15:8 REV, 31:16 0x4852
    * - 0x004
      - CTRL
      - RW
@@ -306,7 +306,8 @@ Registers
      - kept
      - index word (offset - 0x800) / 4
 
-Unused bits read as 0. A write to a "write clears" register clears it, whatever the data. Writes to ID, STATUS,
+REV is the revision of the layout's metal. It reads 0x00 in release 3.1, and only a change of the metal layers sets
+it, so software can tell a metal revision of the block apart from the one it was written for. Unused bits read as 0. A write to a "write clears" register clears it, whatever the data. Writes to ID, STATUS,
 DROPS, WORD_COUNT, INDEX and unmapped offsets answer SLVERR. DROPS is cleared only by core_rst_n.
 
 Events and interrupt

@@ -149,8 +149,12 @@ description names.
   port-0 write from the flags that each port latched at its last edge, see the same edges around every access as
   before. Without it, port 0 of a bank would stop with its write flag set after a write, and a port-1 read of the same
   row in the next cycle would return an unknown word.
-- **Index port 1.** Its chip select is tied inactive, and its clock pin takes the gated clock of port 0, since the
-  view times its chip select and address pins against that clock; a tied clock pin would leave them unclocked.
+- **Index clocks.** The index's port 1 chip select is tied inactive, but its clock pin still needs a clock, since the
+  view times its chip select and address pins against it; a tied clock pin would leave them unclocked. The two clock
+  pins stand at opposite corners of the macro (clk0 on its south edge at the east corner, clk1 on its north edge at
+  the west corner), so from release 3.1 each has its own gate, ``u_p0_clock_gate`` and ``u_p1_clock_gate``, both
+  enabled by port 0's ``request_enable`` ORed with ``request_enable_last``. Each gate stands at its pin, as the banks'
+  gates do. In release 3.0 one gate drove both pins, and its wires of 440 and 470 um gave 199 ps of slew at clk0 at tt.
 - **Capture registers.** The capture registers at each bank load only at the edge after a read edge of their port,
   through a clock gate enabled by the read flag of the tag pipeline (``p0_read_macro``, ``p1_read_macro``), which is a
   register loaded at the read edge. Between reads they hold the last word read, which nothing uses, since the return
@@ -765,11 +769,92 @@ The modes are ``func`` and ``shift``. In shift, scan_en and test_mode are 1 and 
 clock gate passes the clock through its test enable, test_mode bypasses the reset synchronisers, and test_mode holds
 every SRAM chip select inactive.
 
-Every flip-flop becomes a scan flop after synthesis, and eight chains are stitched by location: chain 0 for the
-acquisition domain, chain 1 for the register file and chains 2 to 7 for the core domain. No chain ends on a
+Every functional flip-flop is a scan flop. Each becomes its scan twin after synthesis, and eight chains are stitched
+by location: chain 0 for the acquisition domain, chain 1 for the register file and chains 2 to 7 for the core
+domain. The spare flops (Spare cells) hold no function, so they are on no chain and no clock tree. No chain ends on a
 synchroniser's first stage. The scan ports stand in the RTL with their outputs tied low until stitching.
 
 Registers that load under an enable are clock gated in every unit, through ``hre_clock_gate``.
+
+Spare cells and the revision field
+----------------------------------
+
+From release 3.1 the block keeps spare cells and a revision field, so that a later fix can be made in the metal
+layers alone. A metal-only change keeps every layer up to li1 as it is (wells, diffusion, taps, poly, implants, licon
+and li1) and may change mcon, met1 to met5 and their vias. It can rewire the cells that are there, bring spare cells
+into the logic and set revision bits. It cannot add, remove, move or resize a cell.
+
+**Spare groups.** Each group holds the cells below, all from the approved list. Every instance is named
+``spare_NN_ROLE``, where NN numbers the group from 00, and the group's tie net is ``spare_NN_low``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Count
+   * - flop0
+     - sky130_fd_sc_hd__sdfxtp_1 (scan flop)
+     - 1
+   * - flop1
+     - sky130_fd_sc_hd__sdfrtp_1 (scan flop with reset)
+     - 1
+   * - inv0, inv1
+     - sky130_fd_sc_hd__inv_2
+     - 2
+   * - nand0, nand1
+     - sky130_fd_sc_hd__nand2_1
+     - 2
+   * - nor0, nor1
+     - sky130_fd_sc_hd__nor2_1
+     - 2
+   * - and0, or0, xor0
+     - sky130_fd_sc_hd__and2_1, or2_1, xor2_1
+     - 3
+   * - mux0
+     - sky130_fd_sc_hd__mux2_1
+     - 1
+   * - aoi0, oai0
+     - sky130_fd_sc_hd__a21oi_1, o21ai_1
+     - 2
+   * - buf0
+     - sky130_fd_sc_hd__buf_4
+     - 1
+   * - tie
+     - sky130_fd_sc_hd__conb_1
+     - 1
+
+A group takes 133.9 um2. Every input of the group, the flops' CLK, D, SCD, SCE and RESET_B included, is tied to the
+low output of its own tie cell, and every output, the tie's high output included, is left open. The gates, the tie
+cells and the tie nets are dont_touch, so no repair resizes, removes or buffers them. The flops are not dont_touch,
+since the tree builder stops on a dont_touch flop. Their clock is tied, so they are on no clock tree, and they are on
+no scan chain.
+
+**Places.** The groups are inserted by ``flow/spare_cells.tcl`` in the hook ahead of detailed placement, once global
+placement, the repair and the moves to the SRAM pins have put the logic where it stays. ``flow/spare_places.py`` reads
+the centres of the cells that synthesis made, a cell held to a region counted at the region, and picks group centres
+until every such cell lies within 190 um of one. Each centre then moves onto a logic cell, and its group stands side
+by side in the nearest row that holds it. The margin below the rule's 200 um is for legalisation, the repair and the
+tree. On release 3.1's layout this gives groups on both sides of the spine in the south strip and in each channel,
+about six along the spine and nine in the north band (Floorplan gives the count and the figures of the run).
+
+**Reach.** The layout check measures, for every cell that synthesis made, the distance from its centre to the centre
+of the nearest group (the mean of the group's cell centres), and fails over 200 um. Buffers and inverters that the
+repair and the tree add are left out of the rule, because a logic fix does not rewire them. Their worst distance is
+reported apart.
+
+**Using a spare.** A fix cuts a spare input from its tie net at the input's mcon and met1 and wires it to the nets it
+needs, and wires the cell's output to its loads. A spare flop used as a functional flop takes its clock from the
+nearest leaf net of the tree and joins the chain that passes it through SCD and SCE, so that every functional flop
+stays a scan flop on a chain. The repair's timing and the clock skew of such a flop are judged again on the changed
+layout.
+
+**Revision field.** ID bits 15:8 are REV (interface description, Registers). Each bit comes from its own tie cell in
+``hre_revision``, instantiated in the register file as ``u_revision``, so that the read mux keeps a real input for
+each bit. Synthesis and the flow keep the eight cells (``u_regfile.u_revision.g_bit[K].u_tie``) dont_touch, the flow's
+tie repair leaves them alone, and each stands beside the read mux gate that it drives. Release 3.1 reads REV as 0x00.
+A metal change sets a bit by moving the bit's wire from the cell's low output to its high output. Both outputs are li1
+pins reached through mcon, so the change touches only mcon and met1.
 
 Floorplan
 ---------
@@ -850,6 +935,11 @@ and the routed cells fill about 45% of it.
 - The acquisition pins stand on the west edge of the south strip and 100 um up beside bank 0, the raster pins on
   the east edge from 75 um above the band's bottom to the keep-out, and the AXI and scan pins on the south edge at the
   spine.
+- The index's top edge stands its halo and one row, 7.82 um in all, below the core's north edge, so that the top row
+  runs clear of its halo along the north edge. The tap step cuts the rows over a macro up to the core's edge where
+  only a few are left, so ``flow/tapcell.tcl`` makes the top row whole again over the index and taps it every 27.6 um.
+  The gate of the index's clk1 stands in that row at its pin. The height comes from the strip below the index, whose
+  rows for the index's registers fall from 18.19 to 10.37 um (release 3.1).
 - The 300 um square at the north-east corner is a placement and routing blockage on every layer, and the grid stops
   at its edge.
 - The layout check holds every region to 60% cell density.
@@ -967,4 +1057,7 @@ by an ECO. The RTL of release 1.1 is frozen at commit 5ed8f2e. Release 2.0 chang
 rebuilds the layout through the whole flow, and freezes the RTL at commit 51b060c; a later change to it is made as an
 ECO on the frozen layout. The outline of 3.696 mm2 is fixed with that freeze. Coverage runs in CI from the freeze on.
 Release 3.0 gates the SRAM clocks (Memories, Gated macro clocks) and rebuilds the layout through the whole flow on
-release 2.0's outline; its RTL is frozen at commit a0a8f4c.
+release 2.0's outline; its RTL is frozen at commit a0a8f4c. Release 3.1 adds the revision field and the second index
+clock gate (Spare cells and the revision field, Gated macro clocks), rebuilds the layout through the whole flow on the
+same outline with the spare cells, and freezes its RTL at commit a310229. The next release is planned as a metal-only
+change on release 3.1's routed layout.
