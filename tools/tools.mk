@@ -19,3 +19,7 @@ SYNTH_CMD = SIGNOFF_MODE=func $(GATESYN) $(TOOLS_DIR)/synth.tcl $(RTL_LIST) $(DO
 # LAYOUT
 # The flow's OpenROAD scripts and our hooks run in the router, which takes OpenROAD's commands
 export OPENROAD_EXE = $(LAYPNR)
+
+# HAND-OFF MODELS
+# The router's own timer settings, sourced by the model session ahead of write_timing_model
+HANDOFF_MODEL_SETTINGS ?= $(TOOLS_DIR)/model_timing.tcl
