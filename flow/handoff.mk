@@ -94,14 +94,16 @@ $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(cal
 # TIMING MODELS
 # One session a mode and corner, from that mode's constraints at that corner. The func models keep the names
 # that integration already uses, and the shift models carry the mode in both the file and the library name.
+# The timer settings that make the router time arcs as the sign-off does come from tools/ (HANDOFF_MODEL_SETTINGS).
 handoff_model_name = pune_hre_$(if $(filter func,$(1)),,$(1)_)$(2)
 
 define handoff_model
 $(HANDOFF_DIR)/lib/$(call handoff_model_name,$(1),$(2)).lib: $(HANDOFF_DIR)/sdc/pune_hre_$(1)_$(2).sdc \
-    $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_PARASITICS)/$(2).spef $(PROJECT_DIR)/flow/handoff_model.tcl
+    $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_PARASITICS)/$(2).spef $(PROJECT_DIR)/flow/handoff_model.tcl \
+    $(HANDOFF_MODEL_SETTINGS)
 	mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_WORK)
 	ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb LIB_FILES="$(call handoff_libs,$(2))" SPEF_FILE=$(HANDOFF_PARASITICS)/$(2).spef \
-	    SDC_FILE=$$< LIBRARY_NAME=$(call handoff_model_name,$(1),$(2)) LIBERTY_OUT=$$@ \
+	    SDC_FILE=$$< TIMER_SETTINGS=$(HANDOFF_MODEL_SETTINGS) LIBRARY_NAME=$(call handoff_model_name,$(1),$(2)) LIBERTY_OUT=$$@ \
 	    VIEW_SDC_OUT=$(HANDOFF_WORK)/model_$(1)_$(2).sdc \
 	    $(OPENROAD_EXE) -threads 1 -no_splash -exit $(PROJECT_DIR)/flow/handoff_model.tcl \
 	    > $(HANDOFF_WORK)/model_$(1)_$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/model_$(1)_$(2).log; exit 1)

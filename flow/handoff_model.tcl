@@ -1,4 +1,4 @@
-foreach name {ODB_FILE LIB_FILES SPEF_FILE SDC_FILE LIBRARY_NAME LIBERTY_OUT VIEW_SDC_OUT} {
+foreach name {ODB_FILE LIB_FILES SPEF_FILE SDC_FILE TIMER_SETTINGS LIBRARY_NAME LIBERTY_OUT VIEW_SDC_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "handoff_model: $name is not set"
     }
@@ -23,5 +23,9 @@ write_sdc -digits 6 $::env(VIEW_SDC_OUT)
 if {[llength [all_clocks]] != 3} {
     error "handoff_model: [llength [all_clocks]] clocks after reading $::env(SDC_FILE), not 3"
 }
+
+# TIMER SETTINGS
+# Arcs are timed one input at a time, as the sign-off and the model check time them
+source $::env(TIMER_SETTINGS)
 
 write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name [[ord::get_db_block] getName] $::env(LIBERTY_OUT)
