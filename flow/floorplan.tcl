@@ -59,3 +59,14 @@ if {[llength $revision_ties] != 8} {
     error "floorplan: [llength $revision_ties] revision tie cells found, 8 expected"
 }
 set_dont_touch $revision_ties
+
+# LOGIC FOR THE SPARE CELLS
+# The spare groups are placed over the logic that synthesis made, ahead of detailed placement. Its names are kept
+# here, before the tie repair copies the tie cells and the repair adds buffers.
+set handle [open $::env(OBJECTS_DIR)/spare_logic_names.txt w]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        puts $handle [$inst getName]
+    }
+}
+close $handle

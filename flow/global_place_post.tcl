@@ -6,14 +6,3 @@ if {![info exists ::port_buffers] || ![llength $::port_buffers]} {
 unset_dont_touch [get_cells $::port_buffers]
 puts "global_place_post: [llength $::port_buffers] port buffers free for repair"
 
-# LOGIC FOR THE SPARE CELLS
-# The spare groups are placed over the logic that synthesis made, ahead of detailed placement. Its names are kept
-# here, before the repair adds buffers.
-set handle [open $::env(OBJECTS_DIR)/spare_logic_names.txt w]
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] && ![string match *tapvpwrvgnd* [$master getName]] && [$inst getName] ni $::port_buffers} {
-        puts $handle [$inst getName]
-    }
-}
-close $handle
