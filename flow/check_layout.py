@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -35,6 +36,20 @@ ROUTING_LAYERS = ("met1", "met4")
 CHAINS = 8
 SYNCHRONISER = re.compile(r"(\.stage1\\?\[|\.stage2\\?\[|_reset\.stage\\?\[)")
 NOT_CELLS = re.compile(r"__(tapvpwrvgnd|fill|decap)")
+NOT_LOGIC = re.compile(r"__(tap|fill|decap)")
+SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__s(e)?df")
+PLAIN_FLOP = re.compile(r"sky130_fd_sc_hd__(e)?df")
+
+# SPARE CELLS
+SPARE = re.compile(r"^spare_(\d\d)_(\w+)$")
+SPARE_ROLES = {
+    "flop0": "sdfxtp_1", "flop1": "sdfrtp_1", "inv0": "inv_2", "inv1": "inv_2", "nand0": "nand2_1",
+    "nand1": "nand2_1", "nor0": "nor2_1", "nor1": "nor2_1", "and0": "and2_1", "or0": "or2_1", "xor0": "xor2_1",
+    "mux0": "mux2_1", "aoi0": "a21oi_1", "oai0": "o21ai_1", "buf0": "buf_4", "tie": "conb_1",
+}
+SPARE_REACH = 200.0
+REVISION_TIE = re.compile(r"^u_regfile\.u_revision\.g_bit\\?\[(\d+)\\?\]\.u_tie$")
+REVISION_BITS = 8
 
 
 class Report:
@@ -56,6 +71,9 @@ class Report:
         else:
             print(f"{'PASS' if passed else 'FAIL'} {name}: {figure}")
             self.misses += not passed
+
+    def note(self, name, figure):
+        print(f"INFO {name}: {figure}")
 
     def finish(self):
         for key in sorted(set(self.pending) - self.seen):
@@ -95,7 +113,7 @@ def read_lef(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"size": None, "pins": {}, "class": None}
+                masters[name] = {"size": None, "pins": {}, "use": {}, "class": None}
             elif name and words[0] == "CLASS" and masters[name]["class"] is None and pin is None:
                 masters[name]["class"] = words[1]
             elif name and words[0] == "SIZE":
@@ -105,6 +123,8 @@ def read_lef(paths):
                 masters[name]["pins"][pin] = "INPUT"
             elif name and pin and words[0] == "DIRECTION":
                 masters[name]["pins"][pin] = words[1]
+            elif name and pin and words[0] == "USE":
+                masters[name]["use"][pin] = words[1].rstrip(";")
             elif name and pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
     if not masters:
@@ -427,33 +447,194 @@ def check_layers(design, settings, report):
     report.check("signal wires", not above and not pins_above, f"{len(pins_above)} signal ports and {len(above)} wiring layers above met4")
 
 
-def check_scan(design, masters, report):
+def connectivity(design, masters):
+    """The driver, the readers and the port of each net, and the net of each instance pin."""
     components = design["components"]
-    flops = {name for name, c in components.items() if re.match(r"sky130_fd_sc_hd__s(e)?df", c["master"])}
-    plain = [name for name, c in components.items() if re.match(r"sky130_fd_sc_hd__(e)?df", c["master"])]
-    report.check("scan flops", flops and not plain, f"{len(flops)} scan flops, {len(plain)} flops without scan")
-
-    # Connectivity: the driver and the readers of each net
-    driver = {}
-    readers = {}
-    pin_of_net = {}
+    links = {"driver": {}, "readers": {}, "ports": {}, "net_of": {}}
     for net, body in design["nets"].items():
         for instance, pin in body["connections"]:
+            links["net_of"][(instance, pin)] = net
             if instance == "PIN":
-                pin_of_net.setdefault(net, []).append(pin.replace("\\", ""))
+                links["ports"].setdefault(net, []).append(pin.replace("\\", ""))
                 continue
             component = components.get(instance)
             if component is None:
                 continue
             direction = masters[component["master"]]["pins"].get(pin, "INPUT")
             if direction == "OUTPUT":
-                driver[net] = (instance, pin)
+                links["driver"][net] = (instance, pin)
             else:
-                readers.setdefault(net, []).append((instance, pin))
-    net_of = {}
-    for net, body in design["nets"].items():
-        for instance, pin in body["connections"]:
-            net_of[(instance, pin)] = net
+                links["readers"].setdefault(net, []).append((instance, pin))
+    return links
+
+
+def signal_pins(master, direction):
+    return sorted(pin for pin, way in master["pins"].items()
+                  if way == direction and master["use"].get(pin, "SIGNAL") not in ("POWER", "GROUND"))
+
+
+def spare_groups(design):
+    groups = {}
+    for name in design["components"]:
+        match = SPARE.match(name)
+        if match:
+            groups.setdefault(match.group(1), {})[match.group(2)] = name
+    return groups
+
+
+def centre(component, masters):
+    box = component_box(component, masters)
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def group_centres(design, masters, groups):
+    centres = {}
+    for group, members in groups.items():
+        points = [centre(design["components"][name], masters) for name in members.values()
+                  if design["components"][name]["placed"]]
+        if points:
+            centres[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    return centres
+
+
+def logic_cells(design, masters):
+    """Every placed standard cell that is not a spare, tap, filler or decap, with its centre."""
+    cells = {}
+    for name, component in design["components"].items():
+        if component["master"] in (BANK, INDEX) or NOT_LOGIC.search(component["master"]) or SPARE.match(name):
+            continue
+        if component["placed"]:
+            cells[name] = centre(component, masters)
+    return cells
+
+
+def nearest_groups(cells, centres):
+    """For each cell the nearest and the second nearest group, as (distance, group) pairs."""
+    found = {}
+    points = list(centres.items())
+    for name, (x, y) in cells.items():
+        first = second = (float("inf"), None)
+        for group, (gx, gy) in points:
+            distance = math.hypot(x - gx, y - gy)
+            if distance < first[0]:
+                first, second = (distance, group), first
+            elif distance < second[0]:
+                second = (distance, group)
+        found[name] = (first, second)
+    return found
+
+
+def check_spares(design, masters, links, report):
+    components = design["components"]
+    groups = spare_groups(design)
+    problems = []
+    for group, members in sorted(groups.items()):
+        missing = sorted(set(SPARE_ROLES) - set(members))
+        unknown = sorted(set(members) - set(SPARE_ROLES))
+        wrong = [f"{members[role]} is {components[members[role]]['master']}" for role in sorted(members)
+                 if role in SPARE_ROLES and components[members[role]]["master"] != "sky130_fd_sc_hd__" + SPARE_ROLES[role]]
+        problems += [f"group {group} lacks {', '.join(missing)}"] if missing else []
+        problems += [f"group {group} has unknown cells {', '.join(unknown)}"] if unknown else []
+        problems += wrong
+    spares = sorted(name for members in groups.values() for name in members.values())
+    report.check("spare groups", groups and not problems,
+                 f"{len(groups)} groups, {len(spares)} cells, {len(SPARE_ROLES)} a group as named" +
+                 (f"; {'; '.join(problems[:4])}" if problems else "") + ("" if groups else " (no spare_NN_ cell)"))
+
+    # Area against the standard cells, taps, fillers and decaps left out
+    def area(name):
+        width, height = masters[components[name]["master"]]["size"]
+        return width * height
+    spare_area = sum(area(name) for name in spares)
+    cell_area = sum(area(name) for name, component in components.items()
+                    if component["master"] not in (BANK, INDEX) and not NOT_LOGIC.search(component["master"]))
+    share = 100 * spare_area / cell_area if cell_area else 0.0
+    report.note("spare area", f"{spare_area:.1f} um2 in {len(groups)} groups, {share:.2f}% of the {cell_area:.0f} um2 of "
+                              f"standard cells (taps, fillers and decaps left out)")
+
+    # Distance from each logic cell to the nearest group
+    centres = group_centres(design, masters, groups)
+    cells = logic_cells(design, masters)
+    if not centres or not cells:
+        report.check("spare distance", False, f"{len(centres)} placed spare groups and {len(cells)} logic cells to measure")
+    else:
+        nearest = nearest_groups(cells, centres)
+        worst = max(nearest, key=lambda name: nearest[name][0][0])
+        distance, group = nearest[worst][0]
+        x, y = cells[worst]
+        report.check("spare distance", distance <= SPARE_REACH,
+                     f"worst {distance:.1f} um from {worst} at ({x:.1f}, {y:.1f}) to spare group {group}, "
+                     f"Euclidean from cell centre to group centre (the mean of its members' centres), "
+                     f"over {len(cells)} logic cells and {len(centres)} groups (limit {SPARE_REACH:.0f} um)")
+
+    # Ties and open outputs
+    ties = {name for members in groups.values() for role, name in members.items() if role == "tie"}
+    spare_set = set(spares)
+    faults = []
+    for name in spares:
+        master = masters[components[name]["master"]]
+        role = SPARE.match(name).group(2)
+        for pin in signal_pins(master, "INPUT"):
+            net = links["net_of"].get((name, pin))
+            source = links["driver"].get(net)
+            if net is None:
+                faults.append(f"{name} {pin} is unconnected")
+            elif net in links["ports"] or source is None or source[0] not in ties or source[1] != "LO":
+                faults.append(f"{name} {pin} reads {net}" + (f" from {source[0]} {source[1]}" if source else ""))
+        for pin in signal_pins(master, "OUTPUT"):
+            net = links["net_of"].get((name, pin))
+            if net is None:
+                continue
+            others = [connection for connection in design["nets"][net]["connections"] if connection != (name, pin)]
+            if role == "tie" and pin == "LO":
+                stray = [f"{instance} {other}" for instance, other in others if instance not in spare_set]
+                if stray:
+                    faults.append(f"{name} LO drives {', '.join(stray[:2])}")
+            elif others:
+                faults.append(f"{name} {pin} drives {net} with {len(others)} other pins")
+    report.check("spare ties", spares and not faults,
+                 f"inputs of the {len(spares)} spare cells read a spare tie's LO directly, outputs open" +
+                 (f"; {len(faults)} faults: {'; '.join(faults[:4])}" if faults else ""))
+
+
+def check_revision(design, links, report):
+    bits = {}
+    faults = []
+    for name, component in design["components"].items():
+        match = REVISION_TIE.match(name)
+        if not match:
+            continue
+        bits[int(match.group(1))] = name
+        if component["master"] != "sky130_fd_sc_hd__conb_1":
+            faults.append(f"{name} is {component['master']}")
+        net = links["net_of"].get((name, "LO"))
+        readers = [instance for instance, _ in links["readers"].get(net, []) if not SPARE.match(instance)]
+        if net is None or not readers:
+            faults.append(f"{name} LO drives no logic")
+    missing = sorted(set(range(REVISION_BITS)) - set(bits))
+    extra = sorted(set(bits) - set(range(REVISION_BITS)))
+    faults += [f"bits {missing} missing"] if missing else []
+    faults += [f"bits {extra} unexpected"] if extra else []
+    report.check("revision ties", not faults,
+                 f"{len(bits)} of {REVISION_BITS} tie cells u_regfile.u_revision.g_bit[K].u_tie (functional, not spares)"
+                 + (f"; {'; '.join(faults[:4])}" if faults else ", each LO drives logic"))
+
+
+def check_scan(design, masters, links, report):
+    components = design["components"]
+    spare_flops = sorted(name for name, c in components.items() if SPARE.match(name) and
+                         (SCAN_FLOP.match(c["master"]) or PLAIN_FLOP.match(c["master"])))
+    flops = {name for name, c in components.items() if SCAN_FLOP.match(c["master"]) and not SPARE.match(name)}
+    plain = [name for name, c in components.items() if PLAIN_FLOP.match(c["master"]) and not SPARE.match(name)]
+    report.check("scan flops", flops and not plain,
+                 f"{len(flops)} functional scan flops, {len(plain)} functional flops without scan" +
+                 (f" {plain[:3]}" if plain else ""))
+    report.note("spare flops", f"{len(spare_flops)} apart from the functional flops" +
+                (f": {' '.join(spare_flops)}" if spare_flops else ""))
+
+    driver = links["driver"]
+    pin_of_net = links["ports"]
+    net_of = links["net_of"]
 
     def through_buffers(net, depth=0):
         # The source of a net behind buffers and inverters: a port name or (instance, pin)
@@ -479,11 +660,13 @@ def check_scan(design, masters, report):
         domains[flop] = source[1] if source and source[0] == "PORT" else None
 
     enable = [flop for flop in flops if through_buffers(net_of.get((flop, "SCE"))) != ("PORT", "scan_en")]
-    report.check("scan enable", not enable, f"{len(flops) - len(enable)} of {len(flops)} scan flops read scan_en" + (f"; not {enable[:2]}" if enable else ""))
+    report.check("scan enable", not enable, f"{len(flops) - len(enable)} of {len(flops)} functional scan flops read scan_en" + (f"; not {enable[:2]}" if enable else ""))
 
-    # Chains: from scan_in[k] through SCD and Q to scan_out[k], buffers allowed between
+    # Chains: from scan_in[k] through SCD and Q to scan_out[k], buffers allowed between. Spare flops are followed
+    # too, so that one on a chain shows.
     successor = {}
-    for flop in flops:
+    for flop in sorted(flops) + [flop for flop in spare_flops if SCAN_FLOP.match(components[flop]["master"])]:
+        domains.setdefault(flop, None)
         source = through_buffers(net_of.get((flop, "SCD")))
         successor.setdefault(source, []).append(flop)
     wanted = {0: {"acq_clk"}, 1: {"axi_clk"}}
@@ -515,7 +698,10 @@ def check_scan(design, masters, report):
                      ("" if ends else " without reaching its scan_out"))
         covered.update(order)
     missing = flops - covered
-    report.check("scan coverage", not missing, f"{len(covered)} of {len(flops)} scan flops on a chain" + (f"; off {sorted(missing)[:3]}" if missing else ""))
+    report.check("scan coverage", not missing, f"{len(covered & flops)} of {len(flops)} functional scan flops on a chain" + (f"; off {sorted(missing)[:3]}" if missing else ""))
+    chained = sorted(covered & set(spare_flops))
+    report.check("spare flops off chains", not chained, f"{len(chained)} of {len(spare_flops)} spare flops on a chain" +
+                 (f" {chained[:3]}" if chained else ""))
 
 
 def main():
@@ -542,10 +728,13 @@ def main():
     core, plan = check_floorplan(design, masters, settings, report)
     check_pins(design, core, plan, report)
     check_layers(design, settings, report)
+    links = connectivity(design, masters)
+    check_spares(design, masters, links, report)
+    check_revision(design, links, report)
     if arguments.no_scan:
         report.check("scan chains", False, "not checked before stitching")
     else:
-        check_scan(design, masters, report)
+        check_scan(design, masters, links, report)
     report.finish()
     print(f"check_layout: {report.misses} misses")
     sys.exit(1 if report.misses else 0)
