@@ -12,6 +12,9 @@ BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|bufbuf|dlygate4sd\d|dlymetal6
 INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__s\w*df\w*_\d+$")
 CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__s?dlclkp_\d+$")
+PLAIN_FLOP = re.compile(r"sky130_fd_sc_hd__e?df\w*_\d+$")
+SPARE = re.compile(r"^spare_(\d\d)_(\w+)$")
+SUPPLY_PINS = {"VPWR", "VGND", "VPB", "VNB"}
 PERIODS_NS = {"core_clk": 50.0, "axi_clk": 60.0, "acq_clk": 70.0}
 MARGIN_BITS = 32
 
@@ -188,6 +191,7 @@ class Netlist:
         return netlist
 
     def link(self, directions):
+        self.directions = directions
         for name, cell in self.cells.items():
             if cell == "<assign>":
                 pin_directions = {"A": "input", "X": "output"}
@@ -376,6 +380,7 @@ def trace_chain(netlist, index, scan_in, scan_out, clocks):
                 break
         chain["polarity"] = tail_polarity
     chain["length"] = len(chain["flops"]) + len(tail)
+    chain["members"] = chain["flops"] + tail
 
     domains = set()
     for instance in chain["flops"] + tail:
@@ -392,6 +397,34 @@ def trace_chain(netlist, index, scan_in, scan_out, clocks):
     chain["first"] = (chain["flops"] or tail[::-1] or ["-"])[0]
     chain["last"] = (tail[:1] or chain["flops"][-1:] or ["-"])[0]
     return chain
+
+
+# SPARE CELLS
+def spare_faults(netlist):
+    """Every input of a spare cell reads a spare tie's LO directly, and every output is open."""
+    spares = sorted(name for name in netlist.cells if SPARE.match(name))
+    ports = {bit for port in netlist.ports for bit in netlist.port_bits(port)}
+    ties = {name for name in spares if SPARE.match(name).group(2) == "tie"}
+    faults = []
+    for name in spares:
+        cell = netlist.cells[name]
+        for pin, direction in sorted(netlist.directions[cell].items()):
+            if pin in SUPPLY_PINS:
+                continue
+            net = netlist.pin_net(name, pin)
+            if direction == "input":
+                source = netlist.drivers.get(net)
+                if net is None:
+                    faults.append(f"{name} {pin} is not driven by a net")
+                elif net in ports or source is None or source[0] not in ties or source[1] != "LO":
+                    faults.append(f"{name} {pin} reads {net}" + (f" from {source[0]} {source[1]}" if source else ""))
+            elif net is not None and name in ties and pin == "LO":
+                stray = [f"{load} {load_pin}" for load, load_pin in netlist.loads.get(net, []) if load not in spares]
+                if stray or net in ports:
+                    faults.append(f"{name} LO drives {', '.join(stray[:2]) or 'a port'}")
+            elif net is not None and (netlist.loads.get(net) or net in ports):
+                faults.append(f"{name} {pin} drives {net}")
+    return spares, faults
 
 
 # BENCH
@@ -526,8 +559,14 @@ def main():
         if len(scan_in) != len(scan_out):
             raise CheckError(f"{len(scan_in)} scan inputs against {len(scan_out)} scan outputs")
         chains = [trace_chain(netlist, index, scan_in, scan_out, clocks) for index in range(len(scan_in))]
-        flops = sum(1 for cell in netlist.cells.values() if SCAN_FLOP.match(cell))
-        chained = sum(chain["length"] for chain in chains)
+        spares, faults = spare_faults(netlist)
+        spare_flops = sorted(name for name in spares if SCAN_FLOP.match(netlist.cells[name])
+                             or PLAIN_FLOP.match(netlist.cells[name]))
+        flops = {name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell) and not SPARE.match(name)}
+        plain = sorted(name for name, cell in netlist.cells.items() if PLAIN_FLOP.match(cell) and not SPARE.match(name))
+        members = {name for chain in chains for name in chain["members"]}
+        off_chain = sorted(flops - members)
+        spares_on_chains = sorted(members & set(spare_flops))
 
         # SIMULATION
         os.makedirs(arguments.work, exist_ok=True)
@@ -571,7 +610,7 @@ def main():
 
     # REPORT
     passed = True
-    print(f"scan_shift: {arguments.netlist}, {flops} scan flops, {chained} in chains, "
+    print(f"scan_shift: {arguments.netlist}, {len(flops)} functional scan flops, {len(flops & members)} in chains, "
           f"build {built - started:.0f} s, run {finished - built:.0f} s")
     print(f"{'chain':>5} {'clock':<9} {'length':>6} {'bits':>5} {'errors':>6}  result")
     for chain in chains:
@@ -584,9 +623,25 @@ def main():
             print(f"      {problem}")
         if errors:
             print(f"      first wrong bit {first} of the pattern")
-    if chained != flops:
-        print(f"scan_shift: {flops - chained} scan flops are on no chain")
-        passed = False
+
+    # SPARES AND COVERAGE
+    def verdict(name, good, figure):
+        print(f"scan_shift: {'PASS' if good else 'FAIL'} {name}: {figure}")
+        return bool(good)
+
+    print(f"scan_shift: spare flops: {len(spare_flops)} apart from the functional flops" +
+          (f": {' '.join(spare_flops)}" if spare_flops else ""))
+    passed &= verdict("spare ties", not faults,
+                      f"inputs of the {len(spares)} spare cells read a spare tie's LO directly, outputs open" +
+                      (f"; {len(faults)} faults: {'; '.join(faults[:4])}" if faults else ""))
+    passed &= verdict("functional flops", not plain, f"{len(flops)} scan flops, {len(plain)} without scan" +
+                      (f" {plain[:3]}" if plain else ""))
+    passed &= verdict("chain coverage", not off_chain,
+                      f"{len(flops) - len(off_chain)} of {len(flops)} functional scan flops on a chain" +
+                      (f"; off {' '.join(off_chain[:3])}" if off_chain else ""))
+    passed &= verdict("spare flops off chains", not spares_on_chains,
+                      f"{len(spares_on_chains)} of {len(spare_flops)} spare flops on a chain" +
+                      (f" {' '.join(spares_on_chains[:3])}" if spares_on_chains else ""))
     print(f"scan_shift: {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
 
