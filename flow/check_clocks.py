@@ -16,6 +16,12 @@ INSERTION_MATCH = 0.2
 # there are a local skew, held to the core's own limit
 COPIES = ["u_record_config", "u_main_config", "u_zoom_config", "u_columns_main_config", "u_columns_zoom_config"]
 COPY_SKEW_LIMIT = 0.5
+# Every SRAM clock pin is held to 150 ps of slew at the typical corner. The tree aims at 0.2 ns at the slow corner,
+# which is reported beside it and fails nothing.
+SRAM_CLOCK_PINS = [f"u_bank{bank}.u_macro/clk{port}" for bank in range(8) for port in (0, 1)] + \
+    ["u_index.u_macro/clk0", "u_index.u_macro/clk1"]
+SLEW_LIMIT_PS = 150.0
+SLEW_AIM_PS = 200.0
 
 
 def fail(message):
@@ -27,17 +33,24 @@ def read_report(path):
     if not os.path.isfile(path):
         fail(f"no clock report {path}")
     rows = {}
+    slews = {}
     for line in open(path, encoding="utf-8"):
         if line.startswith("#") or not line.strip():
             continue
         words = line.split()
+        if words[0] == "slew":
+            try:
+                slews[(words[1], words[2])] = (float(words[3]), float(words[4]))
+            except (IndexError, ValueError):
+                fail(f"unparsed line in {path}: {line.strip()}")
+            continue
         if len(words) == 3 and words[2] == "0":
             rows[(words[0], words[1])] = None
             continue
         if len(words) != 6:
             fail(f"unparsed line in {path}: {line.strip()}")
         rows[(words[0], words[1])] = (int(words[2]), float(words[3]), float(words[4]), float(words[5]))
-    return rows
+    return rows, slews
 
 
 def main():
@@ -46,18 +59,19 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--slow-spef", required=True, help="the sign-off's extraction at the slow corner")
     parser.add_argument("--fast-spef", required=True, help="the sign-off's extraction at the fast corner")
+    parser.add_argument("--typical-spef", required=True, help="the sign-off's extraction at the typical corner")
     parser.add_argument("--report", required=True)
     parser.add_argument("--reuse", action="store_true", help="judge an existing report without a new timing session")
     arguments = parser.parse_args()
 
     if not arguments.reuse:
-        for path in (arguments.def_file, arguments.slow_spef, arguments.fast_spef):
+        for path in (arguments.def_file, arguments.slow_spef, arguments.fast_spef, arguments.typical_spef):
             if not os.path.isfile(path):
                 fail(f"no input {path}")
         environment = dict(os.environ, DEF_FILE=arguments.def_file, SLOW_SPEF_FILE=arguments.slow_spef,
-                           FAST_SPEF_FILE=arguments.fast_spef,
+                           FAST_SPEF_FILE=arguments.fast_spef, TYPICAL_SPEF_FILE=arguments.typical_spef,
                            REPORT_FILE=arguments.report, SDC_FILE=os.path.join(here, "..", "constraints", "pune_hre.sdc"))
-        for name in ("MACRO_LEFS", "SLOW_LIB_FILES", "FAST_LIB_FILES", "FLOW_HOME"):
+        for name in ("MACRO_LEFS", "SLOW_LIB_FILES", "FAST_LIB_FILES", "TYPICAL_LIB_FILES", "FLOW_HOME"):
             if not environment.get(name):
                 fail(f"{name} is not set")
         if os.path.exists(arguments.report):
@@ -69,7 +83,7 @@ def main():
         if result.returncode != 0:
             fail(f"the timing session failed (exit {result.returncode}), see {log}")
 
-    rows = read_report(arguments.report)
+    rows, slews = read_report(arguments.report)
     misses = 0
     for corner in CORNERS:
         for clock in CLOCKS + ["sram_clk"]:
@@ -117,6 +131,24 @@ def main():
             print(f"{'PASS' if passed else 'FAIL'} copy {copy} {corner}: axi_clk at {launch[0]} registers {launch[1]:.3f} "
                   f"to {launch[3]:.3f} ns, core_clk at {capture[0]} loads {capture[1]:.3f} to {capture[3]:.3f} ns, "
                   f"load less copy over {pairs[0]} pairs {pairs[1]:+.3f} to {pairs[3]:+.3f} ns (limit {COPY_SKEW_LIMIT} ns)")
+
+    # SRAM CLOCK PIN SLEW
+    for pin in SRAM_CLOCK_PINS:
+        typical = slews.get((pin, "typical"))
+        slow = slews.get((pin, "slow"))
+        if typical is None or slow is None or min(typical + slow) <= 0.0:
+            fail(f"{pin} has no slew at the typical or the slow corner")
+        worst = 1000 * max(typical)
+        passed = worst <= SLEW_LIMIT_PS
+        misses += not passed
+        print(f"{'PASS' if passed else 'FAIL'} slew {pin} typical: {worst:.1f} ps "
+              f"(rise {1000 * typical[0]:.1f}, fall {1000 * typical[1]:.1f}, limit {SLEW_LIMIT_PS:.0f} ps)")
+        worst = 1000 * max(slow)
+        print(f"     slew {pin} slow: {worst:.1f} ps (rise {1000 * slow[0]:.1f}, fall {1000 * slow[1]:.1f}), "
+              f"{'over' if worst > SLEW_AIM_PS else 'within'} the tree's {SLEW_AIM_PS:.0f} ps aim")
+    extra = sorted({pin for pin, _ in slews} - set(SRAM_CLOCK_PINS))
+    if extra:
+        fail(f"the report has slews of unexpected pins {extra}")
     print(f"check_clocks: {misses} misses")
     sys.exit(1 if misses else 0)
 

@@ -17,6 +17,7 @@ SRAM_LIBS = $(PROJECT_DIR)/build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT
     $(PROJECT_DIR)/build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 SLOW_LIBS = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
 FAST_LIBS = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+TYPICAL_LIBS = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)
 
 # CELL LIST AND MACRO VIEWS
 cells: $(DONT_USE_LIST)
@@ -119,7 +120,8 @@ signoff:
 	cmp -s $(CHECK_DIR)/power_sources.toml $(POWER_SOURCES) || { echo "FAIL power sources: $(POWER_SOURCES) differs from the routed grid's, regenerate it with 'make power-sources'"; status=1; }; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	mkdir -p $(CLOCK_PARASITICS) && cp build/signoff/full/parasitics/ss_100C_1v60.spef \
-	    build/signoff/full/parasitics/ff_n40C_1v95.spef $(CLOCK_PARASITICS)/ || status=1; \
+	    build/signoff/full/parasitics/ff_n40C_1v95.spef build/signoff/full/parasitics/tt_025C_1v80.spef \
+	    $(CLOCK_PARASITICS)/ || status=1; \
 	python3 flow/check_hold_buffers.py --def $(FINAL_DEF) || status=1; \
 	python3 flow/check_cells.py --netlist $(FLOW_RESULTS)/6_final.v --dont-use $(DONT_USE_LIST) || status=1; \
 	python3 flow/check_layout.py --def $(FLOW_RESULTS)/6_final_layout.def || status=1; \
@@ -138,16 +140,17 @@ signoff:
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) formal || status=1; \
 	exit $$status
 
-# Clock skew, insertion delay and the copies' skew on the sign-off's extraction. make signoff keeps a copy of the
-# two corners' parasitics beside the checks, since a copy of the build for a planted fault leaves out the sign-off's
-# own folders.
+# Clock skew, insertion delay, the copies' skew and the SRAM clock pins' slew on the sign-off's extraction. make
+# signoff keeps a copy of the three corners' parasitics beside the checks, since a copy of the build for a planted
+# fault leaves out the sign-off's own folders.
 CLOCK_PARASITICS = $(CHECK_DIR)/parasitics
 
 clock-check:
 	mkdir -p $(CHECK_DIR)
 	cd $(PROJECT_DIR) && MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
-	    python3 flow/check_clocks.py --def $(FINAL_DEF) --slow-spef $(CLOCK_PARASITICS)/ss_100C_1v60.spef \
-	    --fast-spef $(CLOCK_PARASITICS)/ff_n40C_1v95.spef --report $(CHECK_DIR)/clock_latency.txt
+	    TYPICAL_LIB_FILES="$(TYPICAL_LIBS)" python3 flow/check_clocks.py --def $(FINAL_DEF) \
+	    --slow-spef $(CLOCK_PARASITICS)/ss_100C_1v60.spef --fast-spef $(CLOCK_PARASITICS)/ff_n40C_1v95.spef \
+	    --typical-spef $(CLOCK_PARASITICS)/tt_025C_1v80.spef --report $(CHECK_DIR)/clock_latency.txt
 
 # RELEASE
 # After make signoff: the sign-off's run that writes its figures to runs/signoff.csv, then its release bars, which
