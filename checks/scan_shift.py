@@ -633,7 +633,8 @@ def main():
           (f": {' '.join(spare_flops)}" if spare_flops else ""))
     passed &= verdict("spare ties", not faults,
                       f"inputs of the {len(spares)} spare cells read a spare tie's LO directly, outputs open" +
-                      (f"; {len(faults)} faults: {'; '.join(faults[:4])}" if faults else ""))
+                      (f"; against it: {'; '.join(faults[:4])}" if faults else "") +
+                      (f" and {len(faults) - 4} more" if len(faults) > 4 else ""))
     passed &= verdict("functional flops", not plain, f"{len(flops)} scan flops, {len(plain)} without scan" +
                       (f" {plain[:3]}" if plain else ""))
     passed &= verdict("chain coverage", not off_chain,

@@ -594,7 +594,8 @@ def check_spares(design, masters, links, report):
                 faults.append(f"{name} {pin} drives {net} with {len(others)} other pins")
     report.check("spare ties", spares and not faults,
                  f"inputs of the {len(spares)} spare cells read a spare tie's LO directly, outputs open" +
-                 (f"; {len(faults)} faults: {'; '.join(faults[:4])}" if faults else ""))
+                 (f"; against it: {'; '.join(faults[:4])}" if faults else "") +
+                 (f" and {len(faults) - 4} more" if len(faults) > 4 else ""))
 
 
 def check_revision(design, links, report):
