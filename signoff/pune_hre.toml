@@ -127,8 +127,47 @@ needs = ["build/flow/results/sky130hd/pune_hre/base/6_final_layout.def"]
 command = "python3 flow/check_layout.py --def build/flow/results/sky130hd/pune_hre/base/6_final_layout.def"
 says = "FAIL bank orientation"
 
-# The chains' simulation builds for about five minutes, so this one runs with the release bars, after make signoff
+# The spare cells and the chains in the routed layout: the group whose loss leaves a logic cell farthest from the
+# others is removed, one spare flop's D input reads a logic net, and one functional flop leaves its chain
+[[fault]]
+name = "spare_group_removed"
+build = "sh tests/faults/spare_group_removed.sh"
+needs = ["build/flow/results/sky130hd/pune_hre/base/6_final_layout.def"]
+command = "python3 flow/check_layout.py --def build/flow/results/sky130hd/pune_hre/base/6_final_layout.def"
+says = "FAIL spare distance"
+
+[[fault]]
+name = "spare_flop_driven"
+build = "sh tests/faults/spare_flop_driven.sh"
+needs = ["build/flow/results/sky130hd/pune_hre/base/6_final_layout.def"]
+command = "python3 flow/check_layout.py --def build/flow/results/sky130hd/pune_hre/base/6_final_layout.def"
+says = "FAIL spare ties"
+
+[[fault]]
+name = "flop_off_chain"
+build = "sh tests/faults/flop_off_chain.sh"
+needs = ["build/flow/results/sky130hd/pune_hre/base/6_final_layout.def"]
+command = "python3 flow/check_layout.py --def build/flow/results/sky130hd/pune_hre/base/6_final_layout.def"
+says = "FAIL scan coverage"
+
+# The chains' simulation builds for about five minutes, so these run with the release bars, after make signoff
 # has written the placed netlist
+[[fault]]
+name = "netlist_spare_flop_driven"
+build = "sh tests/faults/netlist_spare_flop_driven.sh"
+needs = ["build/checks/netlists/3_place.v"]
+command = "python3 checks/scan_shift.py --netlist build/checks/netlists/3_place.v --work build/checks/scan_shift/fault --threads 4"
+says = "scan_shift: FAIL spare ties"
+release = true
+
+[[fault]]
+name = "netlist_flop_off_chain"
+build = "sh tests/faults/netlist_flop_off_chain.sh"
+needs = ["build/checks/netlists/3_place.v"]
+command = "python3 checks/scan_shift.py --netlist build/checks/netlists/3_place.v --work build/checks/scan_shift/fault --threads 4"
+says = "scan_shift: FAIL chain coverage"
+release = true
+
 [[fault]]
 name = "scan_chain_cut"
 build = "sh tests/faults/scan_chain_cut.sh"
@@ -143,7 +182,7 @@ release = true
 name = "copy_clock_late"
 build = "sh tests/faults/copy_clock_late.sh"
 needs = ["build/flow/checks/base/parasitics/ss_100C_1v60.spef", "build/flow/checks/base/parasitics/ff_n40C_1v95.spef",
-         "build/flow/results/sky130hd/pune_hre/base/6_final.def"]
+         "build/flow/checks/base/parasitics/tt_025C_1v80.spef", "build/flow/results/sky130hd/pune_hre/base/6_final.def"]
 command = "make -s clock-check"
 says = "FAIL copy u_zoom_config"
 release = true
