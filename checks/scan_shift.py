@@ -629,7 +629,7 @@ def main():
         print(f"scan_shift: {'PASS' if good else 'FAIL'} {name}: {figure}")
         return bool(good)
 
-    print(f"scan_shift: spare flops: {len(spare_flops)} apart from the functional flops" +
+    print(f"scan_shift: spare flops: {len(spare_flops)} apart from the {len(flops) + len(plain)} functional flops" +
           (f": {' '.join(spare_flops)}" if spare_flops else ""))
     passed &= verdict("spare ties", not faults,
                       f"inputs of the {len(spares)} spare cells read a spare tie's LO directly, outputs open" +

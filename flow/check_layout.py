@@ -630,7 +630,7 @@ def check_scan(design, masters, links, report):
     report.check("scan flops", flops and not plain,
                  f"{len(flops)} functional scan flops, {len(plain)} functional flops without scan" +
                  (f" {plain[:3]}" if plain else ""))
-    report.note("spare flops", f"{len(spare_flops)} apart from the functional flops" +
+    report.note("spare flops", f"{len(spare_flops)} apart from the {len(flops) + len(plain)} functional flops" +
                 (f": {' '.join(spare_flops)}" if spare_flops else ""))
 
     driver = links["driver"]
