@@ -224,6 +224,15 @@ def read_def(path):
     return design
 
 
+def read_synthesized(path):
+    """Instance names of the synthesized netlist, which the flow keeps through the scan swap and resizing."""
+    if not os.path.isfile(path):
+        return None
+    text = open(path, encoding="utf-8", errors="replace").read()
+    return {match.group(2).lstrip("\\") for match in
+            re.finditer(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", text, re.M) if match.group(1) != "module"}
+
+
 def read_config(path):
     if not os.path.isfile(path):
         fail(f"no flow configuration {path}")
@@ -497,11 +506,14 @@ def group_centres(design, masters, groups):
     return centres
 
 
-def logic_cells(design, masters):
-    """Every placed standard cell that is not a spare, tap, filler or decap, with its centre."""
+def logic_cells(design, masters, synthesized=None):
+    """Every placed standard cell that is not a spare, tap, filler or decap, with its centre. With the synthesized
+    netlist's names, only the cells that synthesis made, without the flow's repair, tree, hold and port buffers."""
     cells = {}
     for name, component in design["components"].items():
         if component["master"] in (BANK, INDEX) or NOT_LOGIC.search(component["master"]) or SPARE.match(name):
+            continue
+        if synthesized is not None and name.replace("\\", "") not in synthesized:
             continue
         if component["placed"]:
             cells[name] = centre(component, masters)
@@ -524,7 +536,7 @@ def nearest_groups(cells, centres):
     return found
 
 
-def check_spares(design, masters, links, report):
+def check_spares(design, masters, links, synthesized, report):
     components = design["components"]
     groups = spare_groups(design)
     problems = []
@@ -538,7 +550,7 @@ def check_spares(design, masters, links, report):
         problems += wrong
     spares = sorted(name for members in groups.values() for name in members.values())
     report.check("spare groups", groups and not problems,
-                 f"{len(groups)} groups, {len(spares)} cells, {len(SPARE_ROLES)} a group as named" +
+                 f"{len(groups)} groups, {len(spares)} cells, each group {len(SPARE_ROLES)} cells by role and master" +
                  (f"; {'; '.join(problems[:4])}" if problems else "") + ("" if groups else " (no spare_NN_ cell)"))
 
     # Area against the standard cells, taps, fillers and decaps left out
@@ -552,11 +564,14 @@ def check_spares(design, masters, links, report):
     report.note("spare area", f"{spare_area:.1f} um2 in {len(groups)} groups, {share:.2f}% of the {cell_area:.0f} um2 of "
                               f"standard cells (taps, fillers and decaps left out)")
 
-    # Distance from each logic cell to the nearest group
+    # Distance from each logic cell to the nearest group. The rule holds the cells of the synthesized netlist, and
+    # the figure over every standard cell is given beside it.
     centres = group_centres(design, masters, groups)
-    cells = logic_cells(design, masters)
+    every = logic_cells(design, masters)
+    cells = logic_cells(design, masters, synthesized) if synthesized else {}
     if not centres or not cells:
-        report.check("spare distance", False, f"{len(centres)} placed spare groups and {len(cells)} logic cells to measure")
+        report.check("spare distance", False, f"{len(centres)} placed spare groups and {len(cells)} cells of the "
+                     f"synthesized netlist to measure" + ("" if synthesized else " (no synthesized netlist)"))
     else:
         nearest = nearest_groups(cells, centres)
         worst = max(nearest, key=lambda name: nearest[name][0][0])
@@ -564,8 +579,17 @@ def check_spares(design, masters, links, report):
         x, y = cells[worst]
         report.check("spare distance", distance <= SPARE_REACH,
                      f"worst {distance:.1f} um from {worst} at ({x:.1f}, {y:.1f}) to spare group {group}, "
-                     f"Euclidean from cell centre to group centre (the mean of its members' centres), "
-                     f"over {len(cells)} logic cells and {len(centres)} groups (limit {SPARE_REACH:.0f} um)")
+                     f"Euclidean from cell centre to group centre (the mean of its members' centres), over the "
+                     f"{len(cells)} logic cells of the synthesized netlist ({len(synthesized)} instances) and "
+                     f"{len(centres)} groups (limit {SPARE_REACH:.0f} um)")
+    if centres and every:
+        nearest = nearest_groups(every, centres)
+        worst = max(nearest, key=lambda name: nearest[name][0][0])
+        distance, group = nearest[worst][0]
+        x, y = every[worst]
+        report.note("spare distance over every standard cell",
+                    f"worst {distance:.1f} um from {worst} at ({x:.1f}, {y:.1f}) to spare group {group}, over "
+                    f"{len(every)} cells with the flow's buffers")
 
     # Ties and open outputs
     ties = {name for members in groups.values() for role, name in members.items() if role == "tie"}
@@ -718,6 +742,8 @@ def main():
     parser.add_argument("--no-scan", action="store_true", help="before the chains are stitched: fails the scan check")
     parser.add_argument("--pending", default=os.path.join(here, "..", "signoff", "pending"))
     parser.add_argument("--plan", default=os.path.join(here, "plan.tcl"))
+    parser.add_argument("--synth", default=os.path.join(here, "..", "build", "synth", "pune_hre.v"),
+                        help="the synthesized netlist, whose cells the spare distance rule holds")
     arguments = parser.parse_args()
 
     PLAN.update(read_plan(arguments.plan))
@@ -730,7 +756,7 @@ def main():
     check_pins(design, core, plan, report)
     check_layers(design, settings, report)
     links = connectivity(design, masters)
-    check_spares(design, masters, links, report)
+    check_spares(design, masters, links, read_synthesized(arguments.synth), report)
     check_revision(design, links, report)
     if arguments.no_scan:
         report.check("scan chains", False, "not checked before stitching")

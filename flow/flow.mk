@@ -55,7 +55,7 @@ place: floorplan
 	ODB_FILE=$(FLOW_RESULTS)/3_place.odb DEF_FILE=$(FLOW_RESULTS)/3_place.def $(DEF_WRITER)
 
 layout-check:
-	cd $(PROJECT_DIR) && python3 flow/check_layout.py --def $(FLOW_RESULTS)/3_place.def
+	cd $(PROJECT_DIR) && python3 flow/check_layout.py --def $(FLOW_RESULTS)/3_place.def --synth $(SYNTH_NETLIST)
 
 # TIMING AT PLACEMENT
 # Two trial global routes of the placed database, on the stock basis and on the flow's, with their overflow in
@@ -124,7 +124,7 @@ signoff:
 	    $(CLOCK_PARASITICS)/ || status=1; \
 	python3 flow/check_hold_buffers.py --def $(FINAL_DEF) || status=1; \
 	python3 flow/check_cells.py --netlist $(FLOW_RESULTS)/6_final.v --dont-use $(DONT_USE_LIST) || status=1; \
-	python3 flow/check_layout.py --def $(FLOW_RESULTS)/6_final_layout.def || status=1; \
+	python3 flow/check_layout.py --def $(FLOW_RESULTS)/6_final_layout.def --synth $(SYNTH_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) clock-check || status=1; \
 	if [ -f tools/checks.mk ]; then \
 	    $(MAKE) --no-print-directory -C $(PROJECT_DIR) scan-shift || status=1; \

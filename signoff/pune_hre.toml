@@ -123,8 +123,8 @@ says = "FAIL disallowed cell sky130_fd_sc_hd__buf_12"
 [[fault]]
 name = "bank_unmirrored"
 build = "sh tests/faults/bank_orientation.sh"
-needs = ["build/flow/results/sky130hd/pune_hre/base/6_final_layout.def"]
-command = "python3 flow/check_layout.py --def build/flow/results/sky130hd/pune_hre/base/6_final_layout.def"
+needs = ["build/flow/results/sky130hd/pune_hre/base/6_final_layout.def", "build/synth/pune_hre.v"]
+command = "python3 flow/check_layout.py --def build/flow/results/sky130hd/pune_hre/base/6_final_layout.def --synth build/synth/pune_hre.v"
 says = "FAIL bank orientation"
 
 # The spare cells and the chains in the routed layout: the group whose loss leaves a logic cell farthest from the
@@ -132,22 +132,22 @@ says = "FAIL bank orientation"
 [[fault]]
 name = "spare_group_removed"
 build = "sh tests/faults/spare_group_removed.sh"
-needs = ["build/flow/results/sky130hd/pune_hre/base/6_final_layout.def"]
-command = "python3 flow/check_layout.py --def build/flow/results/sky130hd/pune_hre/base/6_final_layout.def"
+needs = ["build/flow/results/sky130hd/pune_hre/base/6_final_layout.def", "build/synth/pune_hre.v"]
+command = "python3 flow/check_layout.py --def build/flow/results/sky130hd/pune_hre/base/6_final_layout.def --synth build/synth/pune_hre.v"
 says = "FAIL spare distance"
 
 [[fault]]
 name = "spare_flop_driven"
 build = "sh tests/faults/spare_flop_driven.sh"
-needs = ["build/flow/results/sky130hd/pune_hre/base/6_final_layout.def"]
-command = "python3 flow/check_layout.py --def build/flow/results/sky130hd/pune_hre/base/6_final_layout.def"
+needs = ["build/flow/results/sky130hd/pune_hre/base/6_final_layout.def", "build/synth/pune_hre.v"]
+command = "python3 flow/check_layout.py --def build/flow/results/sky130hd/pune_hre/base/6_final_layout.def --synth build/synth/pune_hre.v"
 says = "FAIL spare ties"
 
 [[fault]]
 name = "flop_off_chain"
 build = "sh tests/faults/flop_off_chain.sh"
-needs = ["build/flow/results/sky130hd/pune_hre/base/6_final_layout.def"]
-command = "python3 flow/check_layout.py --def build/flow/results/sky130hd/pune_hre/base/6_final_layout.def"
+needs = ["build/flow/results/sky130hd/pune_hre/base/6_final_layout.def", "build/synth/pune_hre.v"]
+command = "python3 flow/check_layout.py --def build/flow/results/sky130hd/pune_hre/base/6_final_layout.def --synth build/synth/pune_hre.v"
 says = "FAIL scan coverage"
 
 # The chains' simulation builds for about five minutes, so these run with the release bars, after make signoff

@@ -69,11 +69,14 @@ def move_pins(text, moves):
     return text
 
 
-def remove_group(path):
+def remove_group(path, synthesized_path):
     masters, design, links = read_layout(path)
+    synthesized = check_layout.read_synthesized(synthesized_path)
+    if not synthesized:
+        stop(f"no synthesized netlist {synthesized_path}")
     groups = check_layout.spare_groups(design)
     centres = check_layout.group_centres(design, masters, groups)
-    cells = check_layout.logic_cells(design, masters)
+    cells = check_layout.logic_cells(design, masters, synthesized)
     if len(centres) < 2 or not cells:
         stop(f"{len(centres)} placed spare groups and {len(cells)} logic cells, too few to remove one")
     nearest = check_layout.nearest_groups(cells, centres)
@@ -250,11 +253,13 @@ def main():
     where = parser.add_mutually_exclusive_group(required=True)
     where.add_argument("--def", dest="def_file")
     where.add_argument("--netlist")
+    parser.add_argument("--synth", default="build/synth/pune_hre.v", help="the synthesized netlist, for group-removed")
     arguments = parser.parse_args()
     try:
-        if arguments.def_file:
-            {"group-removed": remove_group, "spare-flop-driven": spare_flop_driven,
-             "off-chain": off_chain}[arguments.fault](arguments.def_file)
+        if arguments.def_file and arguments.fault == "group-removed":
+            remove_group(arguments.def_file, arguments.synth)
+        elif arguments.def_file:
+            {"spare-flop-driven": spare_flop_driven, "off-chain": off_chain}[arguments.fault](arguments.def_file)
         elif arguments.fault == "group-removed":
             stop("a group is removed from a DEF only")
         else:
