@@ -24,7 +24,8 @@ def read_plan(path):
         match = re.match(r"\s*set ::plan\((\w+)\) ([0-9.]+)\s*$", line)
         if match:
             sizes[match.group(1)] = float(match.group(2))
-    needed = ("utilization", "keepout", "side_margin", "channel", "south_strip", "north_band", "spine", "acq_reach")
+    needed = ("utilization", "keepout", "side_margin", "channel", "south_strip", "north_band", "spine", "acq_reach",
+              "macro_halo", "site_y")
     missing = [name for name in needed if name not in sizes]
     if missing:
         fail(f"{path} gives no size for {missing}")
@@ -318,8 +319,13 @@ def check_floorplan(design, masters, settings, report):
     north = core[3] - tops[-1]
     report.check("south strip", PLAN["south_strip"] - 0.01 <= south <= PLAN["south_strip"] + ALIGNMENT, f"{south:.2f} um")
     report.check("north band", north >= PLAN["north_band"] - 0.01, f"{north:.2f} um")
-    report.check("index macro", index[4] in ("N", "FN") and abs(index[3] - core[3]) < 0.01 and index[0] - core[0] < 0.5 * (core[2] - core[0]),
-                 f"{index[4]} at {index[0]:.2f} {index[1]:.2f}, top edge {'on' if abs(index[3] - core[3]) < 0.01 else 'off'} the core's north edge, port-0 edge south")
+    # The index stands its halo and one row below the core's north edge, so that the top row runs clear of its halo
+    least_gap = PLAN["macro_halo"] + PLAN["site_y"]
+    gap = core[3] - index[3]
+    report.check("index macro", index[4] in ("N", "FN") and least_gap - 0.01 <= gap < least_gap + PLAN["site_y"]
+                 and index[0] - core[0] < 0.5 * (core[2] - core[0]),
+                 f"{index[4]} at {index[0]:.2f} {index[1]:.2f}, top edge {gap:.2f} um below the core's north edge "
+                 f"(halo and one row, {least_gap:.2f} to {least_gap + PLAN['site_y']:.2f} um), port-0 edge south")
 
     # Keep-out
     keepout = (die[2] - PLAN["keepout"], die[3] - PLAN["keepout"], die[2], die[3])
