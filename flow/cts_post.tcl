@@ -45,9 +45,11 @@ set port_y [expr {20.0}]
 # ns more in trial t50, in which the placer had left the SRAM clock gates where it liked, leaf buffers 300 and 410 um
 # away drove the index's clock pins and the core tree came out 0.35 ns deeper, and 0.04 ns more in trial t51, with
 # every SRAM clock gate at its pins. The buffers stop with axi_clk
-# about 0.2 ns late at the tree, within half a step: t51 stopped 0.19 ns late and its routed layout read axi_clk
-# 0.155 ns late at the slow corner (limit 0.2 ns), with every configuration copy within 0.23 ns of its loads.
-set target_gap -0.20
+# about 0.12 ns late at the tree: t51 stopped 0.19 ns late and its routed layout read axi_clk 0.155 ns late at the
+# slow corner (limit 0.2 ns), with every configuration copy within 0.23 ns of its loads, and release 3.1's first
+# layout stopped 0.256 ns late and read 0.248 ns late. With every SRAM clock gate at its pins the routed core tree
+# gains no more than 0.04 ns on axi_clk's.
+set target_gap -0.12
 set step_limit [expr {$target_gap + 0.08}]
 set added {}
 for {set count 0} {$count < 24} {incr count} {
@@ -69,7 +71,21 @@ for {set count 0} {$count < 24} {incr count} {
     }
     estimate_parasitics -placement
 }
+# A buffer moves the gap by about 0.16 ns, so the last one is sized to bring the gap nearest the aim. Release 3.1's
+# first layout stopped 0.256 ns late at the tree and read axi_clk 0.248 ns late when routed, over the 0.2 ns limit.
 if {[llength $added]} {
+    set last [$block findInst [lindex $added end]]
+    set best {}
+    foreach name {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} {
+        $last swapMaster [[ord::get_db] findMaster $name]
+        estimate_parasitics -placement
+        set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]
+        if {$best eq "" || abs($gap - $target_gap) < [lindex $best 0]} {
+            set best [list [expr {abs($gap - $target_gap)}] $name]
+        }
+    }
+    $last swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    estimate_parasitics -placement
     set_dont_touch [get_cells $added]
 }
 puts [format "cts_post: %d clock buffers ahead of the axi_clk tree, core minus axi latency %.3f ns at the slow corner" \
