@@ -91,6 +91,10 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
+# Clock nets may take met1 and met2 where met3 and met4 are full. On met3 and met4 alone, trunks of release 3.1's
+# first layouts went round whole banks where the spine's met4 and the channels' met3 were taken: a level-4 trunk of
+# core_clk ran 1,920 um between two pins, and a capture gate's trunk 1,813 um over the index, at 1.08 ns of slew.
+export MIN_CLK_ROUTING_LAYER = met1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_pre.tcl
 # Antennas are repaired in the hook after global routing, with a margin
 export SKIP_ANTENNA_REPAIR = 1
