@@ -646,9 +646,11 @@ timed as synchronous, and the two trees are built to the same insertion delay.
 
 Both trees enter at the south end of the spine. The axi_clk tree has 184 sinks against core_clk's 6,006, so a chain
 of clock buffers after the axi_clk port brings its mean register latency to core_clk's at the slow corner. The SRAM
-clock pins hang on the register tree, each behind its own clock gate from release 3.0. The tree aims at 0.2 ns of slew at the slow corner, since the sign-off allows
-150 ps on clock pins at the typical one. The chain stops with axi_clk about 0.1 ns early, for the latency that
-repair and routing add to its tree. After global routing, each core_clk leaf more than 0.15 ns ahead of the
+clock pins hang on the register tree, each behind its own clock gate from release 3.0. The tree aims at 0.2 ns of
+slew at the slow corner, since the sign-off allows 150 ps on clock pins at the typical one. The SRAM clock gates are of
+drive 2 and stand at their pins (from release 3.1), and the clock check holds every SRAM clock pin, like every
+register clock pin, to 150 ps at tt. The chain stops with axi_clk about 0.12 ns late at the tree, its last buffer
+sized to the aim, for the latency that repair and routing add to the core tree. After global routing, each core_clk leaf more than 0.15 ns ahead of the
 registers' mean gets a copy of its driver in front of its registers (``runs/clock_skew.rst``).
 
 The tree is built while the kit's slow-corner extraction rules set the wire estimates, which are the sign-off's
@@ -656,7 +658,9 @@ rules at ss. The 3.777 mm2 layout's clock wires came to 1.87 ohm and 0.193 fF a 
 0.157 ohm of the met3 value that the platform estimates clock wires with, and the tree builder had balanced the
 crowded middle of the spine on the lighter figure. The trunks, the upper half of the tree's levels, get the tree
 builder's non-default rule (default width, two to three times the spacing), which reserves the tracks beside them
-(55 of 1,160 clock nets in trial t21); the global router drops it only on a net that cannot route with it.
+(55 of 1,160 clock nets in trial t21); the global router drops it only on a net that cannot route with it. Clock
+nets route on met3 and met4 where they can, and on met1 and met2 where those are full. On met3 and met4 alone, trunks
+of release 3.1's first layouts went round whole banks where the spine's met4 and the channels' met3 were taken.
 The replay controllers and the configuration copies have fixed regions before the tree is built. After the axi_clk
 port buffers, each copy's clock pins are moved behind a clock buffer while they stand more than 0.1 ns ahead of the
 core_clk arrival at the registers that the copy feeds, and a buffer that overshoots by more is taken back. We hold
