@@ -75,9 +75,8 @@ puts "capture_place: $moved cells moved beside $pins SRAM dout pins, $joined of 
 # MACRO CLOCK GATES
 # Each port clock of an SRAM comes from its own clock gate, which is moved to the clock pin, in the first row outside
 # the macro's halo on the pin's edge, so that the gated clock net is a few microns long. The index's port 1 pin lies
-# on its north edge, where the row above the index's halo takes its gate. The gates are of drive 2: at drive 1 the
-# pins read 195 to 223 ps at the slow corner on release 3.1's first layout, over the tree's 0.2 ns aim, and 157 ps
-# behind the one gate that the repair had sized up.
+# on its north edge, where the row above the index's halo takes its gate. The index's gates are of drive 2: at drive
+# 1 its pins read 205 and 211 ps at the slow corner on release 3.1's first layout, over the tree's 0.2 ns aim.
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_2]
 set gates 0
 foreach macro [$block getInsts] {
@@ -102,7 +101,7 @@ foreach macro [$block getInsts] {
             continue
         }
         dict set placed_gates [$gate getName] 1
-        if {[[$gate getMaster] getName] ne [$gate_master getName]} {
+        if {[string match u_index.* [$gate getName]] && [[$gate getMaster] getName] ne [$gate_master getName]} {
             $gate swapMaster $gate_master
         }
         set box [$iterm getBBox]

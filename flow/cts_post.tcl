@@ -1,26 +1,28 @@
 source [file join [file dirname [info script]] padding.tcl]
 
-# SRAM CLOCK GATES
-# The gates at the SRAM clock pins keep the drive 2 that the step ahead of the repair gave them. The repairs after
-# placement had sized 17 of 18 back down to drive 1, so they are sized again and held from further repair.
-set sram_gates {}
-foreach pin [get_pins {u_bank*.u_macro/clk0 u_bank*.u_macro/clk1 u_index.u_macro/clk0 u_index.u_macro/clk1}] {
+# INDEX CLOCK GATES
+# The index's two clock gates keep the drive 2 that the step ahead of the repair gave them, and are held from repair,
+# which sizes them back down to drive 1. The banks' gates are left to the repair: held at drive 2 beside the pins at
+# the channel mouths, they left a knot of five routing violations at bank 4's spine-side corner that detailed routing
+# did not clear in 460 passes (trial vd).
+set index_gates {}
+foreach pin [get_pins {u_index.u_macro/clk0 u_index.u_macro/clk1}] {
     foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        lappend sram_gates [get_full_name [get_cells -of_objects $driver]]
+        lappend index_gates [get_full_name [get_cells -of_objects $driver]]
     }
 }
-if {[llength $sram_gates] != 18} {
-    error "cts_post: [llength $sram_gates] SRAM clock gates found, 18 expected"
+if {[llength $index_gates] != 2} {
+    error "cts_post: [llength $index_gates] index clock gates found, 2 expected"
 }
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_2]
-foreach name $sram_gates {
+foreach name $index_gates {
     set gate [[ord::get_db_block] findInst $name]
     if {[[$gate getMaster] getName] ne [$gate_master getName]} {
         $gate swapMaster $gate_master
     }
 }
-set_dont_touch [get_cells $sram_gates]
-puts "cts_post: [llength $sram_gates] SRAM clock gates at drive 2, held from repair"
+set_dont_touch [get_cells $index_gates]
+puts "cts_post: [llength $index_gates] index clock gates at drive 2, held from repair"
 
 # CONSTRAINTS ON THE TREE
 # Port budgets count from the mean clock arrival at the registers, which the SDC reads from the built tree
