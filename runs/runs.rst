@@ -907,3 +907,67 @@ Runs
      -
      -
      - mutants.rst
+   * - t60
+     - f0a42b8 (release 3.1's first layout, spares and the lowered index)
+     - routed; sign-off logic, layout, decks and timing groups: all pass but electrical (7 pins over 0.75 ns at ss,
+       worst 1.079 ns on a capture gate's trunk that global routing took 1,813 um round the index); clock check:
+       core_clk skew 0.649 ns, axi_clk +0.248 ns
+     - +0.440 (flow)
+     -
+     - +0.072 (flow)
+     - 0 after routing
+     - 0 (router)
+     -
+     - release_3_1.rst
+   * - t61
+     - 6e7919e with the south strip one routing cell shorter (trial only)
+     - routed, 4 threads; sign-off timing group passes; clock check: core_clk skew 0.544 ns, axi_clk +0.311 ns
+     - +0.397
+     -
+     - +0.096
+     -
+     -
+     -
+     - release_3_1.rst
+   * - t62
+     - 6e7919e with clock nets on met1 to met4 (trial only)
+     - routed, 4 threads; sign-off timing group passes; clock check: core_clk skew 0.473 ns, axi_clk skew 0.543 ns and
+       +0.227 ns, u_main_config copy -0.510 ns
+     - +0.234
+     -
+     - +0.097
+     -
+     -
+     -
+     - release_3_1.rst
+   * - t63
+     - bf5a3c5 (axi_clk chain aim -0.12 ns)
+     - routed; sign-off timing group passes; clock check: core_clk skew 0.529 ns (a core_clk trunk routed 1,920 um round
+       bank 0), bank 1's clock pins +0.269 ns against its registers
+     - +0.391
+     -
+     - +0.091
+     -
+     -
+     -
+     - release_3_1.rst
+   * - t64
+     - efd3daa (clock nets on met1 to met4, every SRAM gate held at drive 2)
+     - stopped in detailed routing after 460 passes with five violations left at bank 4's spine-side corner
+     -
+     -
+     -
+     -
+     - 5 left
+     -
+     - release_3_1.rst
+   * - ci-17
+     - efd3daa, clean clone, empty HOME
+     - CI dry run: passed in 23.9 min beside trial t64's routing; EQUIVALENT with the spares in the placed netlist
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_3_1.rst
