@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] padding.tcl]
 # The index's two clock gates keep the drive 2 that the step ahead of the repair gave them, and are held from repair,
 # which sizes them back down to drive 1. The banks' gates are left to the repair: held at drive 2 beside the pins at
 # the channel mouths, they left a knot of five routing violations at bank 4's spine-side corner that detailed routing
-# did not clear in 460 passes (trial vd).
+# did not clear in 460 passes (trial t64).
 set index_gates {}
 foreach pin [get_pins {u_index.u_macro/clk0 u_index.u_macro/clk1}] {
     foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
