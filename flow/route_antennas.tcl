@@ -29,6 +29,83 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_thread_count $::env(NUM_CORES)
 # The routed repair's routing arguments
 set route_antenna_args [list -droute_end_iter 64 -or_seed 1]
+
+# DETOURS
+# In trial t65 a net between two cells of the spine, 680 um apart, came back from detailed routing 3,529 um long,
+# round by the east margin, where the repair inside the routing step then put three diodes on it; the sign-off read
+# 1.78 ns of slew at its far load. A signal net whose wire is over three times its pins' half perimeter and 300 um
+# longer loses the diodes that stand more than 50 um outside its other pins' box, and its wires, and is routed again
+# alone. The antenna rounds below then judge it like every other net.
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set detours {}
+foreach net [$antenna_block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set length [expr {double([[$net getWire] getLength]) / $unit}]
+    if {$length < 300.0} {
+        continue
+    }
+    set box {}
+    foreach iterm [$net getITerms] {
+        if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        if {$box eq ""} {
+            set box [list $x $y $x $y]
+        }
+        lassign $box lx ly ux uy
+        set box [list [expr {min($lx, $x)}] [expr {min($ly, $y)}] [expr {max($ux, $x)}] [expr {max($uy, $y)}]]
+    }
+    foreach bterm [$net getBTerms] {
+        set pin_box [$bterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        if {$box eq ""} {
+            set box [list $x $y $x $y]
+        }
+        lassign $box lx ly ux uy
+        set box [list [expr {min($lx, $x)}] [expr {min($ly, $y)}] [expr {max($ux, $x)}] [expr {max($uy, $y)}]]
+    }
+    if {$box eq ""} {
+        continue
+    }
+    lassign $box lx ly ux uy
+    set span [expr {double($ux - $lx + $uy - $ly) / $unit}]
+    if {$length > 3.0 * $span && $length > $span + 300.0} {
+        lappend detours [list $net $length $span $box]
+    }
+}
+if {[llength $detours]} {
+    global_route -start_incremental
+    foreach detour $detours {
+        lassign $detour net length span box
+        lassign $box lx ly ux uy
+        set margin [expr {round(50.0 * $unit)}]
+        set removed 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![string match *__diode_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            if {$x < $lx - $margin || $x > $ux + $margin || $y < $ly - $margin || $y > $uy + $margin} {
+                $iterm disconnect
+                odb::dbInst_destroy $inst
+                incr removed
+            }
+        }
+        odb::dbWire_destroy [$net getWire]
+        puts [format "route_antennas: net %s routed %.0f um over a half perimeter of %.0f um, %d far diodes removed, routed again" \
+            [$net getName] $length $span $removed]
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_antenna_args
+}
 set antenna_report [file join $::env(REPORTS_DIR) 5_route_antennas_left.log]
 for {set round 0} {1} {incr round} {
     check_antennas -report_file $antenna_report
@@ -39,6 +116,13 @@ for {set round 0} {1} {incr round} {
     }
     if {$round == 3} {
         error "route_antennas: [llength $nets] nets still break an antenna rule after $round rounds: $nets"
+    }
+    # Nets that two rounds of routing alone did not clear get the repair's diodes or jumpers, which detailed routing
+    # then joins. In trial t65, after the detours were routed again, three nets kept a violation through three rounds.
+    if {$round == 2} {
+        repair_antennas
+        detailed_route {*}$route_antenna_args
+        continue
     }
     global_route -start_incremental
     foreach name $nets {
