@@ -6,11 +6,11 @@ inside. Its core is 1,581.94 by 2,282.08 um. These notes give chip integration w
 and time the block. Ports and registers are specified in the Pune-HRE interface description, and clocking and resets
 in the design plan.
 
-Every figure below comes from signoff-28, the clean ``make signoff`` of release 3.0 (commit 0a8f8a3, SIGNOFF PASS, 30
-passed), and from release-10, ``make release`` on that build, whose hand-off check ran on the same routed layout and
-its extracted parasitics, unless the row names another run. The figures of the earlier releases are in their own
-commits: release 2.1 (commit dafdc39) drew 110.2 mW on the same outline, and the outlines of 3.830 mm2 (releases 1.1
-to 1.3) and 4.666 mm2 (release 1.0) are described there.
+Every figure below comes from record-9, the whole sign-off of release 3.1's layout (SIGNOFF PASS, 29 passed), which the
+release commit 78cd8a6 rebuilds, and from release-11, ``make release`` on that build, unless the row names another run.
+The figures of the earlier releases are in their own commits: release 3.0 (commit 0a8f8a3, signoff-28) drew 78.0 mW
+and release 2.1 (commit dafdc39) 110.2 mW on the same outline, and the outlines of 3.830 mm2
+(releases 1.1 to 1.3) and 4.666 mm2 (release 1.0) are described there.
 
 Views
 -----
@@ -135,10 +135,10 @@ SRAM clocks
 -----------
 
 From release 3.0 each SRAM port clock comes from a clock gate at the macro, which passes only the edges at which the
-port's chip select is low and the edge after each (design plan, Gated macro clocks); the index's port 1 clock pin
-takes the gated clock of its port 0. The gates are inside the block and need nothing from the parent. The tree holds
-each macro's clock pins within 0.2 ns of the registers at its pins. Mean insertion delay from the core_clk port,
-on the sign-off's extraction of signoff-28 (ns):
+port's chip select is low and the edge after each (design plan, Gated macro clocks). From release 3.1 each of the
+index's two clock pins has its own gate, both on port 0's enable. The gates are inside the block and need nothing from
+the parent. The tree holds each macro's clock pins within 0.2 ns of the registers at its pins. Mean insertion delay from
+the core_clk port, on the sign-off's extraction of record-9 (ns):
 
 .. list-table::
    :header-rows: 1
@@ -149,54 +149,81 @@ on the sign-off's extraction of signoff-28 (ns):
      - Clock pins, ff
      - Registers at its pins, ff
    * - u_bank0
-     - 3.504
-     - 3.535
-     - 1.238
-     - 1.266
+     - 3.568
+     - 3.656
+     - 1.288
+     - 1.323
    * - u_bank1
-     - 3.560
-     - 3.575
-     - 1.260
-     - 1.271
+     - 3.571
+     - 3.654
+     - 1.300
+     - 1.329
    * - u_bank2
-     - 3.457
-     - 3.585
-     - 1.220
-     - 1.281
-   * - u_bank3
-     - 3.440
-     - 3.560
-     - 1.219
-     - 1.264
-   * - u_bank4
-     - 3.551
-     - 3.559
-     - 1.250
-     - 1.273
-   * - u_bank5
-     - 3.604
-     - 3.592
-     - 1.297
-     - 1.285
-   * - u_bank6
-     - 3.561
-     - 3.544
-     - 1.272
-     - 1.268
-   * - u_bank7
-     - 3.585
-     - 3.560
-     - 1.293
-     - 1.286
-   * - u_index
-     - 3.469
-     - 3.610
+     - 3.478
+     - 3.575
      - 1.253
      - 1.302
+   * - u_bank3
+     - 3.501
+     - 3.620
+     - 1.269
+     - 1.321
+   * - u_bank4
+     - 3.679
+     - 3.623
+     - 1.341
+     - 1.323
+   * - u_bank5
+     - 3.505
+     - 3.599
+     - 1.256
+     - 1.306
+   * - u_bank6
+     - 3.632
+     - 3.606
+     - 1.311
+     - 1.311
+   * - u_bank7
+     - 3.533
+     - 3.574
+     - 1.289
+     - 1.300
+   * - u_index
+     - 3.590
+     - 3.597
+     - 1.309
+     - 1.321
 
-The banks' gates stand 10 to 15 um from their clock pins. The index's gate stands at the block's west margin, where
-the tree builder moved it, and drives the index's two clock pins through inverters over about 450 um of wire, with
-199 ps of slew at tt (314 ps at ss) against 136 ps or less at the banks.
+Every gate stands at its clock pin, the index's clk1 gate in the top row over the index. Every SRAM clock pin reads
+79 to 133 ps of slew at tt and 137 to 219 ps at ss; 14 of the 18 are over the tree's 0.2 ns aim at ss
+(``runs/release_3_1.rst`` gives each pin).
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 3.1 the block keeps 33 groups of spare cells and a revision field, so that the next release can
+be a change of the metal layers alone on this routed layout. Such a change keeps every layer up to li1 and may change
+mcon, met1 to met5 and their vias. The block's pins, outline, grid and keep-out stay as they are.
+
+- **Spare groups.** Each group holds two scan flops (sdfxtp_1 and sdfrtp_1), two inv_2, two nand2_1, two nor2_1, one
+  each of and2_1, or2_1, xor2_1, mux2_1, a21oi_1, o21ai_1 and buf_4, and a conb_1 whose low output ties every input
+  of the group. Every output is open. The instances are named ``spare_NN_ROLE`` (``spare_00_flop0`` to
+  ``spare_32_tie``), and each group's tie net is ``spare_NN_low``. 528 cells take 4,418 um2, 0.99% of
+  the standard-cell area.
+- **Places.** The groups stand among the logic: three west and two east of the spine in the south strip, two on each
+  side in each channel, six along the spine and ten in the north band, two of them in the strip above bank 6 and one in
+  the top row over the index. Every cell that synthesis made lies within 186.0 um of a group's centre (the layout
+  check's limit is 200 um). The buffers of the repair and the tree are not counted; the farthest of them is 318 um from
+  a group.
+- **Revision field.** ID bits 15:8 (REV) read 0x00 in release 3.1. Each bit is the low output of its own tie cell,
+  ``u_regfile.u_revision.g_bit[K].u_tie`` (K = 0 to 7), beside the register file's read mux. A metal change sets a bit
+  by moving the bit's wire from the cell's low output to its high output, which touches only mcon and met1, so that
+  software can tell the metal revision apart.
+- **Timing and power.** The spares draw only leakage. Their flops have a tied clock, so they are on no tree, and
+  they are on no scan chain; a flop brought into use joins the nearest leaf and a chain in the same change.
+- **Index macro.** The index stands 7.82 um below the core's north edge (its halo and one row), at
+  28.98 to 508.76 by 1,887.64 to 2,285.14 um, so that a tapped row runs along its north edge, where the gate of its
+  clk1 stands. Each of its two clock pins has its own gate.
 
 Resets
 ------
@@ -315,14 +342,14 @@ port budgets are unchanged.
 Power
 -----
 
-The supply nets are VDD and VSS, for the cells' VPWR and VGND and the SRAMs' vccd1 and vssd1. The grid is met1
-rails, met4 straps upright and met5 straps across (1.6 um at a 27.2 um pitch, offset 13.6 um from the south edge),
-and the met5 straps cross the SRAMs. The met4 straps stand in pairs (VDD and VSS, 1.6 um wide and 1.6 um apart) in the
-west and east margins and at the spine's two edges only, sized from the block's share of the drop (design plan,
-section Power grid), so the parent finds no met4 supply over the banks' channels. The met5 straps run to the west and east
-edges, and the upper ones stop at the keep-out. These met5 straps are the supply pins of the abstract (VDD 239 shapes,
-VSS 241), and the parent's met5 grid joins the block there. Over the block met5 holds nothing else, and the abstract
-leaves it open outside the keep-out, so a parent route on met5 must keep its spacing to the straps.
+The supply nets are VDD and VSS, for the cells' VPWR and VGND and the SRAMs' vccd1 and vssd1. The grid is met1 rails,
+met4 straps upright and met5 straps across (1.6 um at a 27.2 um pitch, offset 13.6 um from the south edge), and the met5
+straps cross the SRAMs. The met4 straps stand in pairs (VDD and VSS, 1.6 um wide and 1.6 um apart) in the west and east
+margins and at the spine's two edges only, sized from the block's share of the drop (design plan, section Power grid),
+so the parent finds no met4 supply over the banks' channels. The met5 straps run to the west and east edges, and the
+upper ones stop at the keep-out. These met5 straps are the supply pins of the abstract (VDD 239 shapes, VSS 241), and
+the parent's met5 grid joins the block there. Over the block met5 holds nothing else, and the abstract leaves it open
+outside the keep-out, so a parent route on met5 must keep its spacing to the straps.
 
 The sign-off's drop analysis feeds each rail only at the ends of the met5 straps on the west and east edges (156
 points on VDD, 157 on VSS, listed in ``signoff/pune_hre.sources.toml``), where the parent's grid joins. Each SRAM
