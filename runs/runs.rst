@@ -971,3 +971,35 @@ Runs
      -
      -
      - release_3_1.rst
+   * - t65
+     - 7241072 (index gates alone held at drive 2), then 7e1c229's step ahead of the filler cells on its routed
+       database
+     - routed; clock check 0 misses (core_clk skew 0.368 ns, axi_clk +0.175 ns); the detour step routed seven nets
+       again, the worst 3,534 um over a 681 um span, after which the sign-off's electrical check passed
+     - +0.490 (func ss)
+     - 0
+     - +0.122 (ff)
+     -
+     - 0 (router, KLayout)
+     - 0.446
+     - release_3_1.rst
+   * - t66
+     - 7241072 at 4 threads
+     - routed; figures identical to t65's before its detour step
+     - +0.491
+     - 0
+     - +0.122
+     -
+     -
+     -
+     - release_3_1.rst
+   * - record-9
+     - t65's build (the layout of 78cd8a6)
+     - ``make record``: SIGNOFF PASS, 29 passed, faults 10 of 10, 34 figures written to runs/signoff.csv (19.9 min)
+     - +0.490 (func ss)
+     - 0
+     - +0.122 (ff)
+     -
+     - 0 (router, KLayout)
+     - 0.446
+     - release_3_1.rst
