@@ -839,8 +839,9 @@ placement, the repair and the moves to the SRAM pins have put the logic where it
 the centres of the cells that synthesis made, a cell held to a region counted at the region, and picks group centres
 until every such cell lies within 190 um of one. Each centre then moves onto a logic cell, and its group stands side
 by side in the nearest row that holds it. The margin below the rule's 200 um is for legalisation, the repair and the
-tree. On release 3.1's layout this gives groups on both sides of the spine in the south strip and in each channel,
-about six along the spine and nine in the north band (Floorplan gives the count and the figures of the run).
+tree. On release 3.1's layout this gives 33 groups (4,418 um2, 0.99% of the cell area): three west and two east of the
+spine in the south strip, two on each side in each channel, six along the spine and ten in the north band
+(``runs/release_3_1.rst``).
 
 **Reach.** The layout check measures, for every cell that synthesis made, the distance from its centre to the centre
 of the nearest group (the mean of the group's cell centres), and fails over 200 um. Buffers and inverters that the
