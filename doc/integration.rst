@@ -6,8 +6,8 @@ inside. Its core is 1,581.94 by 2,282.08 um. These notes give chip integration w
 and time the block. Ports and registers are specified in the Pune-HRE interface description, and clocking and resets
 in the design plan.
 
-Every figure below comes from record-9, the whole sign-off of release 3.1's layout (SIGNOFF PASS, 29 passed), which the
-release commit 78cd8a6 rebuilds, and from release-11, ``make release`` on that build, unless the row names another run.
+Every figure below comes from signoff-29, the clean ``make signoff`` of release 3.1 (commit 78cd8a6, SIGNOFF PASS, 30
+passed), and from record-9 on the same layout, unless the row names another run.
 The figures of the earlier releases are in their own commits: release 3.0 (commit 0a8f8a3, signoff-28) drew 78.0 mW
 and release 2.1 (commit dafdc39) 110.2 mW on the same outline, and the outlines of 3.830 mm2
 (releases 1.1 to 1.3) and 4.666 mm2 (release 1.0) are described there.

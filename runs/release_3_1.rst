@@ -269,6 +269,22 @@ they stay at the drive that the repair gives them.
 Sign-off
 --------
 
+signoff-29 is a clean ``make signoff`` of the release commit 78cd8a6 in a fresh clone, at 8 threads. It took 66.8 min
+and gave **SIGNOFF PASS pune_hre: 30 passed** in one run, the record among them. Its routed DEF is byte for byte t65's.
+Every own check and proof passed in the same run: hold buffers (287, 0.31%), cell list, layout check and clock check
+(0 misses each), scan shift through all eight chains on the placed and routed netlists, four-state on both netlists,
+random start 24 of 24 on both and the fault netlist failing, and ``make formal`` with every fault task failing on its
+assertion.
+
+.. code-block:: text
+
+   SIGNOFF PASS pune_hre: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   PASS hold buffers: 287 cells, 1385.1 um2 of 446195.4 um2 cell area, 0.31% (limit 8%)
+   check_layout: 0 misses
+   check_clocks: 0 misses
+   random start: 24 of 24 seeds pass on 6_final.v
+   formal: macro_clock task index fails on the bad input, as it must
+
 record-9 is ``make record`` on t65's build: SIGNOFF PASS, 29 passed, faults 10 of 10, with 34 figures written to
 ``runs/signoff.csv``. The clock check and the layout check passed on its extraction with 0 misses. The figures below
 are record-9's.
@@ -333,3 +349,11 @@ are record-9's.
 
 The power rises 1.23 mW. The spares draw only leakage, and the difference is mostly the tree and the wires of the
 new layout; it was not split by unit for this record.
+
+CI
+--
+
+ci-18 is the CI dry run of commit 17ab5bf (documents and records after the release commit) in a clean clone with an
+empty HOME. It passed in 18.3 min at low priority beside signoff-29 and its release run, with the placed netlist
+EQUIVALENT to the RTL and the scan shift check passing with the 66 spare flops counted apart. ci-17 (efd3daa) had
+passed in 23.9 min beside trial t64's routing.

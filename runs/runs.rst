@@ -1003,3 +1003,24 @@ Runs
      - 0 (router, KLayout)
      - 0.446
      - release_3_1.rst
+   * - ci-18
+     - 17ab5bf (documents and records after 78cd8a6), clean clone, empty HOME
+     - CI dry run: passed in 18.3 min at low priority beside signoff-29 and its release run; EQUIVALENT
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_3_1.rst
+   * - signoff-29
+     - 78cd8a6, clean clone, 8 threads
+     - ``make signoff``: SIGNOFF PASS, 30 passed, every own check and proof passing (66.8 min); routed DEF equal to
+       t65's
+     - +0.490 (func ss)
+     - 0
+     - +0.122 (ff)
+     -
+     - 0 (router, KLayout)
+     - 0.446
+     - release_3_1.rst
