@@ -350,6 +350,25 @@ are record-9's.
 The power rises 1.23 mW. The spares draw only leakage, and the difference is mostly the tree and the wires of the
 new layout; it was not split by unit for this record.
 
+Release bars and hand-off views
+-------------------------------
+
+release-11 is ``make release`` on signoff-29's build (30.1 min). The release bars gave **SIGNOFF PASS, 30 passed**,
+with faults 14 of 14 (the four planted only at a release among them) and the record 36 of 36. The hand-off views were
+rebuilt. The abstract check and the three func models passed, and the three shift models each missed at one check,
+so ``make release`` ended with an error. The miss stands in ``signoff/pending``; its cause was not traced.
+
+.. code-block:: text
+
+   pune_hre_ss_100C_1v60.lib: 438 port checks compared, model against block from -8.1 ps (axi_rresp[0]
+       clock-to-output max) to +1.1 ps (axi_wdata[11] setup), 0 misses
+   pune_hre_shift_ss_100C_1v60.lib: 440 port checks compared, model against block from -8.1 ps to +13.7 ps
+       (acq_rst_n setup), 1 misses
+   FAIL setup acq_rst_n: block slack 25.3805 ns, model 25.3942 ns (+13.7 ps)
+   pune_hre_shift_tt_025C_1v80.lib: ... to +11.9 ps (acq_rst_n setup), 1 misses
+   pune_hre_shift_ff_n40C_1v95.lib: ... to +8.3 ps (acq_rst_n setup), 1 misses
+   check_abstract: 0 misses
+
 CI
 --
 

@@ -1024,3 +1024,14 @@ Runs
      - 0 (router, KLayout)
      - 0.446
      - release_3_1.rst
+   * - release-11
+     - signoff-29's build, clone at 78cd8a6
+     - release bars: SIGNOFF PASS, 30 passed, faults 14 of 14; hand-off: func models and abstract pass, each shift
+       model misses at acq_rst_n setup (+13.7 ps at ss, allowed +5), so make release ends with an error (30.1 min)
+     - +0.490 (func ss)
+     - 0
+     - +0.122 (ff)
+     -
+     - 0 (router, KLayout)
+     - 0.446
+     - release_3_1.rst
