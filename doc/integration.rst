@@ -399,6 +399,11 @@ was seen to fail on an edited copy of its view.
      - exact; an opening in the obstructions may lie at most 1 um from a pin
      - 0 misses; 36 pins on the west edge and 69 on the east edge on met3, 128 on the south edge on met2
 
+On release 3.1's layout (release-11), with the model session's joint inputs turned off, the func models lie within
+-8.1 to +1.1 ps of the block and pass, and each shift model misses at the setup of acq_rst_n, optimistic by 13.7 ps
+at ss, 11.9 at tt and 8.3 at ff against the check's +5 ps; the cause is not yet traced. The table below is release
+3.0's.
+
 The timing model check gave these differences, as model slack less block slack (release-10). The ports named are
 those of the worst difference.
 
