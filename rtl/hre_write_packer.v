@@ -79,7 +79,7 @@ module hre_write_packer (
 
     assign pop = head_valid & block_n;
     assign run_start = cfg_run & ~run_previous & ~word1_pending;
-    assign clear_done = clearing & cfg_run & (idx_addr == 8'd254);
+    assign clear_done = clearing & ~run_start & (idx_addr == 8'd254);
     assign take = pop & active & cfg_run;
     assign trig_now = take & ~triggered & head_data[32];
 
@@ -97,7 +97,7 @@ module hre_write_packer (
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             run_previous <= 1'b0;
-            clearing <= 1'b0;
+            clearing <= 1'b1;
             active <= 1'b0;
             opened <= 1'b0;
             recording <= 1'b0;
@@ -115,27 +115,26 @@ module hre_write_packer (
                 run_previous <= cfg_run;
             end
 
-            if (!cfg_run) begin
-                clearing <= 1'b0;
-                active <= 1'b0;
-            end else if (run_start) begin
+            // A clearing runs to its end whatever RUN does, and a core reset starts one, so that no entry of an
+            // earlier recording or of the time before the reset stays valid
+            if (run_start) begin
                 clearing <= 1'b1;
                 active <= 1'b0;
             end else if (clear_done) begin
                 clearing <= 1'b0;
-                active <= 1'b1;
-            end else if (seq_stop) begin
+                active <= cfg_run;
+            end else if (!cfg_run || seq_stop) begin
                 active <= 1'b0;
             end
 
-            opened <= clear_done | (close_now & ~seq_stop);
+            opened <= (clear_done & cfg_run) | (close_now & ~seq_stop);
             recording <= active;
             open_seg <= work_seg;
             open_pulse <= opened;
             close_pulse <= close_now;
             wr_valid <= take;
 
-            idx_req <= run_start | (clearing & cfg_run & ~clear_done) | close_now | word1_pending | abandon;
+            idx_req <= run_start | (clearing & ~clear_done) | close_now | word1_pending | abandon;
             word1_pending <= close_now;
             if (seq_stop) begin
                 stop_pending <= 1'b1;
@@ -281,7 +280,7 @@ module hre_write_packer (
             idx_addr <= {work_seg, 1'b0};
         end else if (word1_pending) begin
             idx_addr <= {idx_addr[7:1], 1'b1};
-        end else if (clearing & cfg_run & ~clear_done) begin
+        end else if (clearing & idx_req & ~clear_done) begin
             idx_addr <= idx_addr + 8'd2;
         end
     end
