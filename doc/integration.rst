@@ -242,12 +242,12 @@ the block (design plan, section Resets).
      - 8 core_clk cycles (4 axi_clk cycles)
      - core registers, the FIFO's pointers and drop count, the register file; SRAM contents and written index
        entries are kept
-     - AXI ready signals can rise two axi_clk edges after the register file leaves reset at the third axi_clk edge;
-       acquisition words are taken from the fourth acq_clk edge; recording needs RUN
+     - AXI ready signals can first rise at the fourth axi_clk edge, the one after the register file leaves reset at
+       the third; acquisition words are taken from the third acq_clk edge; recording needs RUN
    * - acq_rst_n
      - 4 acq_clk cycles
      - the acquisition input register; words already in the FIFO drain
-     - acquisition words are taken again once the release has passed its two synchroniser stages
+     - the words at the acq_clk edges from the second after acq_rst_n falls to the second after it rises are lost
 
 Either reset may be applied alone, and both together. While core_rst_n is active, from the third edge of each clock
 after its fall, AXI ready signals, ras_valid and irq are low and acquisition words are ignored. Inside the block each

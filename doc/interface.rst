@@ -173,7 +173,7 @@ after core_rst_n falls until the first column after the reset, because the asser
      - channel 3 maximum
 
 Columns of one window leave in ascending order. Columns of the two windows interleave, and when both streams have a
-column ready the formatter alternates, main first after reset. A window always sends exactly its column count, even when
+column ready the formatter sends the stream that did not send the last column, main after reset. A window always sends exactly its column count, even when
 its record is lost.
 
 A START write reaches the core as one command for every stream whose bit is set. A stream that takes it issues its
@@ -182,8 +182,9 @@ the index port grants its look-up within four cycles of the request. Index write
 are served ahead of look-ups, and main's look-up ahead of zoom's, so this holds whenever the packer writes no more
 than three index words in those cycles. Both streams therefore take exactly the same time from START to their first
 read, whatever their settings. For one START write to both streams with equal settings, no writes and ras_ready high,
-the first columns of the two windows are ready in the same cycle, and the port carries main's first column, then
-zoom's, and then one column of each window in turn to the end. Where these conditions do not hold, the order between
+the first columns of the two windows are ready in the same cycle, and the port carries first the column of the
+stream that did not send the port's last column (main after reset), and then one column of each window in turn to the
+end. Where these conditions do not hold, the order between
 the two windows is free, and only the order within each window is specified.
 
 The cycle in which a word is read from its bank, and so the cycle in which a column leaves, is free within the bounds
@@ -206,8 +207,9 @@ Addresses are byte addresses, and the two low bits are ignored. WSTRB selects th
 response is OKAY, or SLVERR for a write to a read-only or unmapped address and for a read of an unmapped address
 (which returns 0). A write with SLVERR changes nothing.
 
-A read and a write of one register accepted in the same cycle are ordered write first only where the table says so;
-otherwise the read returns the value before the write.
+A write takes effect at the edge that completes its AWREADY and WREADY handshake. A read returns the register as it
+stood before the edge that completes its ARREADY handshake, so a read whose handshake falls on that edge returns the
+value before the write.
 
 Registers
 ---------
@@ -239,7 +241,9 @@ Registers
      - STATUS
      - RO
      - 0
-     - 0 RECORDING, 1 CLEARING, 2 MAIN_BUSY, 3 ZOOM_BUSY, 14:8 open segment, 31:16 segments closed since the start
+     - 0 RECORDING (set once the clearing has ended), 1 CLEARING, 2 MAIN_BUSY, 3 ZOOM_BUSY (from a START that the
+       stream takes until its last column has left the raster port), 14:8 open segment (free while RECORDING is 0),
+       31:16 segments closed since the start, wrapping at 65,536
    * - 0x010
      - EVENTS
      - RW1C
@@ -284,7 +288,8 @@ Registers
      - FIFO_PEAK
      - RO, write clears
      - 0
-     - 4:0 peak FIFO occupancy since the last clear
+     - 4:0 peak FIFO occupancy as the core side counts it (synchronised write pointer less read pointer) since the
+       last clear
    * - 0x044
      - DROPS
      - RO
@@ -299,7 +304,7 @@ Registers
      - WORD_COUNT
      - RO
      - 0
-     - 31:0 words recorded since the start (the next time stamp)
+     - 31:0 words recorded since the start (the next time stamp), wrapping at 2^32
    * - 0x800 to 0xBFC
      - INDEX
      - RO
@@ -307,7 +312,7 @@ Registers
      - index word (offset - 0x800) / 4
 
 REV is the revision of the layout's metal. It reads 0x00 in release 3.1, and only a change of the metal layers sets
-it, so software can tell a metal revision of the block apart from the one it was written for. Unused bits read as 0. A write to a "write clears" register clears it, whatever the data. Writes to ID, STATUS,
+it, so software can tell a metal revision of the block apart from the one it was written for. Unused bits read as 0. A write to a "write clears" register clears it, whatever the data and the strobes. Writes to ID, STATUS,
 DROPS, WORD_COUNT, INDEX and unmapped offsets answer SLVERR. DROPS is cleared only by core_rst_n.
 
 Events and interrupt
@@ -353,11 +358,13 @@ Where requests meet
    * - Start of a replay while the index entry is being written
      - The look-up is served after the packer's writes, so it sees the new entry when word 0 has been written.
    * - AXI read and write of one register in the same cycle
-     - The read returns the value before the write.
+     - A read whose ARREADY handshake falls on the edge that completes the write's AWREADY and WREADY handshake
+       returns the value before the write.
    * - Event and software clear of its bit in one cycle
      - The bit stays set.
    * - Stream configuration written during a replay
-     - Takes effect at the stream's next start. A start while the stream is busy is ignored.
+     - Takes effect at the stream's next start. A start while the stream is busy (from a START that it takes until
+       its last column has left the raster port) is ignored.
    * - SEG_CONFIG written while recording
      - Takes effect at the next start (RUN from 0 to 1). Replay uses the active configuration.
    * - RUN written 0 while recording
@@ -367,7 +374,7 @@ Where requests meet
    * - RUN written 1 while recording
      - No effect.
    * - Both windows with a column ready
-     - The formatter alternates, main first after reset.
+     - The formatter sends the stream that did not send the last column, main after reset.
 
 Reset behaviour
 ---------------
@@ -387,6 +394,6 @@ Reset behaviour
    * - acq_rst_n
      - acquisition words ignored
      - everything else
-     - the words presented during the reset
+     - the words at the acq_clk edges from the second after acq_rst_n falls to the second after it rises
 
 Minimum lengths and release timing are given in the design plan, section Resets.

@@ -206,7 +206,8 @@ On closing, the packer writes the two words of the segment's index entry, word 0
 segment has taken at least its length in words since it opened, including a segment that closes on its last offset
 after exactly one lap. It then opens the next segment
 (k + 1, modulo the count). In single mode (CTRL.SINGLE, read when the last segment of the count closes) recording stops after that segment has
-closed. Otherwise it continues, and a reopened segment is overwritten from its offset 0.
+closed. Otherwise it continues, and a reopened segment is overwritten from its offset 0. RUN stays 1 when single
+mode stops, so a new recording needs RUN written 0 and then 1.
 
 When RUN is written 0 while recording, the open segment is abandoned. If it has taken any word, the packer clears word
 0 of its entry, since part of an older record there may already be overwritten. Word 1 of an entry is never cleared.
@@ -238,7 +239,7 @@ hi = (last - trigger) mod length. The first is lo = hi - length + 1 for a full s
 one that was not full, because that segment was written from its offset 0. A position p lies at ring address
 base + ((trigger offset + p) mod length).
 
-Every word recorded advances the time stamp counter, which is cleared at each start. Words discarded while the index
+Every word recorded advances the time stamp counter, wrapping at 2^32, which is cleared at each start. Words discarded while the index
 is cleared or while RUN is 0 are not counted.
 
 Replay
@@ -615,7 +616,8 @@ Each stream has a column buffer of four columns. The formatter sends at most one
 skid buffer, so ras_valid and ras_data come straight from registers and ras_ready is registered once.
 
 Within a window the columns leave in ascending order, the first with ras_first and the last with ras_last. Main and zoom
-columns interleave. When both buffers hold a column, the formatter alternates, and main goes first after reset. The bit
+columns interleave. When both buffers hold a column, the formatter sends the stream that did not send the last
+column, main after reset. The bit
 order of ras_data is given in the interface description.
 
 Clocks
@@ -748,7 +750,8 @@ kept its start value.
 
 acq_rst_n passes a two-stage synchroniser in the acquisition domain. While it is active the input register is cleared
 and nothing is pushed. Words already in the FIFO drain, and the core carries on, so no segment advances for lack of
-words. Only the words presented during the reset, and up to two edges before it took effect, are lost.
+words. Only the words at the acq_clk edges from the second after acq_rst_n falls to the second after it rises are
+lost.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -764,7 +767,8 @@ words. Only the words presented during the reset, and up to two edges before it 
      - two synchroniser stages, the input register, and one cycle of margin
 
 After core_rst_n rises, the register file leaves reset at the third axi_clk edge and its ready signals can first rise
-two edges later, since they are registered. Acquisition words are accepted from the fourth acq_clk edge. Recording still needs RUN to be written.
+at the next edge, the fourth, since they are registered. Acquisition words are accepted from the third acq_clk
+edge. Recording still needs RUN to be written.
 
 Modes and test
 --------------
