@@ -240,8 +240,8 @@ the block (design plan, section Resets).
      - First access after release
    * - core_rst_n
      - 8 core_clk cycles (4 axi_clk cycles)
-     - core registers, the FIFO's pointers and drop count, the register file; SRAM contents and written index
-       entries are kept
+     - core registers, the FIFO's pointers and drop count, the register file, and word 0 of every index entry in
+       the 128 core cycles after the release; SRAM contents are kept
      - AXI ready signals can first rise at the fourth axi_clk edge, the one after the register file leaves reset at
        the third; acquisition words are taken from the third acq_clk edge; recording needs RUN
    * - acq_rst_n

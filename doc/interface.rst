@@ -240,7 +240,7 @@ Registers
    * - 0x00C
      - STATUS
      - RO
-     - 0
+     - 0x2 until the clearing after the reset ends, then 0
      - 0 RECORDING (set once the clearing has ended), 1 CLEARING, 2 MAIN_BUSY, 3 ZOOM_BUSY (from a START that the
        stream takes until its last column has left the raster port), 14:8 open segment (free while RECORDING is 0),
        31:16 segments closed since the start, wrapping at 65,536
@@ -308,7 +308,7 @@ Registers
    * - 0x800 to 0xBFC
      - INDEX
      - RO
-     - kept
+     - word 0 cleared after the reset, word 1 kept
      - index word (offset - 0x800) / 4
 
 REV is the revision of the layout's metal. It reads 0x00 in release 3.1, and only a change of the metal layers sets
@@ -371,6 +371,8 @@ Where requests meet
      - Recording stops at once, and the open segment is abandoned without closing. If it has taken any word, word 0 of
        its entry is cleared (read as not valid), since part of an older record there may be overwritten. Word 1 is
        kept.
+   * - RUN written 0 during the clearing
+     - The clearing runs to its end and no segment opens. The next start (RUN from 0 to 1) clears the index again.
    * - RUN written 1 while recording
      - No effect.
    * - Both windows with a column ready
@@ -389,8 +391,10 @@ Reset behaviour
    * - core_rst_n
      - from the third edge of each clock after the fall, AXI ready signals, ras_valid and irq low and acquisition words
        ignored
-     - SRAM contents, written index entries
-     - configuration, events, counters, open segment, parked write, replays, FIFO contents
+     - the words in the history banks, word 1 of each index entry
+     - configuration (the active configuration becomes SEG_LOG2 0 and POST 0), events, counters, open segment,
+       parked write, replays, FIFO contents, and word 0 of every index entry, which the packer clears in the 128 core
+       cycles after the release while CLEARING reads 1
    * - acq_rst_n
      - acquisition words ignored
      - everything else

@@ -188,11 +188,13 @@ Ring and segments
 The segment count is 2 to the power SEG_LOG2 (1 to 128), and each segment holds 4096 >> SEG_LOG2 words (4,096 down to
 32, always a multiple of eight). Segment k occupies ring addresses k x length to (k + 1) x length - 1. The
 configuration in SEG_CONFIG is copied at each start and stays in force until the next start. This copy is the active
-configuration, which replay uses as well.
+configuration, which replay uses as well. A core reset sets it to SEG_LOG2 0 and POST 0.
 
 Recording starts when RUN is written from 0 to 1. The packer first clears word 0 of all 128 index entries, one a
 cycle, and discards the words that it pops meanwhile. It then opens segment 0. Words popped while RUN is 0 are
-discarded too.
+discarded too. A clearing always runs to its end. If RUN has been written 0 during it, no segment opens, and a new
+start restarts it from entry 0. The packer runs the same clearing, without copying SEG_CONFIG, when the core leaves
+reset (Resets).
 
 An open segment is written from its offset 0 upwards. The write offset wraps inside the segment, so the packer circles
 within it until the segment closes and every earlier segment survives. The first word whose trigger bit is set, once
@@ -284,7 +286,8 @@ A lost read uses no bank port and returns a zero word through the same pipeline.
 all its columns, those from the first lost word on are computed from zeros, and the stream's LOST event is set. A read
 is never answered with a word of a newer lap.
 
-A stream also sees a lost record when the segment's entry is not valid (never closed since the start). Every read of
+A stream also sees a lost record when the segment's entry is not valid (never closed since the start or since a
+core reset). Every read of
 such a window is lost.
 
 Bank scheduling and the read pipeline
@@ -738,9 +741,11 @@ macro pin changes close to a clock edge because of a reset.
 core_rst_n passes a three-stage synchroniser in each domain. In the core domain the second stage blocks new bank and
 index requests, so that every chip select is inactive at the next edge, and the third stage clears the core registers.
 The FIFO's core side stops popping before its write side is cleared. In the acquisition domain the same reset clears
-the FIFO's write pointer and drop count, and in the AXI domain the register file. The SRAM contents are kept, and so
-are the index entries that have been written. The open segment, a parked write, replays in progress, the FIFO's
-contents and all configuration are lost.
+the FIFO's write pointer and drop count, and in the AXI domain the register file. The SRAM contents are kept. The open segment, a parked write, replays in progress, the FIFO's contents and
+all configuration are lost, and word 0 of every index entry is cleared once the core leaves reset. The open segment
+may have overwritten part of an older record, and the active configuration that the entries were written under is
+gone, so no entry could be replayed safely. The packer clears them as at a start, one a cycle, while
+STATUS.CLEARING reads 1, and look-ups and AXI reads of the index wait behind those writes.
 
 Every clock gate in front of registers with a reset is held open while that reset is asserted, since its enable is
 ORed with the inverted synchronised reset. These registers are therefore cleared on clock edges as well as by the level
