@@ -42,7 +42,11 @@ DEFAULT_TAPS = 10
 
 
 class Case:
-    """Commands and expected columns of one directed case, built beside the model."""
+    """Commands and expected columns of one directed case, built beside the model.
+
+    The bench runs each case right after a core reset, whose own clearing is
+    still running when the first command is read.
+    """
 
     def __init__(self, name, taps, seed=None):
         self.name = name
@@ -50,6 +54,7 @@ class Case:
         self.commands = [GENERATED]
         self.expected = [GENERATED]
         self.packer = Packer()
+        self.packer.reset()
         self.registers = {CTRL: 0, SEG_CONFIG: 0}
         self.next_word = 0
         self.columns = 0
@@ -293,6 +298,10 @@ def decimate(taps):
 def index(taps):
     case = Case("index", taps, seed=0x5)
 
+    case.comment("STATUS reads CLEARING alone until the core reset's own clearing ends")
+    case.read(STATUS, CLEARING)
+    case.idle(CLEAR_WAIT)
+
     case.comment("reset values")
     reset_values = {ID: 0x48520000 | taps}
     for address in range(CTRL, WORD_COUNT + 4, 4):
@@ -300,6 +309,9 @@ def index(taps):
             reset_values[address] = 0
     for address, value in reset_values.items():
         case.read(address, value)
+
+    case.comment("the reset has cleared word 0 of every entry")
+    read_index(case)
 
     case.comment("read-only and unmapped addresses answer SLVERR and change nothing")
     for address in (ID, STATUS, DROPS, WORD_COUNT, INDEX, INDEX + 0x3FC, 0x01C, 0x050, 0x7FC, 0xC00, 0xFFC):

@@ -92,7 +92,20 @@ class Packer:
         self.trigger_stamp = 0
         self.post_left = 0
 
-    # Start and stop
+    # Reset, start and stop
+    def reset(self):
+        # The release of core_rst_n runs a clearing without taking SEG_CONFIG.
+        # Word 0 of every entry reads 0, word 1 and the ring are kept, and
+        # the active configuration is that of the reset registers.
+        for entry in range(INDEX_ENTRIES):
+            self.index[2 * entry] = 0
+        self.config = SegmentConfig()
+        self.recording = False
+        self.word_count = 0
+        self.closed_count = 0
+        self.open_segment = 0
+        self._reset_segment()
+
     def start(self, config):
         self.config = config
         for entry in range(INDEX_ENTRIES):
@@ -104,8 +117,10 @@ class Packer:
         self._reset_segment()
 
     def stop(self):
-        # An abandoned segment that took words may have overwritten part of an
-        # older record, so its word 0 is cleared.
+        # A clearing runs to its end, so RUN written 0 during it leaves the
+        # index cleared and recording stopped. An abandoned segment that took
+        # words may have overwritten part of an older record, so its word 0 is
+        # cleared.
         if self.recording and self.claimed > 0:
             self.index[2 * self.open_segment] = 0
         self.recording = False

@@ -169,6 +169,40 @@ def test_invalid_entry_gives_zero_columns():
     assert all(column[0] == 0 for column in result.columns)
 
 
+def test_run_zero_during_the_clearing_leaves_no_entry_valid():
+    packer = record_run(SegmentConfig(seg_log2=7, post=3, single=True), [32 * segment + 12 for segment in range(128)],
+                        4200)
+    assert all(packer.entry_valid(segment) for segment in range(128))
+    packer.start(SegmentConfig(seg_log2=6, post=1))
+    packer.stop()
+    assert not packer.recording
+    assert not any(packer.entry_valid(segment) for segment in range(128))
+    assert packer.index[81] == 32 * 40 + 12
+    packer.push(hash_word(0, SEED), True)
+    assert packer.word_count == 0 and packer.closed_count == 0
+    result = replay(packer, Window(segment=40, offset=-2, columns=8, step=16), 8)
+    assert result.lost and result.first_lost == 0
+    assert all(column[0] == 0 for column in result.columns)
+
+
+@pytest.mark.parametrize("seg_log2", [0, 1, 7])
+def test_core_reset_clears_word_0_and_keeps_word_1(seg_log2):
+    config = SegmentConfig(seg_log2=seg_log2, post=10, single=True)
+    length = config.length
+    triggers = [length * segment + length // 2 for segment in range(config.count)]
+    packer = record_run(config, triggers, 4200)
+    ring = list(packer.ring)
+    stamps = packer.index[1::2]
+    assert all(packer.entry_valid(segment) for segment in range(config.count))
+    packer.reset()
+    assert packer.config == SegmentConfig()
+    assert packer.index[0::2] == [0] * 128
+    assert packer.index[1::2] == stamps
+    assert packer.ring == ring
+    result = replay(packer, Window(segment=0, offset=-5, columns=20, step=16), 8)
+    assert result.lost and all(column[0] == 0 for column in result.columns)
+
+
 def test_reopened_segment_loses_reads_below_claimed_count():
     config = SegmentConfig(seg_log2=1, post=100, single=False)
     packer = record_run(config, [2500, 2700], 3101)
