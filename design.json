@@ -70,6 +70,7 @@
       "+test=records",
       "+test=overwrite",
       "+test=resets",
+      "+test=entries",
       "+test=axi",
       "+test=case +case=basic",
       "+test=case +case=decimate",
