@@ -100,8 +100,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_pre.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_post.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/detail_route_pre.tcl
-# Repair on extracted wires after detailed routing
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_repair.tcl
+# Nets in violations that detailed routing left are routed again, then repair on extracted wires
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_knots.tcl
 # Nets that still break an antenna rule are routed again on the routed database, read afresh ahead of the filler
 # cells
 export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/route_antennas.tcl

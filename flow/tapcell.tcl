@@ -1,7 +1,10 @@
 source [file join [file dirname [info script]] plan.tcl]
 
 # ROWS
-# No row stands in the keep-out, so no tap or filler lands there
+# No row stands in the keep-out, so no tap or filler lands there. The rows beside it stop six sites short of its west
+# edge: in trial t67 three slew buffers that the repair had put against that edge left met1 wires within the spacing
+# of the keep-out's obstruction, and detailed routing could not clear them.
+set keepout_margin 6
 set block [ord::get_db_block]
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 lassign [lmap value [plan_keepout] { expr {round($value * $unit)} }] keepout_lx keepout_ly keepout_ux keepout_uy
@@ -13,7 +16,7 @@ foreach row [$block getRows] {
     }
     set site [$row getSite]
     set site_width [$site getWidth]
-    set sites [expr {($keepout_lx - [$box xMin]) / $site_width}]
+    set sites [expr {($keepout_lx - [$box xMin]) / $site_width - $keepout_margin}]
     lassign [$row getOrigin] origin_x origin_y
     set name [$row getName]
     set orient [$row getOrient]
