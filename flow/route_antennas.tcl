@@ -36,12 +36,18 @@ set route_antenna_args [list -droute_end_iter 64 -or_seed 1]
 # 1.78 ns of slew at its far load. A signal net whose wire is over three times its pins' half perimeter and 300 um
 # longer loses the diodes that stand more than 50 um outside its other pins' box, and its wires, and is routed again
 # alone. The antenna rounds below then judge it like every other net.
+# Clock nets are held to twice their half perimeter. In trial t68 the core_clk trunk net to the west column's upper
+# banks came back 2,933 um long over a half perimeter of 942 um, and the leaf net below it 1,234 um over 495 um; their
+# slews of 0.50 and 0.33 ns made the capture registers of banks 2, 4 and 6 up to 0.47 ns later than the mean, and the
+# core_clk skew 0.700 ns at ss against the plan's 0.5 ns.
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 set detours {}
 foreach net [$antenna_block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+    set kind [$net getSigType]
+    if {$kind ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
         continue
     }
+    set ratio [expr {$kind eq "CLOCK" ? 2.0 : 3.0}]
     set length [expr {double([[$net getWire] getLength]) / $unit}]
     if {$length < 300.0} {
         continue
@@ -76,7 +82,7 @@ foreach net [$antenna_block getNets] {
     }
     lassign $box lx ly ux uy
     set span [expr {double($ux - $lx + $uy - $ly) / $unit}]
-    if {$length > 3.0 * $span && $length > $span + 300.0} {
+    if {$length > $ratio * $span && $length > $span + 300.0} {
         lappend detours [list $net $length $span $box]
     }
 }
