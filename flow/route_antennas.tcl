@@ -112,6 +112,8 @@ if {[llength $detours]} {
     global_route -end_incremental
     detailed_route {*}$route_antenna_args
 }
+source [file join [file dirname [file normalize [info script]]] clock_branch.tcl]
+
 set antenna_report [file join $::env(REPORTS_DIR) 5_route_antennas_left.log]
 for {set round 0} {1} {incr round} {
     check_antennas -report_file $antenna_report
