@@ -241,8 +241,8 @@ hi = (last - trigger) mod length. The first is lo = hi - length + 1 for a full s
 one that was not full, because that segment was written from its offset 0. A position p lies at ring address
 base + ((trigger offset + p) mod length).
 
-Every word recorded advances the time stamp counter, wrapping at 2^32, which is cleared at each start. Words discarded while the index
-is cleared or while RUN is 0 are not counted.
+Every word recorded advances the time stamp counter, wrapping at 2^32, which is cleared at each start. Words discarded
+while the index is cleared or while RUN is 0 are not counted.
 
 Replay
 ------
@@ -652,11 +652,19 @@ timed as synchronous, and the two trees are built to the same insertion delay.
 Both trees enter at the south end of the spine. The axi_clk tree has 184 sinks against core_clk's 6,006, so a chain
 of clock buffers after the axi_clk port brings its mean register latency to core_clk's at the slow corner. The SRAM
 clock pins hang on the register tree, each behind its own clock gate from release 3.0. The tree aims at 0.2 ns of
-slew at the slow corner, since the sign-off allows 150 ps on clock pins at the typical one. The SRAM clock gates are of
-drive 2 and stand at their pins (from release 3.1), and the clock check holds every SRAM clock pin, like every
+slew at the slow corner, since the sign-off allows 150 ps on clock pins at the typical one. The SRAM clock gates stand
+at their pins, the index's two held at drive 2 and the banks' at the drive that repair gives them (from release 3.1),
+and the clock check holds every SRAM clock pin, like every
 register clock pin, to 150 ps at tt. The chain stops with axi_clk about 0.12 ns late at the tree, its last buffer
 sized to the aim, for the latency that repair and routing add to the core tree. After global routing, each core_clk leaf more than 0.15 ns ahead of the
 registers' mean gets a copy of its driver in front of its registers (``runs/clock_skew.rst``).
+
+On the routed database, ahead of the filler cells, clock nets whose wire is over twice their half perimeter are
+routed again, and ``flow/clock_branch.tcl`` times the registers on the kit's extraction. A clkbuf_16 goes in front of
+the branch of core_clk's first split that leads the other at both ends of its latency range, and the port-1 gate of
+each bank whose clock pins run more than 0.10 ns behind its registers takes its clock from the net ahead of its leaf
+buffer, which a clkbuf_16 then drives. The routed channels and spine come out slower than the tree builder's
+estimate, while the north band, where no macro blocks a layer, does not (release 3.2, ``runs/release_3_2.rst``).
 
 The tree is built while the kit's slow-corner extraction rules set the wire estimates, which are the sign-off's
 rules at ss. The 3.777 mm2 layout's clock wires came to 1.87 ohm and 0.193 fF a micron in its extraction, against the
@@ -848,9 +856,10 @@ placement, the repair and the moves to the SRAM pins have put the logic where it
 the centres of the cells that synthesis made, a cell held to a region counted at the region, and picks group centres
 until every such cell lies within 190 um of one. Each centre then moves onto a logic cell, and its group stands side
 by side in the nearest row that holds it. The margin below the rule's 200 um is for legalisation, the repair and the
-tree. On release 3.1's layout this gives 33 groups (4,418 um2, 0.99% of the cell area): three west and two east of the
+tree. On release 3.1's layout this gave 33 groups (4,418 um2, 0.99% of the cell area): three west and two east of the
 spine in the south strip, two on each side in each channel, six along the spine and ten in the north band
-(``runs/release_3_1.rst``).
+(``runs/release_3_1.rst``). On release 3.2's it gives 32 groups (4,284 um2, 0.95%), the worst logic cell 183.6 um from
+a group.
 
 **Reach.** The layout check measures, for every cell that synthesis made, the distance from its centre to the centre
 of the nearest group (the mean of the group's cell centres), and fails over 200 um. Buffers and inverters that the
@@ -955,7 +964,8 @@ and the routed cells fill about 45% of it.
   The gate of the index's clk1 stands in that row at its pin. The height comes from the strip below the index, whose
   rows for the index's registers fall from 18.19 to 10.37 um (release 3.1).
 - The 300 um square at the north-east corner is a placement and routing blockage on every layer, and the grid stops
-  at its edge.
+  at its edge. The rows beside it stop six sites (2.76 um) short of its west edge, so that no cell's pin stands
+  within the spacing of its obstruction (release 3.2).
 - The layout check holds every region to 60% cell density.
 - The spine-side edge and the bottom and top edges of every bank lie 1.1 to 1.4 um past a line of the 6.9 um
   global-routing grid, so that their pins stand in the routing cell outside the macro.
@@ -1073,5 +1083,7 @@ ECO on the frozen layout. The outline of 3.696 mm2 is fixed with that freeze. Co
 Release 3.0 gates the SRAM clocks (Memories, Gated macro clocks) and rebuilds the layout through the whole flow on
 release 2.0's outline; its RTL is frozen at commit a0a8f4c. Release 3.1 adds the revision field and the second index
 clock gate (Spare cells and the revision field, Gated macro clocks), rebuilds the layout through the whole flow on the
-same outline with the spare cells, and freezes its RTL at commit a310229. The next release is planned as a metal-only
-change on release 3.1's routed layout.
+same outline with the spare cells, and freezes its RTL at commit a310229. Release 3.2 mends the index clearing and
+what a core reset leaves in the index, in the write packer alone (Ring and segments, Resets). Its layout is rebuilt
+through the whole flow on the same outline rather than changed in the metal layers, which keeps the spare groups free
+for a later fix, and its RTL is frozen at commit a4a86bd.
