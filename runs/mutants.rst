@@ -525,6 +525,30 @@ Weaknesses that stay:
 - The interface description still gives ID as 0x4852 in bits 31:16 and TAPS in 7:0, so REV reads there as unused
   bits at 0, which matches this release only.
 
+Release 3.2: the index clearing and the core reset
+--------------------------------------------------
+
+Release 3.2 changes the write packer (commit a4a86bd): a clearing runs to its end when RUN falls during it, and the
+release of core_rst_n starts one. The bench gains ``test=entries`` (the three cases of the change and a restart of
+the clearing), and its reset tests check the clearing after each core reset. The sign-off's draw on this RTL, in
+signoff-31, caught 28 of 30 mutants over all modules (93.3%, 2 proved equivalent) and 18 of 20 in control logic
+(90%), with coverage at 99.4% of lines (1,023 of 1,029) and 98.5% of branches (454 of 461). The four survivors are
+mutations that earlier draws held too, and none is in the packer:
+
+.. code-block:: text
+
+   note: survivor 22 (all): rtl/hre_scheduler.v:74: 'block_n & main_rd0_valid' inverted in 'block_n & main_rd0_valid & main_rd1_valid', in the logic of u_scheduler.main_read1
+   note: survivor 29 (all): rtl/hre_replay.v:200: u_replay_main.multiply_count is never reset
+   note: survivor 99 (control): rtl/hre_bank_ram.v:93: u_bank5.p0_enable_last inverted
+   note: survivor 111 (control): rtl/hre_replay.v:596: u_replay_zoom.slot0_lost inverted in 'slot1_lost | slot0_lost', in the logic of u_replay_zoom.rd1_lost
+
+- 22 and 111 withhold a second read while the oldest waits, as described for 18, 22 and 111 above; rule 4 leaves
+  that free and no data changes.
+- 29 is the multiply count without its reset, release 1.3's 30, which every START loads before use;
+  ``replay_reset.sby`` proves that it changes no output (``make formal-replay``, passing in signoff-31).
+- 99 is release 3.1's survivor, caught by the slice bench and the gate proof (``make formal-clocks-mutant99``,
+  failing on it as it must in signoff-31). ``make mutant-copies`` was not rerun for this release.
+
 Resets from random register values
 ----------------------------------
 

@@ -1035,3 +1035,67 @@ Runs
      - 0 (router, KLayout)
      - 0.446
      - release_3_1.rst
+   * - t67
+     - a4a86bd (mended packer), 8 threads
+     - detailed routing left 3 met1 spacings to the keep-out and a met2 short at bank 4's corner; extraction refused the
+       layout and the routed repair stopped the flow
+     -
+     -
+     -
+     -
+     - 4
+     -
+     - release_3_2.rst
+   * - t68
+     - b6f7fd2 (rows short of the keep-out, violations routed again)
+     - routed, 0 violations; timing and electrical pass; clock check fails: core_clk skew 0.700 ns at ss, bank 3 +0.217
+       ns; shift model at ss 0 misses
+     - +0.345 (func ss)
+     - 0
+     - +0.110 (ff)
+     -
+     - 0
+     - 0.449
+     - release_3_2.rst
+   * - signoff-30
+     - 279adef (t68's inputs), clean clone, 8 threads
+     - ``make signoff``: SIGNOFF FAIL, 30 passed, record failed (excepted endpoints 548 against 552); clock check 2
+       misses; every other own check and proof passed (52.7 min)
+     - +0.345 (func ss)
+     - 0
+     - +0.110 (ff)
+     -
+     - 0 (router, KLayout)
+     - 0.449
+     - release_3_2.rst
+   * - t69
+     - f34b4e0 (clock detours routed again), late stages on t68's routed database
+     - core_clk trunk 2,933 to 1,249 um; skew 0.556 ns, bank 3 +0.217 ns
+     - +0.349
+     - 0
+     - +0.110
+     -
+     - 0
+     -
+     - release_3_2.rst
+   * - record-10
+     - t69's build
+     - ``make record``: SIGNOFF PASS, 30 passed; not kept, since the layout changed after it
+     - +0.349
+     - 0
+     - +0.110
+     -
+     - 0
+     - 0.449
+     - release_3_2.rst
+   * - t70 to t79
+     - clock step variants on t68's routed database
+     - branch buffer and SRAM gate moves; t78 (clkbuf_16 branch buffer, port-1 gates of banks 1 and 3 on the net ahead
+       of their leaf) passes the clock check with skew 0.469 ns
+     - +0.588 (t78)
+     - 0
+     - +0.073 (t78)
+     -
+     - 0
+     -
+     - release_3_2.rst

@@ -1,0 +1,169 @@
+Release 3.2
+===========
+
+Release 3.2 mends three cases in which an index entry stayed valid over a record that the block no longer held, so
+that a replay returned wrong words without a lost read. It changes the write packer alone and is rebuilt through the
+whole flow on release 2.0's outline (1,604.16 by 2,303.84 um). The RTL is frozen at commit a4a86bd.
+
+The defects
+-----------
+
+- **RUN written 0 during the clearing.** The clearing ended the moment RUN fell, with the new segment size already
+  active, so the entries that it had not reached kept the earlier recording's valid word 0. A replay of entry 40
+  read old words as a 64-word segment of the new size, and MAIN_LOST stayed 0.
+- **A core reset during a segment's next lap.** RUN 0 clears word 0 of an abandoned segment's entry, but core_rst_n
+  cleared the packer's state without writing the index, and the replay's lost rule rests on that state. Entry 0 read
+  valid after the reset, and a replay returned 30 words of the newer lap.
+- **A core reset after entries written under another segment size.** The active configuration is reset to SEG_LOG2 0
+  while the entries are kept, so a full entry of a 2,048-word segment was read as one of 4,096 words, and 1,272 of a
+  window's 2,048 columns carried words of segment 1.
+
+The mend in ``hre_write_packer.v``: a clearing always runs to its end, whatever RUN does, and the release of
+core_rst_n starts one (``clearing`` leaves reset at 1, and the index address steps only once a write has been
+presented). That clearing copies no configuration. Recording starts at its end only if RUN is 1. After a core reset
+every entry's word 0 therefore reads 0, STATUS reads CLEARING for about 130 core cycles, and every replay is lost
+until a new recording closes a segment. The interface's Reset behaviour table and the plan say what a core reset
+keeps and loses, and that the active configuration is then SEG_LOG2 0 and POST 0.
+
+Bench and proofs
+----------------
+
+The bench gains ``test=entries``, with the three cases as written in the defect report and a fourth that writes RUN
+0 and 1 again during a clearing and records under the second configuration. The reset tests now check that STATUS
+reads CLEARING after each core reset until the clearing ends (128 to 170 core cycles after its cause), that every
+word 0 then reads 0 with word 1 kept, and that a replay of a cleared entry is lost. The reference model clears word 0
+of every entry at a core reset, and its cases were regenerated.
+
+Each of the three cases fails on the packer of a310229 and passes on a4a86bd. The first lines of each on a310229:
+
+.. code-block:: text
+
+   RUN 0 during the clearing: index entry 40 word 0 is 8050f50c, expected 00000000
+   RUN 0 during the clearing: replay of segment 40: EVENTS 04, expected MAIN_LOST 1 ZOOM_LOST 0
+   core reset during the next lap: after the reset: index entry 0 word 0 is 80096064, expected 00000000
+   core reset during the next lap: replay of segment 0: column 0 of a lost record is 7c7c2323e6e6f2f2, expected zero
+   core reset after another segment size: index entry 0 word 0 reads 81307021 response 0 during the reset's clearing
+   core reset after another segment size: replay of segment 0: EVENTS 04, expected MAIN_LOST 1 ZOOM_LOST 0
+
+On a4a86bd the bench passes 12 of 12 runs from zeros and 35 of 35 from random register values (24 of them the reset
+test). ``make formal`` passed on the new RTL with every fault task failing on its assertion. The patch of release
+1.3's mutant 31, which the FIFO reset proof applies, now needs fuzz to apply; its rule allows it.
+
+Weaknesses that stay, from the bench's own review:
+
+- No valid entry reaches words written before a core reset, and the bench reads the block only at its ports, so
+  nothing checks any more that a core reset leaves the history words outside the open segment as they were.
+- The active configuration after a core reset (SEG_LOG2 0, POST 0) cannot be seen at the ports, since every entry is
+  then not valid and the next start brings its own configuration.
+- For one cycle after the release the packer is clearing but has not yet presented its first index write, so a
+  look-up in that cycle would be served before entry 0 is cleared. The ports cannot reach that cycle: the first AXI
+  access is accepted at the fifth axi_clk edge after the release.
+- A RUN 0 to 1 on the clearing's last write is not aimed at; the restart case restarts about 40 cycles in.
+
+Layout
+------
+
+The synthesized netlist has 24,300 cells. The first trial on the new netlist (t67) ended detailed routing with four
+violations that its rounds could not open, and extraction then refused the layout. Three were met1 spacings to the
+keep-out's obstruction beside slew buffers placed against its west edge, and one a met2 short at bank 4's spine-side
+corner between a net of its request logic and a slew buffer's net. The rows beside the keep-out now stop six sites
+short of its west edge, and the hook after detailed routing routes the nets of any violation again alone before the
+routed repair (``flow/route_knots.tcl``). t68 routed with no violation and passed the sign-off's timing and
+electrical groups, but the clock check failed:
+
+.. code-block:: text
+
+   FAIL skew core_clk slow: 0.700 ns (limit 0.5 ns)
+   FAIL SRAM u_bank3.u_macro slow: clock pins 4.224 to 4.397 ns, 123 registers at its pins 3.976 to 4.197 ns, mean against mean +0.217 ns (limit 0.2 ns)
+
+The latest registers were the capture registers of banks 2, 4 and 6 and bank 4's port-1 request registers, up to
+0.47 ns after the mean. The core_clk net that feeds the west column's upper banks had come back from detailed routing
+2,933 um long over a half perimeter of 942 um, with a slew of 0.50 ns at ss. The routed database's detour step now
+routes clock nets again when their wire is over twice their half perimeter (t69: that net 1,249 um, skew 0.556 ns).
+
+The rest of the skew is the tree's balance on estimated wires. At ss the branch of the first split that feeds the
+north band and the spine's north half reached its 4,561 registers at 3.714 to 4.043 ns, and the branch of the lower
+bank rows its 1,749 at 3.920 to 4.270 ns. Bank 3's port-1 gate, like those of banks 1 and 5, hangs on one leaf net of
+the east margin, 1,485 um long. A clock step on the routed database (``flow/clock_branch.tcl``, ahead of the filler
+cells) times the registers on the kit's extraction. It puts a clock buffer in front of the leading branch, and gives
+the port-1 gates of the banks whose clock pins run more than 0.10 ns late the net ahead of their leaf, which a
+clkbuf_16 then drives.
+
+.. list-table:: Trials on the routed database of t68 (each judged by the sign-off's timing and electrical groups and
+   the clock check on the sign-off's extraction)
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - core_clk skew at ss (limit 0.5 ns)
+     - SRAM pins against their registers (limit 0.2 ns)
+     - Hold at ff
+   * - t68
+     - none
+     - 0.700
+     - bank 3 +0.217
+     - +0.110
+   * - t69
+     - clock detours routed again
+     - 0.556
+     - bank 3 +0.217
+     - +0.110
+   * - t70
+     - t69 and a clkbuf_2 in front of the north branch
+     - 0.648 (the north branch now 0.39 ns later, the south 0.13 ns earlier)
+     - bank 3 +0.217, bank 7 +0.239
+     - +0.011
+   * - t71
+     - a clkbuf_16 there, and the gates of banks 1, 3 and 5 at drive 2
+     - 0.391
+     - bank 3 +0.237
+     - +0.111
+   * - t72
+     - a clkbuf_8 there, gates as t71
+     - 0.437
+     - bank 3 +0.238
+     - +0.097
+   * - t73
+     - t71 with the gates at drive 4
+     - 0.391
+     - bank 3 +0.235
+     - +0.110
+   * - t74
+     - clkbuf_16 branch buffer, bank 3's port-1 gate on the net ahead of its leaf
+     - 0.437
+     - bank 1 +0.208, bank 3 -0.038
+     - +0.110
+   * - t75
+     - t74 with bank 1's gate moved as well
+     - 0.612
+     - bank 5 +0.257
+     - +0.054
+   * - t76
+     - t74 with that net's driver at clkbuf_16
+     - 0.432
+     - bank 1 +0.206
+     - +0.093
+   * - t77
+     - t74 with that net's driver at clkbuf_8
+     - 0.489
+     - bank 1 +0.234, bank 5 +0.201
+     - +0.077
+   * - t78
+     - t76 with banks 1 and 3 moved (aim 0.10 ns)
+     - 0.469
+     - -0.027 to +0.189 (bank 5), 0 misses
+     - +0.073
+   * - t79
+     - t76 with banks 1, 3 and 5 moved
+     - 0.591 (bank 5's leaf registers late)
+     - within 0.2
+     - +0.022
+
+In t71 to t73 the step compared the timer's escaped register names with the database's and found only a few
+registers at each macro, so its aim picked banks 1, 3 and 5 by chance; a repeat of t71 with half of the name fix
+gave the same figures. The drive of the gates barely mattered, so those trials still show the effect of the branch
+buffer. t78 is the release's layout: setup +0.588 ns at ss, and every group of the sign-off's timing and
+electrical checks passing.
+
+The hand-off check of the shift model at ss, run on t68's build, found 0 misses, from -7.9 ps (axi_rdata[6]
+clock-to-output) to +2.2 ps (scan_in[7] setup); release 3.1's miss at acq_rst_n was +13.7 ps.
