@@ -14,9 +14,7 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(PUNE_HRE_SDC)
 set_propagated_clock [all_clocks]
-set branch_extraction [list -ext_model_file \
-    $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre -exact]
-extract_parasitics {*}$branch_extraction -for_timing
+source [file join [file dirname [file normalize [info script]]] .. tools clock_extraction.tcl]
 
 # The tree's first net with more than one load, from the port down through single buffers and inverters
 proc clock_driver_input {inst} {
