@@ -6,7 +6,8 @@ concrete case before the plan was changed. The first table holds the review of t
 a later review of the plan, whose cases led to the record and reset rules of the current specification. The protocol
 models add two more, a further table holds the review of the floorplan, another the review of release 1.1's
 request and return buses, grid and outline, another the review of release 2.0's narrower spine, another the review
-of release 3.0's gated macro clocks, and the last that of release 3.1's spare cells, revision field and index clocks. The last column names the test or run that covers each finding, and
+of release 3.0's gated macro clocks, another that of release 3.1's spare cells, revision field and index clocks,
+and the last that of release 3.2's index clearing, core reset and clock step. The last column names the test or run that covers each finding, and
 the run records say where it stands.
 
 Architecture plan
@@ -493,3 +494,59 @@ budgets held.
        band.
      - The layout check, which reports each logic cell's distance to its nearest group, fails over 200 um, and fails
        on a copy with one group removed (faults table).
+
+Release 3.2: index clearing, core reset and clock step
+------------------------------------------------------
+
+Release 3.2 lets a clearing run to its end when RUN falls, starts one when the core leaves reset, and adds a clock
+step on the routed database. A reviewer who had no part in the change read the requirements, the plan and the
+interface with the change, the packer and the clock step, and ran the packer and the core reset synchroniser alone in
+the simulator. RUN 0 during a clearing with no new start, a restart with a new segment size, a start on the last
+clearing write, the first cycle of the reset's clearing, look-ups and INDEX reads during a clearing, a window in
+flight across a start, a core reset between the two words of a close, the order of the resets at the release and the
+moved gates' setup and hold held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - C1
+     - Software cannot tell release 3.2 from 3.1: ID reads 0x4852_000A in both, since REV changes only with the metal
+       layers, while STATUS after a core reset, INDEX word 0 across a core reset and RUN 0 during a clearing behave
+       differently. A driver written for 3.1 that reads the index after a core reset to recover the last record gets
+       word 0 at 0 and cannot learn why.
+     - medium
+     - None in this release, which adds no feature. A base-layer field beside REV is listed as open.
+     - None; listed in the README.
+   * - C2
+     - The interface said that the packer clears word 0 "in the 128 core cycles after the release". The core
+       registers leave reset at the third core_clk edge, the writes reach the macro at edges 5 to 132 and CLEARING
+       falls at edge 133, so a check by core cycle 128 fails by about five cycles.
+     - low
+     - The interface and the integration notes give the clearing from the fourth core_clk edge after the release,
+       one entry a cycle, about 130 cycles in all.
+     - The reset tests, which accept CLEARING falling 128 to 170 cycles after its cause, not an exact edge.
+   * - C3
+     - The plan's Resets section said that the SRAM contents are kept and, in the next sentence, that word 0 of every
+       index entry is cleared, though the index is an SRAM.
+     - low
+     - The plan and the integration notes say that the words in the history banks and word 1 of every index entry
+       are kept.
+     - None (wording).
+   * - C4
+     - The clock step decides every gate move in one pass, from timing taken before the moves and before the
+       parent's driver is resized, and its extraction read bank 3 0.07 ns earlier than the sign-off's. Banks 1, 3
+       and 5 share one leaf net, so one move shifts the others: in trial t75 bank 5 came to +0.257 ns. Its aim of
+       0.10 ns holds on release 3.2's layout, where bank 5 read +0.097 ns to the step and +0.189 ns to the sign-off,
+       and a rebuilt layout can miss the limit. The plan named the port-1 gate while the step moves the gate of each
+       macro's latest clock pin.
+     - low
+     - The plan names the gate of the latest pin. The step is not yet made to time again after its moves; the clock
+       check in the sign-off fails a layout that misses.
+     - The clock check of ``make signoff`` (0 misses on release 3.2's layout).
+

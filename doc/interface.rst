@@ -393,8 +393,8 @@ Reset behaviour
        ignored
      - the words in the history banks, word 1 of each index entry
      - configuration (the active configuration becomes SEG_LOG2 0 and POST 0), events, counters, open segment,
-       parked write, replays, FIFO contents, and word 0 of every index entry, which the packer clears in the 128 core
-       cycles after the release while CLEARING reads 1
+       parked write, replays, FIFO contents, and word 0 of every index entry, which the packer clears one a core
+       cycle from the fourth core_clk edge after the release, about 130 cycles in all, while CLEARING reads 1
    * - acq_rst_n
      - acquisition words ignored
      - everything else

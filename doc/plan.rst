@@ -661,9 +661,9 @@ registers' mean gets a copy of its driver in front of its registers (``runs/cloc
 
 On the routed database, ahead of the filler cells, clock nets whose wire is over twice their half perimeter are
 routed again, and ``flow/clock_branch.tcl`` times the registers on the kit's extraction. A clkbuf_16 goes in front of
-the branch of core_clk's first split that leads the other at both ends of its latency range, and the port-1 gate of
-each bank whose clock pins run more than 0.10 ns behind its registers takes its clock from the net ahead of its leaf
-buffer, which a clkbuf_16 then drives. The routed channels and spine come out slower than the tree builder's
+the branch of core_clk's first split that leads the other at both ends of its latency range, and the gate of the
+latest clock pin of each macro whose clock pins run more than 0.10 ns behind its registers takes its clock from the
+net ahead of its leaf buffer, which a clkbuf_16 then drives. The step times once, before its moves. The routed channels and spine come out slower than the tree builder's
 estimate, while the north band, where no macro blocks a layer, does not (release 3.2, ``runs/release_3_2.rst``).
 
 The tree is built while the kit's slow-corner extraction rules set the wire estimates, which are the sign-off's
@@ -749,8 +749,9 @@ macro pin changes close to a clock edge because of a reset.
 core_rst_n passes a three-stage synchroniser in each domain. In the core domain the second stage blocks new bank and
 index requests, so that every chip select is inactive at the next edge, and the third stage clears the core registers.
 The FIFO's core side stops popping before its write side is cleared. In the acquisition domain the same reset clears
-the FIFO's write pointer and drop count, and in the AXI domain the register file. The SRAM contents are kept. The open segment, a parked write, replays in progress, the FIFO's contents and
-all configuration are lost, and word 0 of every index entry is cleared once the core leaves reset. The open segment
+the FIFO's write pointer and drop count, and in the AXI domain the register file. The words in the history banks and word 1 of every index entry are kept. The open segment, a parked write, replays
+in progress, the FIFO's contents and all configuration are lost, and word 0 of every index entry is cleared once the
+core leaves reset. The open segment
 may have overwritten part of an older record, and the active configuration that the entries were written under is
 gone, so no entry could be replayed safely. The packer clears them as at a start, one a cycle, while
 STATUS.CLEARING reads 1, and look-ups and AXI reads of the index wait behind those writes.
