@@ -75,7 +75,10 @@ set pitch [expr {2 * round(14.0 * $unit / $site_width) * $site_width}]
 set added_taps 0
 set gap_lx [expr {[$index_box xMin] - round($::plan(macro_halo) * $unit)}]
 set gap_ux [expr {[$index_box xMax] + round($::plan(macro_halo) * $unit)}]
-for {set x [expr {$gap_lx - ($gap_lx - $top_lx) % $site_width}]} {$x < $gap_ux} {incr x $pitch} {
+# The taps run half a pitch past the gap's east end. On trial t68's placement (CI dry run ci-19) the first tap of
+# the tap step east of the index stood 34.5 um after the last one here, and a clock gate placed between them was
+# 17 um from either, over the sign-off's 15 um.
+for {set x [expr {$gap_lx - ($gap_lx - $top_lx) % $site_width}]} {$x < $gap_ux + $pitch / 2} {incr x $pitch} {
     set tap [odb::dbInst_create $block $tap_master TAP_INDEX_TOP_$added_taps]
     $tap setOrient $orient
     $tap setLocation $x $top_y
