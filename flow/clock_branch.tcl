@@ -25,9 +25,23 @@ proc clock_driver_input {inst} {
     }
     return ""
 }
+# Loads whose output drives nothing, such as the antenna step's load cells, are no branches.
+proc clock_branch_loads {net} {
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+            set out_net [get_nets -quiet -of_objects $output]
+            if {[llength $out_net] && [llength [get_pins -quiet -of_objects $out_net -filter "direction == input"]]} {
+                lappend loads $pin
+                break
+            }
+        }
+    }
+    return $loads
+}
 set branch_net [get_nets -of_objects [get_ports core_clk]]
 while {1} {
-    set loads [get_pins -quiet -of_objects $branch_net -filter "direction == input"]
+    set loads [clock_branch_loads $branch_net]
     if {[llength $loads] != 1} {
         break
     }
@@ -38,7 +52,7 @@ while {1} {
     }
     set branch_net [get_nets -of_objects $outputs]
 }
-set branch_children [get_cells -of_objects [get_pins -of_objects $branch_net -filter "direction == input"]]
+set branch_children [get_cells -of_objects [clock_branch_loads $branch_net]]
 set child_names [lmap child $branch_children { get_full_name $child }]
 puts "clock_branch: core_clk splits at net [get_full_name $branch_net] into [llength $child_names]: $child_names"
 
