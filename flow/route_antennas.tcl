@@ -40,6 +40,23 @@ set route_antenna_args [list -droute_end_iter 64 -or_seed 1]
 # banks came back 2,933 um long over a half perimeter of 942 um, and the leaf net below it 1,234 um over 495 um; their
 # slews of 0.50 and 0.33 ns made the capture registers of banks 2, 4 and 6 up to 0.47 ns later than the mean, and the
 # core_clk skew 0.700 ns at ss against the plan's 0.5 ns.
+# The antenna step's helpers are its diodes and its load cells (antload, a buffer whose output drives nothing). In
+# trial t80 a load cell stood 680 um from the net's other pins, in the west margin, and the net's 2,192 um of wire gave
+# 2.65 ns of slew at ss; counted in the box, it hid the detour.
+proc antenna_helper {inst} {
+    if {[string match *__diode_* [[$inst getMaster] getName]]} {
+        return 1
+    }
+    if {![string match antload* [$inst getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+            return 0
+        }
+    }
+    return 1
+}
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 set detours {}
 foreach net [$antenna_block getNets] {
@@ -54,7 +71,7 @@ foreach net [$antenna_block getNets] {
     }
     set box {}
     foreach iterm [$net getITerms] {
-        if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+        if {[antenna_helper [$iterm getInst]]} {
             continue
         }
         lassign [$iterm getAvgXY] found x y
@@ -95,7 +112,7 @@ if {[llength $detours]} {
         set removed 0
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![string match *__diode_* [[$inst getMaster] getName]]} {
+            if {![antenna_helper $inst]} {
                 continue
             }
             lassign [$inst getLocation] x y
@@ -106,7 +123,7 @@ if {[llength $detours]} {
             }
         }
         odb::dbWire_destroy [$net getWire]
-        puts [format "route_antennas: net %s routed %.0f um over a half perimeter of %.0f um, %d far diodes removed, routed again" \
+        puts [format "route_antennas: net %s routed %.0f um over a half perimeter of %.0f um, %d far helpers removed, routed again" \
             [$net getName] $length $span $removed]
     }
     global_route -end_incremental
