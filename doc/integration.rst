@@ -6,9 +6,10 @@ inside. Its core is 1,581.94 by 2,282.08 um. These notes give chip integration w
 and time the block. Ports and registers are specified in the Pune-HRE interface description, and clocking and resets
 in the design plan.
 
-Every figure below comes from signoff-29, the clean ``make signoff`` of release 3.1 (commit 78cd8a6, SIGNOFF PASS, 30
-passed), and from record-9 on the same layout, unless the row names another run.
-The figures of the earlier releases are in their own commits: release 3.0 (commit 0a8f8a3, signoff-28) drew 78.0 mW
+Every figure below comes from signoff-31, the clean ``make signoff`` of release 3.2 (commit 7612a6e, SIGNOFF PASS, 30
+passed), and from record-11 on the same layout, unless the row names another run.
+The figures of the earlier releases are in their own commits: release 3.1 (commit 78cd8a6, signoff-29) drew 79.2 mW,
+release 3.0 (commit 0a8f8a3, signoff-28) 78.0 mW
 and release 2.1 (commit dafdc39) 110.2 mW on the same outline, and the outlines of 3.830 mm2
 (releases 1.1 to 1.3) and 4.666 mm2 (release 1.0) are described there.
 
@@ -138,7 +139,7 @@ From release 3.0 each SRAM port clock comes from a clock gate at the macro, whic
 port's chip select is low and the edge after each (design plan, Gated macro clocks). From release 3.1 each of the
 index's two clock pins has its own gate, both on port 0's enable. The gates are inside the block and need nothing from
 the parent. The tree holds each macro's clock pins within 0.2 ns of the registers at its pins. Mean insertion delay from
-the core_clk port, on the sign-off's extraction of record-9 (ns):
+the core_clk port, on the sign-off's extraction of record-11 (ns):
 
 .. list-table::
    :header-rows: 1
@@ -149,73 +150,72 @@ the core_clk port, on the sign-off's extraction of record-9 (ns):
      - Clock pins, ff
      - Registers at its pins, ff
    * - u_bank0
-     - 3.568
-     - 3.656
-     - 1.288
-     - 1.323
+     - 4.056
+     - 3.942
+     - 1.460
+     - 1.440
    * - u_bank1
-     - 3.571
-     - 3.654
-     - 1.300
-     - 1.329
+     - 3.994
+     - 3.997
+     - 1.463
+     - 1.451
    * - u_bank2
-     - 3.478
-     - 3.575
-     - 1.253
-     - 1.302
+     - 3.934
+     - 3.961
+     - 1.448
+     - 1.463
    * - u_bank3
-     - 3.501
-     - 3.620
-     - 1.269
-     - 1.321
+     - 4.034
+     - 3.984
+     - 1.477
+     - 1.454
    * - u_bank4
-     - 3.679
-     - 3.623
-     - 1.341
-     - 1.323
+     - 4.094
+     - 4.035
+     - 1.483
+     - 1.483
    * - u_bank5
-     - 3.505
-     - 3.599
-     - 1.256
-     - 1.306
+     - 4.216
+     - 4.027
+     - 1.558
+     - 1.476
    * - u_bank6
-     - 3.632
-     - 3.606
-     - 1.311
-     - 1.311
+     - 4.119
+     - 4.072
+     - 1.493
+     - 1.482
    * - u_bank7
-     - 3.533
-     - 3.574
-     - 1.289
-     - 1.300
+     - 4.092
+     - 4.018
+     - 1.481
+     - 1.465
    * - u_index
-     - 3.590
-     - 3.597
-     - 1.309
-     - 1.321
+     - 4.151
+     - 4.132
+     - 1.504
+     - 1.513
 
-Every gate stands at its clock pin, the index's clk1 gate in the top row over the index. Every SRAM clock pin reads
-79 to 133 ps of slew at tt and 137 to 219 ps at ss; 14 of the 18 are over the tree's 0.2 ns aim at ss
-(``runs/release_3_1.rst`` gives each pin).
+Every gate stands at its clock pin, the index's clk1 gate in the top row over the index. The port-1 gates of banks 1
+and 3 take their clock from one level higher in the tree than the others (release 3.2). Every SRAM clock pin reads
+79 to 129 ps of slew at tt and 137 to 211 ps at ss. At ss 10 of the 18 are over the tree's 0.2 ns aim.
 
 Spare cells and metal-only changes
 ----------------------------------
 
-From release 3.1 the block keeps 33 groups of spare cells and a revision field, so that the next release can
-be a change of the metal layers alone on this routed layout. Such a change keeps every layer up to li1 and may change
+From release 3.1 the block keeps groups of spare cells and a revision field, so that a later release can be a change
+of the metal layers alone on the routed layout. Such a change keeps every layer up to li1 and may change
 mcon, met1 to met5 and their vias. The block's pins, outline, grid and keep-out stay as they are.
 
 - **Spare groups.** Each group holds two scan flops (sdfxtp_1 and sdfrtp_1), two inv_2, two nand2_1, two nor2_1, one
   each of and2_1, or2_1, xor2_1, mux2_1, a21oi_1, o21ai_1 and buf_4, and a conb_1 whose low output ties every input
   of the group. Every output is open. The instances are named ``spare_NN_ROLE`` (``spare_00_flop0`` to
-  ``spare_32_tie``), and each group's tie net is ``spare_NN_low``. 528 cells take 4,418 um2, 0.99% of
-  the standard-cell area.
-- **Places.** The groups stand among the logic: three west and two east of the spine in the south strip, two on each
-  side in each channel, six along the spine and ten in the north band, two of them in the strip above bank 6 and one in
-  the top row over the index. Every cell that synthesis made lies within 186.0 um of a group's centre (the layout
-  check's limit is 200 um). The buffers of the repair and the tree are not counted; the farthest of them is 318 um from
-  a group.
-- **Revision field.** ID bits 15:8 (REV) read 0x00 in release 3.1. Each bit is the low output of its own tie cell,
+  ``spare_31_tie``), and each group's tie net is ``spare_NN_low``. 32 groups of 512 cells take 4,284 um2, 0.95%
+  of the standard-cell area.
+- **Places.** The groups stand among the logic, in the south strip, the channels, the spine and the north band,
+  placed by query over the cells that synthesis made. Every one of those cells lies within 183.6 um of a group's
+  centre (the layout check's limit is 200 um). The buffers of the repair and the tree are not counted; the farthest of
+  them is 304 um from a group.
+- **Revision field.** ID bits 15:8 (REV) read 0x00 in releases 3.1 and 3.2. Each bit is the low output of its own tie cell,
   ``u_regfile.u_revision.g_bit[K].u_tie`` (K = 0 to 7), beside the register file's read mux. A metal change sets a bit
   by moving the bit's wire from the cell's low output to its high output, which touches only mcon and met1, so that
   software can tell the metal revision apart.
@@ -240,8 +240,9 @@ the block (design plan, section Resets).
      - First access after release
    * - core_rst_n
      - 8 core_clk cycles (4 axi_clk cycles)
-     - core registers, the FIFO's pointers and drop count, the register file, and word 0 of every index entry in
-       the 128 core cycles after the release; SRAM contents are kept
+     - core registers, the FIFO's pointers and drop count, the register file, and word 0 of every index entry, one a
+       core cycle from the fourth core_clk edge after the release; the history words and word 1 of every entry are
+       kept
      - AXI ready signals can first rise at the fourth axi_clk edge, the one after the register file leaves reset at
        the third; acquisition words are taken from the third acq_clk edge; recording needs RUN
    * - acq_rst_n
@@ -353,13 +354,14 @@ outside the keep-out, so a parent route on met5 must keep its spacing to the str
 
 The sign-off's drop analysis feeds each rail only at the ends of the met5 straps on the west and east edges (156
 points on VDD, 157 on VSS, listed in ``signoff/pune_hre.sources.toml``), where the parent's grid joins. Each SRAM
-draws its Liberty power plus 5 mW. The static drop of the block is then 0.471% (8.48 mV) on VDD, worst at a repair
-buffer beside the keep-out (1,299.5, 2,010.1 um), and 0.406% (7.31 mV) on VSS, worst beside it too (1,300.4,
-2,007.4 um), where the met5 straps are fed from the west end only (signoff-28). The block draws 77.99 mW at tt from
-the testbench's workload (110.2 mW before release 3.0), of which 53.65 mW in the SRAMs, 45 mW of it the fixed 5 mW a
-macro; the SRAMs' figures rest on their typical views and are estimates.
-Of the 3% drop that the specification allows to each rail, the block takes a share of 0.5% and the parent keeps
-2.5%.
+draws its Liberty power plus 5 mW. The static drop of the block is then 0.684% (12.3 mV) on VDD and 0.536% (9.66 mV)
+on VSS, both worst in the south strip under bank 0 (459.8, 40.8 um and 416.1, 43.5 um), whose cells draw about ten
+times the power of those under bank 1 and whose rails are fed only from the west margin's and the spine's straps. The
+block draws 79.78 mW at tt from the testbench's workload (110.2 mW before release 3.0), of which 53.65 mW in the SRAMs,
+45 mW of it the fixed 5 mW a macro; the SRAMs' figures rest on their typical views and are estimates.
+The plan gives the block a share of 0.5% of the 3% drop that the specification allows to each rail, and the parent
+2.5%. Release 3.2 exceeds that share on both rails, so until the grid is mended the parent must hold its own drop
+to 2.3% on VDD and 2.4% on VSS at the block's feed points.
 
 Keep-out
 --------
@@ -399,10 +401,11 @@ was seen to fail on an edited copy of its view.
      - exact; an opening in the obstructions may lie at most 1 um from a pin
      - 0 misses; 36 pins on the west edge and 69 on the east edge on met3, 128 on the south edge on met2
 
-On release 3.1's layout (release-11), with the model session's joint inputs turned off, the func models lie within
--8.1 to +1.1 ps of the block and pass, and each shift model misses at the setup of acq_rst_n, optimistic by 13.7 ps
-at ss, 11.9 at tt and 8.3 at ff against the check's +5 ps; the cause is not yet traced. The table below is release
-3.0's.
+The views were not rebuilt for release 3.2, so the figures here are those of earlier layouts. On release 3.1's
+layout (release-11), with the model session's joint inputs turned off, the func models lie within -8.1 to +1.1 ps of
+the block and pass, and each shift model misses at the setup of acq_rst_n, optimistic by 13.7 ps at ss, 11.9 at tt
+and 8.3 at ff against the check's +5 ps, cause not traced. On trial t68's layout, on the way to release 3.2, the ss
+shift model passed with 0 misses (-7.9 to +2.2 ps). The table below is release 3.0's.
 
 The timing model check gave these differences, as model slack less block slack (release-10). The ports named are
 those of the worst difference.
