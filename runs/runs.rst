@@ -1099,3 +1099,56 @@ Runs
      - 0
      -
      - release_3_2.rst
+   * - record-11
+     - t78's build (the layout of 7612a6e)
+     - ``make record``: SIGNOFF PASS, 30 passed, 34 figures written to runs/signoff.csv
+     - +0.588 (func ss)
+     - 0
+     - +0.073 (ff)
+     -
+     - 0 (router, KLayout)
+     - 0.449
+     - release_3_2.rst
+   * - ci-19
+     - 6d9666d, clean clone, empty HOME
+     - CI dry run: failed at the early sign-off on the placed design, a clock gate 17 um from the nearest taps in the
+       top row over the index (18.1 min)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_3_2.rst
+   * - t80
+     - d0ac3ee (top row tapped half a pitch further), 8 threads
+     - routed, 0 violations; clock check 0 misses (skew 0.408 ns); electrical fails at ss: 15 pins over slew (worst
+       2.652 ns), one output at 361 fF
+     - +0.243
+     - 0
+     - +0.073
+     -
+     - 0
+     -
+     - release_3_2.rst
+   * - ci-20
+     - d0ac3ee, clean clone, empty HOME
+     - CI dry run: passed in 20.2 min at low priority; EQUIVALENT
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_3_2.rst
+   * - t81
+     - a2cf487 (antenna load cells counted with diodes), late stages on t80's routed database
+     - electrical fails at ss: 13 pins over 0.75 ns (worst 1.066 ns); clock check 0 misses (skew 0.412 ns); listed in
+       signoff/pending
+     - +0.242
+     - 0
+     - +0.073
+     -
+     - 0
+     -
+     - release_3_2.rst
