@@ -131,6 +131,12 @@ if {[llength $detours]} {
 }
 source [file join [file dirname [file normalize [info script]]] clock_branch.tcl]
 
+# REPAIR AGAIN
+# The nets that the detour step routes again, and those that the clock step touches, were never seen by the routed
+# repair, whose six rounds in trial t81 also ended with 12 pins past their limits and the router's note that more
+# rounds give more. The routed repair runs once more here, on these wires.
+source [file join [file dirname [file normalize [info script]]] .. tools route_repair.tcl]
+
 set antenna_report [file join $::env(REPORTS_DIR) 5_route_antennas_left.log]
 for {set round 0} {1} {incr round} {
     check_antennas -report_file $antenna_report
