@@ -1143,12 +1143,23 @@ Runs
      - release_3_2.rst
    * - t81
      - a2cf487 (antenna load cells counted with diodes), late stages on t80's routed database
-     - electrical fails at ss: 13 pins over 0.75 ns (worst 1.066 ns); clock check 0 misses (skew 0.412 ns); listed in
-       signoff/pending
+     - electrical fails at ss: 13 pins over 0.75 ns (worst 1.066 ns); clock check 0 misses (skew 0.412 ns);
+       superseded by t82
      - +0.242
      - 0
      - +0.073
      -
      - 0
      -
+     - release_3_2.rst
+   * - t82
+     - 0a38da6 (the routed repair once more ahead of the filler cells), late stages on t80's routed database
+     - timing and electrical pass; clock check 0 misses (skew 0.411 ns); layout check fails: north band density 60.1%, a
+       logic cell 212.0 um from a spare group; listed in signoff/pending
+     - +0.361
+     - 0
+     - +0.073
+     -
+     - 0
+     - 0.447
      - release_3_2.rst
