@@ -163,7 +163,141 @@ In t71 to t73 the step compared the timer's escaped register names with the data
 registers at each macro, so its aim picked banks 1, 3 and 5 by chance; a repeat of t71 with half of the name fix
 gave the same figures. The drive of the gates barely mattered, so those trials still show the effect of the branch
 buffer. t78 is the release's layout: setup +0.588 ns at ss, and every group of the sign-off's timing and
-electrical checks passing.
+electrical checks passing. It is the layout of the release commit 7612a6e. The later af8fb7d only moves the step's
+extraction into ``tools/``, and the late stages then give the same DEF.
 
 The hand-off check of the shift model at ss, run on t68's build, found 0 misses, from -7.9 ps (axi_rdata[6]
 clock-to-output) to +2.2 ps (scan_in[7] setup); release 3.1's miss at acq_rst_n was +13.7 ps.
+
+Sign-off
+--------
+
+record-11 is ``make record`` on t78's build: SIGNOFF PASS, 30 passed, with the 34 figures of ``runs/signoff.csv``
+written. signoff-30, the clean ``make signoff`` of 279adef (t68's inputs), had failed on the record alone (excepted
+endpoints 548 against release 3.1's 552) and on the clock check, and passed every other check and proof in 52.7
+min. A first clean run of the release commit was stopped during its routing once CI's dry run had failed (below).
+
+signoff-31 is the clean ``make signoff`` of the release commit 7612a6e in a fresh clone, at 8 threads. It took 57.6 min
+and gave **SIGNOFF PASS pune_hre: 31 passed** in one run, the lock and the record among them. Its routed DEF is byte
+for byte t78's, and its figures are record-11's. Every own check and proof passed in the same run:
+
+.. code-block:: text
+
+   SIGNOFF PASS pune_hre: 31 passed; not applicable: frozen, rebuilt, levels
+   PASS hold buffers: 432 cells, 2496.1 um2 of 449153.3 um2 cell area, 0.56% (limit 8%)
+   PASS check_cells: no disallowed cell
+   check_layout: 0 misses
+   check_clocks: 0 misses
+   scan_shift: PASS
+   random start: 24 of 24 seeds pass on 6_final.v
+   random start: 0 of 24 seeds pass on no_reset.v
+   formal: macro_clock task index fails on the bad input, as it must
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.1 (record-9)
+     - Release 3.2 (signoff-31)
+   * - Setup WNS, func ss / tt / ff
+     - +0.490 / +4.045 / +5.171 ns
+     - +0.588 / +4.046 / +5.144 ns
+   * - Setup WNS, shift ss / tt / ff
+     - +3.815 / +8.227 / +9.988 ns
+     - +4.908 / +8.699 / +10.277 ns
+   * - Hold WNS, ff / tt / ss (both modes)
+     - +0.122 / +0.235 / +0.515 ns
+     - +0.073 / +0.168 / +0.395 ns
+   * - Removal at ff / recovery at ss
+     - +0.136 / +6.198 ns
+     - +0.132 / +2.959 ns
+   * - core_clk skew at ss / ff
+     - 0.368 / 0.102 ns
+     - 0.469 / 0.215 ns
+   * - axi_clk against core_clk at ss
+     - +0.175 ns
+     - +0.090 ns
+   * - SRAM clock pins against their registers
+     - -0.119 to +0.056 ns
+     - -0.027 to +0.189 ns
+   * - Register clock pin slew at tt
+     - 115 ps
+     - 123 ps
+   * - SRAM clock pin slew at tt / ss
+     - up to 133 / 219 ps
+     - up to 129 / 211 ps
+   * - Worst slew anywhere (ss)
+     - 0.545 ns
+     - 0.492 ns
+   * - Static IR drop, VDD / VSS
+     - 0.488% / 0.412%
+     - 0.684% / 0.536%
+   * - Power at tt on the workload
+     - 79.22 mW
+     - 79.78 mW
+   * - Hold buffers
+     - 287 (0.31%)
+     - 432 (0.56%)
+   * - Cells after synthesis / placed instances
+     - 24,217 / 39,761
+     - 24,300 / 40,476
+   * - Utilization
+     - 46.4%
+     - 46.7%
+   * - Spare groups, worst logic cell
+     - 33, 186.0 um
+     - 32, 183.6 um
+
+The static drop now exceeds the plan's share of 0.5% a rail for the block, though the specification's 3% is met.
+Both worst points lie in the south strip under bank 0, where the cells draw 1.57 mW against 0.15 mW under bank 1,
+among them the acq_clk tree's root and core_clk trunk buffers, and where the rails are fed only from the straps of
+the west margin and of the spine, 690 um apart. The grid was not changed; the miss stands in ``signoff/pending``.
+
+The release bars and the hand-off views (``make release``) were not run for release 3.2.
+
+CI and the layout after the release commit
+------------------------------------------
+
+ci-19, the CI dry run of 6d9666d (the release's flow) in a clean clone with an empty HOME, failed at the early
+sign-off on the placed design:
+
+.. code-block:: text
+
+   FAIL  placement    1 of 2 items passed, 16 s
+           fail taps: 1 cells lie over 15 um from a tap: u_bank6.u_p1_capture_gate.u_cell at (509.91, 2290.24)
+
+The top row over the index is tapped at 27.6 um over the index and its halo only. East of the halo its first tap of
+the tap step stood 34.5 um after the last of these, and the global placement had put bank 6's port-1 capture gate
+between them, 17 um from either. After the tree the gate stands at its bank, so the routed layout passes the
+sign-off's tap rule, but the release commit's placement does not. The tap step now runs half a pitch further
+(d0ac3ee), and ci-20 of that commit passed in 20.2 min, with the placed netlist EQUIVALENT to the RTL.
+
+The new placement gives a new layout, and it is not closed:
+
+- **t80** (d0ac3ee): routed with no violation, clock check 0 misses (core_clk skew 0.408 ns), setup +0.243 ns. The
+  clock step stopped the flow once, on an antenna load cell that it took for a branch of the split (mended in
+  f2f8eff), and the electrical group failed with 15 pins over slew at ss (worst 2.652 ns) and one output at 361 fF.
+  An antenna load cell stood in the west margin, 680 um from its net's other pins, and the detour step had counted
+  it in the net's box.
+- **t81** (a2cf487, the detour step counts load cells with diodes): that net and the capacitance miss are cleared.
+  13 pins stay over 0.75 ns at ss (worst 1.066 ns at load_slew82798/A, beside an antenna diode), with setup
+  +0.242 ns, hold +0.073 ns and the clock check at 0 misses (skew 0.412 ns).
+
+- **t82** (0a38da6, the routed repair runs once more ahead of the filler cells, on the wires that the detour and
+  clock steps leave): the sign-off's timing and electrical groups pass (setup +0.361 ns, hold +0.073 ns, 0 pins over
+  the slew limit), and the clock check passes with core_clk skew 0.411 ns and every SRAM within -0.103 to +0.083 ns
+  of its registers; the clock step found the branches within 0.05 ns and no bank over its aim, so it changed
+  nothing. The layout check fails twice:
+
+  .. code-block:: text
+
+     FAIL density north band: 60.1% of 0.399 mm2
+     FAIL spare distance: worst 212.0 um from _3596_ at (1584.5, 730.3) to spare group 11
+
+  The repair's second pass added buffers in the band and moved a cell of the east margin, which stood 192.8 um from
+  its group at placement. A clean ``make signoff`` of 9f90f0b was started and stopped once these misses were seen.
+
+The misses of t82 stand in ``signoff/pending``, under keys that the layout check does not read, since the placed
+design passes both rules; under the check's own keys the CI dry run ci-22 failed on them. Release 3.2 rebuilds from 7612a6e, and the flow of main does not yet
+give a layout that signs off.
+

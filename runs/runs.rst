@@ -1163,3 +1163,25 @@ Runs
      - 0
      - 0.447
      - release_3_2.rst
+   * - signoff-31
+     - 7612a6e, clean clone, 8 threads
+     - ``make signoff``: SIGNOFF PASS, 31 passed, every own check and proof passing (57.6 min); routed DEF equal to
+       t78's
+     - +0.588 (func ss)
+     - 0
+     - +0.073 (ff)
+     -
+     - 0 (router, KLayout)
+     - 0.449
+     - release_3_2.rst
+   * - ci-22
+     - 9132e96, clean clone, empty HOME
+     - CI dry run: failed at the layout check of the placed design on two pending rows whose rules pass there (10.0
+       min); the rows were renamed
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_3_2.rst
