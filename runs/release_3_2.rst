@@ -298,6 +298,7 @@ The new placement gives a new layout, and it is not closed:
   its group at placement. A clean ``make signoff`` of 9f90f0b was started and stopped once these misses were seen.
 
 The misses of t82 stand in ``signoff/pending``, under keys that the layout check does not read, since the placed
-design passes both rules; under the check's own keys the CI dry run ci-22 failed on them. Release 3.2 rebuilds from 7612a6e, and the flow of main does not yet
+design passes both rules; under the check's own keys the CI dry run ci-22 failed on them. ci-23, the dry run of
+a2aefd0, passed in 19.4 min. Release 3.2 rebuilds from 7612a6e, and the flow of main does not yet
 give a layout that signs off.
 

@@ -1185,3 +1185,13 @@ Runs
      -
      -
      - release_3_2.rst
+   * - ci-23
+     - a2aefd0, clean clone, empty HOME
+     - CI dry run: passed in 19.4 min; EQUIVALENT; layout check 0 misses on main's placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_3_2.rst
