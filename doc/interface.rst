@@ -182,10 +182,12 @@ the index port grants its look-up within four cycles of the request. Index write
 are served ahead of look-ups, and main's look-up ahead of zoom's, so this holds whenever the packer writes no more
 than three index words in those cycles. Both streams therefore take exactly the same time from START to their first
 read, whatever their settings. For one START write to both streams with equal settings, no writes and ras_ready high,
-the first columns of the two windows are ready in the same cycle, and the port carries first the column of the
-stream that did not send the port's last column (main after reset), and then one column of each window in turn to the
-end. Where these conditions do not hold, the order between
-the two windows is free, and only the order within each window is specified.
+and a step of 0 or of 0x010 or more, the first columns of the two windows are ready in the same cycle, and the port
+carries first the column of the stream that did not send the port's last column (main after reset), and then one
+column of each window in turn to the end. In interpolation (a step from 0x001 to 0x00F) the streams take turns on the
+shared filter, so the port carries first the column of the stream whose column the filter did not evaluate last (main
+after reset), and then one column of each window in turn. Where these conditions do not hold, the order between the
+two windows is free, and only the order within each window is specified.
 
 The cycle in which a word is read from its bank, and so the cycle in which a column leaves, is free within the bounds
 of the read pipeline (design plan, Bank scheduling and the read pipeline). When a stream's oldest read finds both ports

@@ -607,7 +607,7 @@ cycle, up to one word a cycle for each stream. The column is complete with its l
 
 In interpolation a word is shifted into the delay line when no column still needs the line as it is. After the shift
 the control evaluates every column whose window ends on that word, one a cycle. The two streams take turns on the FIR
-when both have a column to evaluate.
+when both have a column to evaluate, the stream that did not have the last evaluation first, main after reset.
 
 A column is started only when the raster formatter's column buffer for its stream has room, counting the columns in the
 FIR pipeline.
