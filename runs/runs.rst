@@ -1195,3 +1195,14 @@ Runs
      -
      -
      - release_3_2.rst
+   * - ci-24
+     - cd41480, clean clone, empty HOME
+     - CI dry run of the interface and plan correction of the raster port's order for an equal pair of interpolation
+       windows: passed in 18.5 min; EQUIVALENT; layout check 0 misses on main's placement
+     -
+     -
+     -
+     -
+     -
+     -
+     -
