@@ -865,7 +865,11 @@ a group.
 **Reach.** The layout check measures, for every cell that synthesis made, the distance from its centre to the centre
 of the nearest group (the mean of the group's cell centres), and fails over 200 um. Buffers and inverters that the
 repair and the tree add are left out of the rule, because a logic fix does not rewire them. Their worst distance is
-reported apart.
+reported apart. The tree builder can still move a logic cell past the reach after the groups stand: in trial t83 it
+moved a buffer of the east margin from 192.8 to 212.0 um. On the routed database, after the second routed repair and
+ahead of the antenna rounds, ``flow/route_rules.tcl`` sets each cell of the synthesized netlist that stands over
+195 um from its nearest group on the line to that group, 190 um from its centre, legalizes it and routes its nets
+again.
 
 **Using a spare.** A fix cuts a spare input from its tie net at the input's mcon and met1 and wires it to the nets it
 needs, and wires the cell's output to its loads. A spare flop used as a functional flop takes its clock from the
@@ -967,7 +971,11 @@ and the routed cells fill about 45% of it.
 - The 300 um square at the north-east corner is a placement and routing blockage on every layer, and the grid stops
   at its edge. The rows beside it stop six sites (2.76 um) short of its west edge, so that no cell's pin stands
   within the spacing of its obstruction (release 3.2).
-- The layout check holds every region to 60% cell density.
+- The layout check holds every region to 60% cell density. In the north band the tree, the global-route repair and
+  the routed repair add about six points after placement (trial t83: 54.2% placed, 60.05% routed). On the routed
+  database ``flow/route_rules.tcl`` therefore gives band cells the next smaller drive of their family, the largest
+  area saving first, where the output keeps 1 ns of setup slack and 0.45 ns of slew and the loads of the input nets
+  keep their hold slack, until the band stands at 59.7%, and routes their nets again.
 - The spine-side edge and the bottom and top edges of every bank lie 1.1 to 1.4 um past a line of the 6.9 um
   global-routing grid, so that their pins stand in the routing cell outside the macro.
 - Signals route on met1 to met4. The grid is met1 rails with met4 and met5 straps, and met5 straps cross the macros.

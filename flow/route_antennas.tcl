@@ -58,77 +58,82 @@ proc antenna_helper {inst} {
     return 1
 }
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
-set detours {}
-foreach net [$antenna_block getNets] {
-    set kind [$net getSigType]
-    if {$kind ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
-        continue
-    }
-    set ratio [expr {$kind eq "CLOCK" ? 2.0 : 3.0}]
-    set length [expr {double([[$net getWire] getLength]) / $unit}]
-    if {$length < 300.0} {
-        continue
-    }
-    set box {}
-    foreach iterm [$net getITerms] {
-        if {[antenna_helper [$iterm getInst]]} {
+# Returns the number of nets routed again; the layout rules' step below calls it once more after its own routing.
+proc route_detours {antenna_block unit route_antenna_args} {
+    set detours {}
+    foreach net [$antenna_block getNets] {
+        set kind [$net getSigType]
+        if {$kind ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
             continue
         }
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} {
-            lassign [[$iterm getInst] getLocation] x y
+        set ratio [expr {$kind eq "CLOCK" ? 2.0 : 3.0}]
+        set length [expr {double([[$net getWire] getLength]) / $unit}]
+        if {$length < 300.0} {
+            continue
         }
-        if {$box eq ""} {
-            set box [list $x $y $x $y]
-        }
-        lassign $box lx ly ux uy
-        set box [list [expr {min($lx, $x)}] [expr {min($ly, $y)}] [expr {max($ux, $x)}] [expr {max($uy, $y)}]]
-    }
-    foreach bterm [$net getBTerms] {
-        set pin_box [$bterm getBBox]
-        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-        if {$box eq ""} {
-            set box [list $x $y $x $y]
-        }
-        lassign $box lx ly ux uy
-        set box [list [expr {min($lx, $x)}] [expr {min($ly, $y)}] [expr {max($ux, $x)}] [expr {max($uy, $y)}]]
-    }
-    if {$box eq ""} {
-        continue
-    }
-    lassign $box lx ly ux uy
-    set span [expr {double($ux - $lx + $uy - $ly) / $unit}]
-    if {$length > $ratio * $span && $length > $span + 300.0} {
-        lappend detours [list $net $length $span $box]
-    }
-}
-if {[llength $detours]} {
-    global_route -start_incremental
-    foreach detour $detours {
-        lassign $detour net length span box
-        lassign $box lx ly ux uy
-        set margin [expr {round(50.0 * $unit)}]
-        set removed 0
+        set box {}
         foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![antenna_helper $inst]} {
+            if {[antenna_helper [$iterm getInst]]} {
                 continue
             }
-            lassign [$inst getLocation] x y
-            if {$x < $lx - $margin || $x > $ux + $margin || $y < $ly - $margin || $y > $uy + $margin} {
-                $iterm disconnect
-                odb::dbInst_destroy $inst
-                incr removed
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [[$iterm getInst] getLocation] x y
             }
+            if {$box eq ""} {
+                set box [list $x $y $x $y]
+            }
+            lassign $box lx ly ux uy
+            set box [list [expr {min($lx, $x)}] [expr {min($ly, $y)}] [expr {max($ux, $x)}] [expr {max($uy, $y)}]]
         }
-        odb::dbWire_destroy [$net getWire]
-        puts [format "route_antennas: net %s routed %.0f um over a half perimeter of %.0f um, %d far helpers removed, routed again" \
-            [$net getName] $length $span $removed]
+        foreach bterm [$net getBTerms] {
+            set pin_box [$bterm getBBox]
+            set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            if {$box eq ""} {
+                set box [list $x $y $x $y]
+            }
+            lassign $box lx ly ux uy
+            set box [list [expr {min($lx, $x)}] [expr {min($ly, $y)}] [expr {max($ux, $x)}] [expr {max($uy, $y)}]]
+        }
+        if {$box eq ""} {
+            continue
+        }
+        lassign $box lx ly ux uy
+        set span [expr {double($ux - $lx + $uy - $ly) / $unit}]
+        if {$length > $ratio * $span && $length > $span + 300.0} {
+            lappend detours [list $net $length $span $box]
+        }
     }
-    global_route -end_incremental
-    detailed_route {*}$route_antenna_args
+    if {[llength $detours]} {
+        global_route -start_incremental
+        foreach detour $detours {
+            lassign $detour net length span box
+            lassign $box lx ly ux uy
+            set margin [expr {round(50.0 * $unit)}]
+            set removed 0
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![antenna_helper $inst]} {
+                    continue
+                }
+                lassign [$inst getLocation] x y
+                if {$x < $lx - $margin || $x > $ux + $margin || $y < $ly - $margin || $y > $uy + $margin} {
+                    $iterm disconnect
+                    odb::dbInst_destroy $inst
+                    incr removed
+                }
+            }
+            odb::dbWire_destroy [$net getWire]
+            puts [format "route_antennas: net %s routed %.0f um over a half perimeter of %.0f um, %d far helpers removed, routed again" \
+                [$net getName] $length $span $removed]
+        }
+        global_route -end_incremental
+        detailed_route {*}$route_antenna_args
+    }
+    return [llength $detours]
 }
+route_detours $antenna_block $unit $route_antenna_args
 source [file join [file dirname [file normalize [info script]]] clock_branch.tcl]
 
 # REPAIR AGAIN
@@ -136,6 +141,8 @@ source [file join [file dirname [file normalize [info script]]] clock_branch.tcl
 # repair, whose six rounds in trial t81 also ended with 12 pins past their limits and the router's note that more
 # rounds give more. The routed repair runs once more here, on these wires.
 source [file join [file dirname [file normalize [info script]]] .. tools route_repair.tcl]
+# The spare reach and the north band's density, which the steps since placement can break, are mended next
+source [file join [file dirname [file normalize [info script]]] route_rules.tcl]
 
 set antenna_report [file join $::env(REPORTS_DIR) 5_route_antennas_left.log]
 for {set round 0} {1} {incr round} {
