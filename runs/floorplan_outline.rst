@@ -213,7 +213,7 @@ Pictures
 Placement and trial-route overflow (red east-west, green north-south) of o1b (release 1.0's logic at 3.698 mm2), o7
 (release 1.1's logic at 3.694 mm2), o6 (4.242 mm2, the first run that routed) and o8 (4.055 mm2), and the overflow of
 o4a (4.204 mm2, the raster pins' corner). They come from ``flow/picture.tcl`` and ``flow/congestion_map.py`` on the
-trial databases. The routed layout of release 1.1 is ``doc/layout.png``.
+trial databases. ``doc/layout.png`` now shows the latest routed layout, not release 1.1's.
 
 .. image:: pictures/outline_o1b_placed.png
    :width: 240

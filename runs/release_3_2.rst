@@ -294,11 +294,34 @@ The new placement gives a new layout, and it is not closed:
      FAIL density north band: 60.1% of 0.399 mm2
      FAIL spare distance: worst 212.0 um from _3596_ at (1584.5, 730.3) to spare group 11
 
-  The repair's second pass added buffers in the band and moved a cell of the east margin, which stood 192.8 um from
-  its group at placement. A clean ``make signoff`` of 9f90f0b was started and stopped once these misses were seen.
+  A clean ``make signoff`` of 9f90f0b was started and stopped once these misses were seen.
 
-The misses of t82 stand in ``signoff/pending``, under keys that the layout check does not read, since the placed
-design passes both rules; under the check's own keys the CI dry run ci-22 failed on them. ci-23, the dry run of
-a2aefd0, passed in 19.4 min. Release 3.2 rebuilds from 7612a6e, and the flow of main does not yet
-give a layout that signs off.
+The misses of t82 were listed in ``signoff/pending`` under keys that the layout check does not read, since the placed
+design passes both rules; under the check's own keys the CI dry run ci-22 failed on them, and ci-23, the dry run of
+a2aefd0, passed in 19.4 min. The sign-off's faults items run the layout check on the routed layout without their
+fault first, so a clean ``make signoff`` of b718a46 failed on four of them (bank_unmirrored, spare_group_removed,
+spare_flop_driven and flop_off_chain: "the command fails without the fault: check_layout: 2 misses").
+
+- **t83** (b718a46, ``make layout`` on a new build, 8 threads, 47 min): the same final DEF as t82 and the same two
+  misses. Read stage by stage from each saved database, the north band held 54.2% of its free area placed, 56.2%
+  after the tree, 59.9% after global routing's repair (about 13,900 um2 more, among them 878 more buf_1 cells and
+  8,150 um2 more of slew buffers) and 60.1% routed, about 350 um2 over the limit. _3596_, a clkbuf_1 of the synthesized netlist in the east
+  margin, stood 192.8 um from spare group 11 at placement and 212.0 um after the tree stage, which moved it from
+  y 749.4 to 730.3 um; the routed repair did not move it.
+- **t84** (0ea336f, the layout rules step on the routed database, ``flow/route_rules.tcl``; the whole flow on 8
+  threads): the step set _3596_ 190.3 um from its group, gave 326 band cells the next smaller drive of their family
+  (76 refused by its slack, slew and hold aims; 1,415 um2 less) and routed 900 nets again, and the flow's own timing
+  stayed at +0.358 / +0.084 ns with no slew, load or fanout violator and no antenna net. The layout check passes with
+  0 misses:
+
+  .. code-block:: text
+
+     PASS density north band: 59.7% of 0.399 mm2
+     PASS spare distance: worst 190.3 um from _3596_ at (1584.5, 752.1) to spare group 11, ... (limit 200 um)
+
+record-12 is ``make record`` on t84's build: SIGNOFF PASS, 30 passed, faults 10 of 10, with the 34 figures of
+``runs/signoff.csv`` renewed (setup +0.372 ns at func ss, hold +0.075 ns at ff, 0 pins over the slew limit, worst
+0.484 ns at u_bank7.u_macro/addr1[8], power 78.3 mW at tt, cell area 445,154 um2). Its static drop is 0.442% on VDD
+and 0.404% on VSS, with both worst points in the north band (1284.1, 2091.7 and 1291.9, 2089.0 um), within the
+plan's share of 0.5% a rail that release 3.2's layout exceeds.
 

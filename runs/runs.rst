@@ -1206,3 +1206,35 @@ Runs
      -
      -
      -
+   * - t83
+     - b718a46, ``make layout`` on a new build, 8 threads
+     - routed; final DEF equal to t82's; layout check fails: north band density 60.1%, _3596_ 212.0 um from spare
+       group 11 (moved by the tree stage from 192.8 um)
+     - +0.358 (flow)
+     -
+     - +0.083 (flow)
+     -
+     -
+     -
+     - release_3_2.rst
+   * - t84
+     - 0ea336f (layout rules step on the routed database), whole flow, 8 threads
+     - routed; 326 band cells resized, _3596_ set 190.3 um from its group, 900 nets routed again; layout check 0
+       misses (north band 59.7%)
+     - +0.358 (flow)
+     -
+     - +0.084 (flow)
+     -
+     - 0 (router)
+     - 0.445
+     - release_3_2.rst
+   * - record-12
+     - t84's build (the layout of 0ea336f)
+     - ``make record``: SIGNOFF PASS, 30 passed, faults 10 of 10, 34 figures written to runs/signoff.csv
+     - +0.372 (func ss)
+     - 0
+     - +0.075 (ff)
+     -
+     - 0 (router, KLayout)
+     - 0.445
+     - release_3_2.rst
