@@ -865,11 +865,11 @@ a group.
 **Reach.** The layout check measures, for every cell that synthesis made, the distance from its centre to the centre
 of the nearest group (the mean of the group's cell centres), and fails over 200 um. Buffers and inverters that the
 repair and the tree add are left out of the rule, because a logic fix does not rewire them. Their worst distance is
-reported apart. The tree builder can still move a logic cell past the reach after the groups stand: in trial t83 it
-moved a buffer of the east margin from 192.8 to 212.0 um. On the routed database, after the second routed repair and
-ahead of the antenna rounds, ``flow/route_rules.tcl`` sets each cell of the synthesized netlist that stands over
-195 um from its nearest group on the line to that group, 190 um from its centre, legalizes it and routes its nets
-again.
+reported apart. The tree stage (its buffers, the hold repair and their legalization) can still move a logic cell past
+the reach after the groups stand: in trial t83 it moved a buffer of the east margin from 192.8 to 212.0 um. On the
+routed database, after the second routed repair and ahead of the antenna rounds, ``flow/route_rules.tcl`` sets each
+cell of the synthesized netlist that stands over 195 um from its nearest group on the line to that group, 190 um from
+its centre, legalizes it and routes its nets again.
 
 **Using a spare.** A fix cuts a spare input from its tie net at the input's mcon and met1 and wires it to the nets it
 needs, and wires the cell's output to its loads. A spare flop used as a functional flop takes its clock from the

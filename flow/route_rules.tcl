@@ -1,7 +1,8 @@
 # LAYOUT RULES ON THE ROUTED DATABASE
 # Two rules of the layout check are judged on the routed layout, and the steps after placement can break them:
 # - spare reach: every cell of the synthesized netlist stands within 200 um (centre to centre) of a spare group's
-#   centre, the mean of its members' centres. The tree builder moves logic cells to make room for its buffers.
+#   centre, the mean of its members' centres. The tree stage (its buffers, the hold repair and their legalization)
+#   moves logic cells.
 # - north band density: cells cover at most 60% of the free area of the band above the top bank row (less the
 #   macros with a 5 um halo and the keep-out). The tree's buffers, the global-route repair and the routed repair
 #   all add cells there.

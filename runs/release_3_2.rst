@@ -319,6 +319,11 @@ spare_flop_driven and flop_off_chain: "the command fails without the fault: chec
      PASS density north band: 59.7% of 0.399 mm2
      PASS spare distance: worst 190.3 um from _3596_ at (1584.5, 752.1) to spare group 11, ... (limit 200 um)
 
+  In its first form, on t83's final database with the fillers taken out, the step stopped the flow as it should: 7
+  pins past the 0.75 ns slew limit (worst 1.27 ns at rebuffer71276/A) on nets of 120 to 406 um half perimeter that
+  the router had sent 1,626 to 1,949 um round the strip above the top bank row. The detour step now follows the
+  step's routing and routes such nets alone; in t84 it found three and the step ended with none over the limit.
+
 record-12 is ``make record`` on t84's build: SIGNOFF PASS, 30 passed, faults 10 of 10, with the 34 figures of
 ``runs/signoff.csv`` renewed (setup +0.372 ns at func ss, hold +0.075 ns at ff, 0 pins over the slew limit, worst
 0.484 ns at u_bank7.u_macro/addr1[8], power 78.3 mW at tt, cell area 445,154 um2). Its static drop is 0.442% on VDD
