@@ -320,7 +320,7 @@ spare_flop_driven and flop_off_chain: "the command fails without the fault: chec
      PASS spare distance: worst 190.3 um from _3596_ at (1584.5, 752.1) to spare group 11, ... (limit 200 um)
 
   In its first form, on t83's final database with the fillers taken out, the step stopped the flow as it should: 7
-  pins past the 0.75 ns slew limit (worst 1.27 ns at rebuffer71276/A) on nets of 120 to 406 um half perimeter that
+  pins past the 0.75 ns slew limit (worst 1.27 ns at rebuffer71276/A) on nets of 125 to 406 um half perimeter that
   the router had sent 1,626 to 1,949 um round the strip above the top bank row. The detour step now follows the
   step's routing and routes such nets alone; in t84 it found three and the step ended with none over the limit.
 
