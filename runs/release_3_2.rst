@@ -251,7 +251,8 @@ for byte t78's, and its figures are record-11's. Every own check and proof passe
 The static drop now exceeds the plan's share of 0.5% a rail for the block, though the specification's 3% is met.
 Both worst points lie in the south strip under bank 0, where the cells draw 1.57 mW against 0.15 mW under bank 1,
 among them the acq_clk tree's root and core_clk trunk buffers, and where the rails are fed only from the straps of
-the west margin and of the spine, 690 um apart. The grid was not changed; the miss stands in ``signoff/pending``.
+the west margin and of the spine, 690 um apart. The grid was not changed. Main's later layout meets the share (record-12, below), so the miss no longer stands in
+``signoff/pending``.
 
 The release bars and the hand-off views (``make release``) were not run for release 3.2.
 
@@ -330,3 +331,24 @@ record-12 is ``make record`` on t84's build: SIGNOFF PASS, 30 passed, faults 10 
 and 0.404% on VSS, with both worst points in the north band (1284.1, 2091.7 and 1291.9, 2089.0 um), within the
 plan's share of 0.5% a rail that release 3.2's layout exceeds.
 
+ci-25, the CI dry run of 31aa680 in a clean clone with an empty HOME, passed in 17 min at low priority beside
+signoff-32's flow, with the placed netlist EQUIVALENT and 0 layout-check misses on the placement.
+
+signoff-32 is the clean ``make signoff`` of a253c4c in a fresh clone under the build cache, at 8 threads. It took
+84 min; its routed DEF is byte for byte t84's, and it gave SIGNOFF PASS with every own check and proof passing:
+
+.. code-block:: text
+
+   SIGNOFF PASS pune_hre: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   PASS  faults       10 of 10 items passed, 51 s
+   PASS hold buffers: 578 cells, 3118.0 um2 of 445154.4 um2 cell area, 0.70% (limit 8%)
+   PASS check_cells: no disallowed cell
+   check_layout: 0 misses
+   PASS skew core_clk slow: 0.402 ns (limit 0.5 ns)
+   check_clocks: 0 misses
+   scan_shift: PASS
+   random start: 24 of 24 seeds pass on 6_final.v
+   formal: macro_clock task index fails on the bad input, as it must
+
+The clone stood where the locked limits are not found, so the lock item was not applicable in that run; record-12,
+run in the main checkout on the same layout, passed it (2 of 2 items).

@@ -1238,3 +1238,25 @@ Runs
      - 0 (router, KLayout)
      - 0.445
      - release_3_2.rst
+   * - ci-25
+     - 31aa680, clean clone, empty HOME
+     - CI dry run of the layout rules step and record-12's figures: passed in 17 min at low priority beside
+       signoff-32's flow; EQUIVALENT; layout check 0 misses on main's placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_3_2.rst
+   * - signoff-32
+     - a253c4c, clean clone under the build cache, 8 threads
+     - ``make signoff``: SIGNOFF PASS, 30 passed (lock not applicable: the clone stood where the locked limits are not
+       found), every own check and proof passing (84 min); routed DEF equal to t84's; core_clk skew 0.402 ns
+     - +0.372 (func ss)
+     - 0
+     - +0.075 (ff)
+     -
+     - 0 (router, KLayout)
+     - 0.445
+     - release_3_2.rst
