@@ -248,11 +248,11 @@ for byte t78's, and its figures are record-11's. Every own check and proof passe
      - 33, 186.0 um
      - 32, 183.6 um
 
-The static drop now exceeds the plan's share of 0.5% a rail for the block, though the specification's 3% is met.
-Both worst points lie in the south strip under bank 0, where the cells draw 1.57 mW against 0.15 mW under bank 1,
-among them the acq_clk tree's root and core_clk trunk buffers, and where the rails are fed only from the straps of
-the west margin and of the spine, 690 um apart. The grid was not changed. Main's later layout meets the share (record-12, below), so the miss no longer stands in
-``signoff/pending``.
+The static drop now exceeds the plan's share of 0.5% a rail for the block, though the specification's 3% is met. Both
+worst points lie in the south strip under bank 0, where the cells draw 1.57 mW against 0.15 mW under bank 1, among
+them the acq_clk tree's root and core_clk trunk buffers, and where the rails are fed only from the straps of the west
+margin and of the spine, 690 um apart. The grid was not changed. Main's later layout meets the share (record-12,
+below), so the miss no longer stands in ``signoff/pending``.
 
 The release bars and the hand-off views (``make release``) were not run for release 3.2.
 
