@@ -352,3 +352,10 @@ signoff-32 is the clean ``make signoff`` of a253c4c in a fresh clone under the b
 
 The clone stood where the locked limits are not found, so the lock item was not applicable in that run; record-12,
 run in the main checkout on the same layout, passed it (2 of 2 items).
+
+ci-26, the CI dry run of 8da3a1c, passed in 19 min beside signoff-33's flow, EQUIVALENT, with 0 layout-check
+misses. signoff-33 is the clean ``make signoff`` of 8da3a1c in a fresh clone beside the main checkout, where the
+locked limits are found, at 8 threads. It took 87 min; its routed DEF is byte for byte t84's, and it gave
+**SIGNOFF PASS pune_hre: 31 passed; not applicable: frozen, rebuilt, levels**, with the lock (2 of 2 items) and
+faults (10 of 10) among them, and every own check and proof passing as in signoff-32 (check_layout and check_clocks
+0 misses, random start 24 of 24 seeds on 6_final.v, each formal bad input failing as it must).

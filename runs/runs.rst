@@ -1260,3 +1260,25 @@ Runs
      - 0 (router, KLayout)
      - 0.445
      - release_3_2.rst
+   * - ci-26
+     - 8da3a1c, clean clone, empty HOME
+     - CI dry run: passed in 19 min at low priority beside signoff-33's flow; EQUIVALENT; layout check 0 misses on
+       main's placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_3_2.rst
+   * - signoff-33
+     - 8da3a1c, clean clone beside the main checkout, 8 threads
+     - ``make signoff``: SIGNOFF PASS, 31 passed, the lock among them, every own check and proof passing (87 min);
+       routed DEF equal to t84's; core_clk skew 0.402 ns
+     - +0.372 (func ss)
+     - 0
+     - +0.075 (ff)
+     -
+     - 0 (router, KLayout)
+     - 0.445
+     - release_3_2.rst
